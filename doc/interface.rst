@@ -145,8 +145,9 @@ for any number of cycles, and ``lko_valid`` may be low between beats of one
 frame. Once ``lko_valid`` is high it stays high, with the beat unchanged,
 until the beat is accepted.
 
-The header beat uses lane 0 and lane 1; every other bit is zero on output and
-ignored on input.
+The header fields sit in bits 95:0 of the header beat. Bits 255:96 and the
+reserved bits are zero on output and ignored on input. DATA frames carry zero
+in n and g.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +316,8 @@ Output frames
 DATA and MERGED frames leave in the order in which their requests were made.
 A READ makes its request when its header is accepted, and a job when its merge
 words are written. The READ queue holds four requests; a READ header that
-finds it full is dropped with ``OVERFLOW``. The input side never waits for
+finds it full is dropped with ``OVERFLOW``. A READ holds its place in the
+queue from its header until the last beat of its DATA frame is accepted. The input side never waits for
 ``lko_ready``, so two blocks whose links feed each other cannot deadlock.
 
 A READ of words in a held job range returns each word as it stands when it is
@@ -531,7 +533,10 @@ Tile ports
 ----------
 
 The tile's inputs are registered at its boundary. ``rst_n`` and
-``ring_rst_n`` arrive already synchronised and are sampled synchronously.
+``ring_rst_n`` arrive already synchronised and are sampled synchronously. The
+tile is idle, and takes a command or load word, from the fourth edge at which
+``rst_n`` is sampled high. Whether an input sampled at one of the first three
+such edges is taken is free.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +635,8 @@ edge X + 5 + M, and the tile is idle from edge X + 6 + M. A command may be
 sampled at edge X + 6 + M.
 
 MERGE, sampled at edge k in the idle state. ``ps_e0`` shows slot 0 of A and
-``ps_e2`` slot 0 of B from edge k + 1, until the next EVAL or MERGE.
+``ps_e2`` slot 0 of B as they were at edge k, from edge k + 1 until the next
+EVAL or MERGE. Later writes to slot 0 do not change them.
 
 A read of a slot and a write to it at the same edge returns the old value.
 Within a pass a slot is never read after it has been written, because pair j
