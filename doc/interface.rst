@@ -329,7 +329,8 @@ Buffer arbitration
 The buffer takes one access a cycle, granted in this fixed order: job load
 reads, merge writes, link writes, link reads (for DATA and MERGED frames).
 ``lki_ready`` is low on a data beat of a WRITE in any cycle in which a load or
-merge access is granted. A load of 2N/G words takes the buffer for at most
+merge access is granted. An accepted WRITE beat is in the buffer before any
+later frame is parsed, so a RUN or READ that follows a WRITE sees its words. A load of 2N/G words takes the buffer for at most
 max(2N/G, 4 x 2N/G / T) cycles, so a link write waits for a bounded time.
 
 Challenges and round sums
@@ -339,9 +340,11 @@ Challenges and round sums
 beside it. No ready is expected.
 
 A challenge is accepted when ``chl_valid`` is high, the running job waits for
-its challenge after a round sum, and ``chl_tag`` equals the job's tag. Any
-other challenge is dropped and sets ``CHALLENGE``. A challenge equal to p is
-taken as 0 and sets ``NONCANON``. A challenge presented within four cycles
+its challenge after a round sum, and ``chl_tag`` equals the job's tag. The job
+waits from the edge that raises ``rsum_valid``, so a challenge sampled at the
+next edge is taken. Any
+other challenge is dropped and sets ``CHALLENGE``. An accepted challenge equal to p is
+taken as 0 and sets ``NONCANON``. A dropped one sets only ``CHALLENGE``. A challenge presented within four cycles
 after ``rst_n`` rises is dropped; whether it sets ``CHALLENGE`` is free.
 
 Latencies, counted at register boundaries:

@@ -1,0 +1,1 @@
+"""Reference model of the Markdorf-SCT sumcheck block."""
