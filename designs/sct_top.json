@@ -1,0 +1,93 @@
+{
+  "top": "sct_top",
+  "files": [
+    "rtl/sct_pkg.sv",
+    "rtl/sct_clock_gate.sv",
+    "rtl/sct_sync.sv",
+    "rtl/sct_handshake.sv",
+    "rtl/sct_mod_add.sv",
+    "rtl/sct_mod_sub.sv",
+    "rtl/sct_mod_mul.sv",
+    "rtl/sct_tile_regfile.sv",
+    "rtl/sct_tile_read_port.sv",
+    "rtl/sct_tile_load.sv",
+    "rtl/sct_tile_datapath.sv",
+    "rtl/sct_tile_control.sv",
+    "rtl/sct_tile_ring.sv",
+    "rtl/sct_tile.sv",
+    "rtl/sct_reset_sync.sv",
+    "rtl/sct_sram.sv",
+    "rtl/sct_top_reset.sv",
+    "rtl/sct_top_buffer.sv",
+    "rtl/sct_top_link_in.sv",
+    "rtl/sct_top_link_out.sv",
+    "rtl/sct_top_job_slots.sv",
+    "rtl/sct_top_loader.sv",
+    "rtl/sct_top_sequencer.sv",
+    "rtl/sct_top_tree.sv",
+    "rtl/sct_top_challenge.sv",
+    "rtl/sct_top_merge.sv",
+    "rtl/sct_top_ring_node.sv",
+    "rtl/sct_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sct_top_tb",
+    "files": [
+      "models/fakeram_256x64.sv",
+      "tb/sct_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/top"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/block.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sct_top/config.mk",
+    "sdc": [
+      "constraints/sct_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pair_cycles",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,31 @@
+include = "signoff/sct_top.limits.toml"
+design = "designs/sct_top.json"
+
+[files]
+synth = "build/sct_top/synth.v"
+odb = "build/sct_top/final.odb"
+gds = "build/sct_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sct_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sct_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "sct_tile"
+lef = "build/sct_tile/views/sct_tile.lef"
+gds = "build/sct_tile/final.gds"
+lib = { slow = "build/sct_tile/views/sct_tile_ss.lib", typical = "build/sct_tile/views/sct_tile_tt.lib", fast = "build/sct_tile/views/sct_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"
