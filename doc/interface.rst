@@ -320,8 +320,9 @@ finds it full is dropped with ``OVERFLOW``. A READ holds its place in the
 queue from its header until the last beat of its DATA frame is accepted. The input side never waits for
 ``lko_ready``, so two blocks whose links feed each other cannot deadlock.
 
-A READ of words in a held job range returns each word as it stands when it is
-read. Whether that is before or after the job's merge writes is free.
+A READ returns each word as it stands when it is read, which may be after
+later frames have been parsed. A WRITE accepted after the READ header may or
+may not be seen, and in a held job range the job's merge writes likewise.
 
 Buffer arbitration
 ~~~~~~~~~~~~~~~~~~
@@ -618,7 +619,8 @@ The tile holds tables A and B in slots 0 to ``ENTRIES`` - 1 each. It is idle
 after reset. Its states are idle, load (while load writes are pending),
 evaluation, wait and fold. A command or load word sampled in any state other
 than idle is ignored, and so is a challenge sampled in any state other than
-wait.
+wait. A command and a load word sampled at the same edge in the idle state:
+the command is taken and the load word is ignored.
 
 LOAD, ``ld_valid`` sampled at edge k. Lane i (i below 2^``ld_lanes``) is
 written to slot ``ld_slot`` + i of the table, lanes 2i and 2i + 1 at edge
