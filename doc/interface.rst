@@ -443,9 +443,11 @@ packet that comes out with the done bit clear named no node, or a node that
 was busy or in reset.
 
 A write to a register in the ``clk`` domain crosses by handshake and takes
-effect within 16 ``ring_clk`` cycles. A node takes one such write at a time; a
-write to it that arrives while the previous one is crossing leaves the done
-bit clear and sets ``RINGDROP`` in the node's ring-domain status. A read of a
+effect within 16 ``ring_clk`` cycles. A node takes one such write at a time. Any
+write packet to it that arrives while the previous write is crossing, whatever
+register it names, leaves the done bit clear and sets ``RINGDROP`` in the
+node's ring-domain status, because the node must decide on beat 0, before it
+has seen the address. A read of a
 ``clk``-domain register returns a copy that is refreshed by handshake and is at
 most 16 ``ring_clk`` cycles old.
 
@@ -521,6 +523,9 @@ tiles' pipelines and passes, the error bits, JOBS and SCRATCH. The buffer, the
 tiles' register files and pipeline data are not cleared. While the logic is in
 reset, ``lki_ready``, ``lko_valid`` and ``rsum_valid`` are low, and no
 challenge is taken. A frame cut by the reset is lost, on both links.
+
+While the ``clk`` domain is in reset, and until its first fresh copy has
+crossed, ring reads of its registers return zero.
 
 ``ring_rst_n`` alone clears the ring nodes and their RINGSTAT bits. Beats that
 enter while the ring is in reset are lost, and ``ring_out_valid`` is low. A

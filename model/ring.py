@@ -135,11 +135,12 @@ class Ring:
                 continue
             registers = self.node(number)
             if packet.write:
-                # a node takes one crossing write at a time, and further ones bounce
+                # A node takes one crossing write at a time. It decides on beat 0,
+                # before the address, so every write bounces while one crosses.
+                if number in self.crossing:
+                    registers.ringstat |= RINGDROP
+                    continue
                 if registers.crosses(packet.address):
-                    if number in self.crossing:
-                        registers.ringstat |= RINGDROP
-                        continue
                     self.crossing.add(number)
                 registers.write(packet.address, packet.data)
                 packet = Packet(True, True, packet.node, packet.address, packet.data)

@@ -88,6 +88,10 @@ module sct_tile
 
   logic [18:0] copy;
 
+  logic [ENTRIES-1:0] pending;
+  logic [ENTRIES-1:0] pending_set;
+  logic [ENTRIES-1:0] pending_clear;
+
   sct_tile_control u_control (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -236,13 +240,14 @@ module sct_tile
   assign scan_out = '0;
 
   // Fold write-back must never overtake a read: a slot whose write is pending is not read again.
-  logic [ENTRIES-1:0] pending;
+  assign pending_set = (issue_valid && fold) ? ENTRIES'(1) << issue_pair : '0;
+  assign pending_clear = fold_write ? ENTRIES'(1) << write_slot : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      pending <= (pending | ((issue_valid & fold) ? ENTRIES'(1) << issue_pair : '0)) & ~(fold_write ? ENTRIES'(1) << write_slot : '0);
+      pending <= (pending | pending_set) & ~pending_clear;
     end
   end
 

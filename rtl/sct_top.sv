@@ -33,7 +33,7 @@ module sct_top
   output logic [7:0] ring_out_data,
 
   input  logic scan_en,
-  // Chains 8 to 11 run through the top's own flip-flops, which exist only after scan insertion.
+  // The flow stitches chains 8 to 11 through the top's own flip-flops, so their inputs are unused here.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -237,7 +237,7 @@ module sct_top
   logic [SLOT_BITS-1:0] ld_slot;
   logic [1:0] ld_lanes;
   logic [247:0] ld_data;
-  logic load_noncanon;
+  logic [ERR_BITS-1:0] load_errors;
 
   sct_top_loader loader (
     .clk(clk),
@@ -256,7 +256,7 @@ module sct_top
     .ld_slot(ld_slot),
     .ld_lanes(ld_lanes),
     .ld_data(ld_data),
-    .noncanon(load_noncanon)
+    .errors(load_errors)
   );
 
   // round sequencer
@@ -380,7 +380,7 @@ module sct_top
   logic node_out_valid;
   logic [7:0] node_out_data;
 
-  assign error_set = link_errors | challenge_errors | {{(ERR_BITS - 1){1'b0}}, load_noncanon};
+  assign error_set = link_errors | load_errors | challenge_errors;
 
   sct_top_ring_node ring_node (
     .clk(clk),
@@ -436,6 +436,7 @@ module sct_top
   assign ring_out_valid = ring_valid[TILES];
   assign ring_out_data = ring_data[TILES];
 
+  // chains 8 to 11 stay low until scan insertion
   assign scan_out = {4'b0000, scan_chain[TILES]};
 
 endmodule

@@ -35,9 +35,10 @@ module sct_top_buffer (
   output logic [255:0] read_data
 );
 
+  // Three claim stages match the link input: lki_ready raised at edge x lets a
+  // beat in at x + 1, which is parsed at x + 2 and written to the macro at x + 4.
   localparam int LEAD = 3;
 
-  // claim pipeline
   logic [LEAD-1:0] claim_valid;
   logic [LEAD-1:0] claim_merge;
   logic [LEAD-1:0] claim_table;
@@ -123,7 +124,7 @@ module sct_top_buffer (
   end
 
   // one access an edge
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(claim_now && write_valid));
     end

@@ -39,7 +39,7 @@ module sct_top_challenge
     port_data <= chl_data;
   end
 
-  // root: tag and wait-state check
+  // spine root: tag and wait-state check, then every tile's challenge input
   logic port_is_p;
 
   assign accept = port_valid && waiting && port_tag == job_tag;

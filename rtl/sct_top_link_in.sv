@@ -111,7 +111,8 @@ module sct_top_link_in
   assign a_write_last = a_addr + a_length[7:0] - 8'd1;
 
   // RUN size and range, 2N/G words
-  assign a_size_bad = a_log_size == 4'd0 || a_log_size > 4'(MAX_LOG_SIZE) || {2'b00, a_log_group} > a_log_size;
+  assign a_size_bad = a_log_size == 4'd0 || a_log_size > 4'(MAX_LOG_SIZE)
+                      || {2'b00, a_log_group} > a_log_size;
   assign a_span_log = {1'b0, a_log_size} + 5'd1 - {3'b000, a_log_group};
   assign a_span = 11'd1 << a_span_log;
   assign a_run_end = {3'b000, a_addr} + a_span;
@@ -210,6 +211,7 @@ module sct_top_link_in
   logic [7:0] word_addr;
   logic [8:0] words_left;
   logic start_write;
+  logic reject;
   logic [ERR_BITS-1:0] error_set;
 
   always_comb begin
@@ -218,6 +220,7 @@ module sct_top_link_in
     read_push = 1'b0;
     run_push = 1'b0;
     start_write = 1'b0;
+    reject = 1'b0;
     error_set = '0;
 
     if (b_valid) begin
@@ -237,7 +240,7 @@ module sct_top_link_in
             end
           end else begin
             error_set[ERR_LENGTH] = 1'b1;
-            state_next = b_last ? HEADER : DROP;
+            reject = 1'b1;
           end
         end
 
@@ -248,13 +251,13 @@ module sct_top_link_in
             end
           end else if (!b_marker_ok) begin
             error_set[ERR_HEADER] = 1'b1;
-            state_next = b_last ? HEADER : DROP;
+            reject = 1'b1;
           end else if (!b_known) begin
             error_set[ERR_OPCODE] = 1'b1;
-            state_next = b_last ? HEADER : DROP;
+            reject = 1'b1;
           end else if (field_error != '0) begin
             error_set = field_error;
-            state_next = b_last ? HEADER : DROP;
+            reject = 1'b1;
           end else if (b_write) begin
             start_write = 1'b1;
             state_next = WRITE;
@@ -265,6 +268,15 @@ module sct_top_link_in
           end
         end
       endcase
+    end
+
+    // a rejected frame is dropped through its last beat
+    if (reject) begin
+      if (b_last) begin
+        state_next = HEADER;
+      end else begin
+        state_next = DROP;
+      end
     end
   end
 

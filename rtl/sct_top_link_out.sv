@@ -47,8 +47,10 @@ module sct_top_link_out
 );
 
   localparam int READ_QUEUE = 4;
-  localparam int REQUESTS = 8;
   localparam int FIFO_DEPTH = 4;
+
+  // every READ place plus one MERGED request for each job slot
+  localparam int REQUESTS = READ_QUEUE + 2;
 
   typedef struct packed {
     logic merged;
@@ -61,6 +63,12 @@ module sct_top_link_out
   } request_t;
 
   // request queue, two writes a cycle
+  function automatic logic [2:0] advance(logic [2:0] index, logic [1:0] count);
+    logic [3:0] sum;
+    sum = {1'b0, index} + {2'b00, count};
+    return sum >= 4'(REQUESTS) ? 3'(sum - 4'(REQUESTS)) : sum[2:0];
+  endfunction
+
   request_t [REQUESTS-1:0] queue;
   logic [2:0] queue_head;
   logic [2:0] queue_tail;
@@ -96,8 +104,8 @@ module sct_top_link_out
       queue_tail <= 3'd0;
       queue_count <= 4'd0;
     end else begin
-      queue_head <= queue_head + 3'(queue_pop);
-      queue_tail <= queue_tail + 3'(read_push) + 3'(merged_push);
+      queue_head <= advance(queue_head, {1'b0, queue_pop});
+      queue_tail <= advance(queue_tail, 2'(read_push) + 2'(merged_push));
       queue_count <= queue_count + 4'(read_push) + 4'(merged_push) - 4'(queue_pop);
     end
   end
@@ -107,7 +115,7 @@ module sct_top_link_out
       queue[queue_tail] <= read_request;
     end
     if (merged_push) begin
-      queue[queue_tail + 3'(read_push)] <= merged_request;
+      queue[advance(queue_tail, {1'b0, read_push})] <= merged_request;
     end
   end
 
@@ -257,8 +265,10 @@ module sct_top_link_out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lko_valid <= 1'b0;
+      lko_last <= 1'b0;
     end else if (fifo_pop) begin
       lko_valid <= 1'b1;
+      lko_last <= fifo_last[fifo_head];
     end else if (lko_ready) begin
       lko_valid <= 1'b0;
     end
@@ -266,7 +276,6 @@ module sct_top_link_out
 
   always_ff @(posedge output_clk) begin
     lko_data <= fifo_data[fifo_head];
-    lko_last <= fifo_last[fifo_head];
     output_merged <= fifo_merged[fifo_head];
     output_slot <= fifo_slot[fifo_head];
   end

@@ -30,7 +30,7 @@ module sct_top_loader
   output logic [1:0] ld_lanes,
   output logic [8*31-1:0] ld_data,
 
-  output logic noncanon
+  output logic [ERR_BITS-1:0] errors
 );
 
   localparam int TILE_BITS = $clog2(TILES);
@@ -207,10 +207,10 @@ module sct_top_loader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
-      noncanon <= 1'b0;
+      errors <= '0;
     end else begin
       word_valid <= raw_valid;
-      noncanon <= raw_valid && |(lane_noncanon & lane_used);
+      errors[ERR_NONCANON] <= raw_valid && |(lane_noncanon & lane_used);
     end
   end
 

@@ -114,9 +114,11 @@ module sct_top_merge
           end
         end
         FLUSH: begin
-          if (flush == 3'd0) begin
-            state <= last_group ? IDLE : SETTLE;
-            done <= last_group;
+          if (flush == 3'd0 && last_group) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end else if (flush == 3'd0) begin
+            state <= SETTLE;
           end
         end
         default: begin

@@ -30,6 +30,7 @@ module sct_top_ring_node
   logic [15:0] jobs;
   logic [31:0] scratch;
   logic write_valid;
+  logic [32:0] write_word;
   logic write_scratch;
   logic [31:0] write_data;
 
@@ -55,6 +56,7 @@ module sct_top_ring_node
 
   // register copies to the ring domain, sent again as soon as one has crossed
   logic [ERR_BITS+47:0] copy;
+  logic copy_arrived;
 
   /* verilator lint_off PINCONNECTEMPTY */
   sct_handshake #(
@@ -68,10 +70,34 @@ module sct_top_ring_node
     .src_dropped(),
     .dst_clk(ring_clk),
     .dst_rst_n(ring_rst_n),
-    .dst_valid(),
+    .dst_valid(copy_arrived),
     .dst_data(copy)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // While rst_n holds the clk side, its registers are zero but no copy can
+  // cross, so reads return zero until the first copy taken after the reset.
+  // A ring reset alone keeps the last copy.
+  logic core_running;
+  logic copy_valid;
+  logic [ERR_BITS+47:0] shown;
+
+  sct_sync core_reset_seen (
+    .clk(ring_clk),
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(core_running)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (!core_running) begin
+      copy_valid <= 1'b0;
+    end else if (copy_arrived) begin
+      copy_valid <= 1'b1;
+    end
+  end
+
+  assign shown = copy_valid ? copy : '0;
 
   // ring stream
   logic [2:0] beat;
@@ -90,6 +116,7 @@ module sct_top_ring_node
   logic bounce;
   logic complete;
   logic cross_start;
+  logic to_scratch;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n || !ring_in_valid) begin
@@ -103,9 +130,10 @@ module sct_top_ring_node
 
   // The done bit leaves with beat 0, before the address is known, so a write
   // that finds the crossing busy is turned away whatever register it names.
+  // A packet right behind a write meets that write as it starts to cross.
   assign head = ring_in_valid && beat == 3'd0;
   assign named = head && ring_in_data[4:0] == TOP_NODE && !ring_in_data[6];
-  assign bounce = named && ring_in_data[7] && crossing_busy;
+  assign bounce = named && ring_in_data[7] && (crossing_busy || cross_start);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -120,9 +148,9 @@ module sct_top_ring_node
   always_comb begin
     case (ring_in_data)
       REG_ID: register_value = ID_VALUE;
-      REG_ERRORS: register_value = {{(32 - ERR_BITS){1'b0}}, copy[ERR_BITS-1:0]};
-      REG_JOBS: register_value = {16'd0, copy[ERR_BITS+15:ERR_BITS]};
-      REG_SCRATCH: register_value = copy[ERR_BITS+47:ERR_BITS+16];
+      REG_ERRORS: register_value = {{(32 - ERR_BITS){1'b0}}, shown[ERR_BITS-1:0]};
+      REG_JOBS: register_value = {16'd0, shown[ERR_BITS+15:ERR_BITS]};
+      REG_SCRATCH: register_value = shown[ERR_BITS+47:ERR_BITS+16];
       REG_RINGSTAT: register_value = {30'd0, ringstat};
       default: register_value = 32'd0;
     endcase
@@ -150,17 +178,23 @@ module sct_top_ring_node
     end
   end
 
-  assign cross_start = complete && (register_addr == REG_ERRORS || register_addr == REG_SCRATCH);
+  assign to_scratch = register_addr == REG_SCRATCH;
+  assign cross_start = complete && (register_addr == REG_ERRORS || to_scratch);
 
-  // RINGSTAT: RINGDROP and XFERDROP, write 1 to clear
+  // RINGSTAT: RINGDROP and XFERDROP, write 1 to clear. A write turned away
+  // because rst_n holds the clk side is not a RINGDROP.
+  logic ring_drop;
+
+  assign ring_drop = bounce && core_running;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ringstat <= 2'b00;
     end else begin
       if (complete && register_addr == REG_RINGSTAT) begin
-        ringstat <= (ringstat & ~data[1:0]) | {crossing_dropped, bounce};
+        ringstat <= (ringstat & ~data[1:0]) | {crossing_dropped, ring_drop};
       end else begin
-        ringstat <= ringstat | {crossing_dropped || (cross_start && crossing_busy), bounce};
+        ringstat <= ringstat | {crossing_dropped || (cross_start && crossing_busy), ring_drop};
       end
     end
   end
@@ -172,14 +206,17 @@ module sct_top_ring_node
     .src_clk(ring_clk),
     .src_rst_n(ring_rst_n),
     .src_valid(cross_start),
-    .src_data({register_addr == REG_SCRATCH, data}),
+    .src_data({to_scratch, data}),
     .src_busy(crossing_busy),
     .src_dropped(crossing_dropped),
     .dst_clk(clk),
     .dst_rst_n(rst_n),
     .dst_valid(write_valid),
-    .dst_data({write_scratch, write_data})
+    .dst_data(write_word)
   );
+
+  assign write_scratch = write_word[32];
+  assign write_data = write_word[31:0];
 
   // output stage
   assign byte_index = 2'(beat - 3'd2);

@@ -129,6 +129,8 @@ module sct_top_sequencer
             state <= ARM;
           end
         end
+        // A challenge sampled at the edge that raises rsum_valid is still
+        // outside the wait state.
         ARM: begin
           state <= WAIT;
         end
@@ -138,10 +140,14 @@ module sct_top_sequencer
           end
         end
         FOLD: begin
-          if (timer == 6'd0) begin
-            state <= last_fold ? MERGE_HOLD : SUM;
+          if (timer == 6'd0 && last_fold) begin
+            state <= MERGE_HOLD;
+          end else if (timer == 6'd0) begin
+            state <= SUM;
           end
         end
+        // The other job's range may overlap ours, so its merged words must
+        // have left in its MERGED frame before ours overwrite them.
         MERGE_HOLD: begin
           if (!merged_pending) begin
             state <= MERGE;
@@ -168,25 +174,37 @@ module sct_top_sequencer
       last_round <= start_log_entries - 4'd1;
       pairs <= SLOT_BITS'(1) << (start_log_entries - 4'd1);
       round <= 4'd0;
-      for (int t = 0; t < TILES; t++) begin
-        active[t] <= t < (1 << start_log_tiles);
-      end
     end
 
     if (issue_eval) begin
       cmd_op <= CMD_EVAL;
       cmd_pairs <= eval_pairs;
-      timer <= 6'(EVAL_TO_SUM) + 6'(eval_pairs);
       pairs <= eval_pairs;
       if (state == FOLD) begin
         round <= round + 4'd1;
       end
     end else if (issue_merge) begin
       cmd_op <= CMD_MERGE;
-    end else if (state == WAIT && accept) begin
-      timer <= 6'(FOLD_TO_COMMAND) + 6'(pairs);
-    end else if (timer != 6'd0) begin
-      timer <= timer - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timer <= 6'd0;
+      active <= '0;
+    end else begin
+      if (issue_eval) begin
+        timer <= 6'(EVAL_TO_SUM) + 6'(eval_pairs);
+      end else if (state == WAIT && accept) begin
+        timer <= 6'(FOLD_TO_COMMAND) + 6'(pairs);
+      end else if (timer != 6'd0) begin
+        timer <= timer - 6'd1;
+      end
+      if (job_start) begin
+        for (int t = 0; t < TILES; t++) begin
+          active[t] <= t < (1 << start_log_tiles);
+        end
+      end
     end
   end
 

@@ -32,6 +32,10 @@ def test_write_while_crossing_bounces():
     assert not out.done
     assert chain.top.scratch == 1
     assert chain.top.ringstat == ring.RINGDROP
+    bounced = chain.transact(Packet(True, False, TOP_NODE, ring.REG_RINGSTAT, ring.RINGDROP))
+    assert not bounced.done
+    assert chain.top.ringstat == ring.RINGDROP
+    chain.settle()
     chain.transact(Packet(True, False, TOP_NODE, ring.REG_RINGSTAT, ring.RINGDROP))
     assert chain.top.ringstat == 0
 
