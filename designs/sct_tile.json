@@ -53,10 +53,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=gaps +seed=1",
       "+test=gaps +seed=2",
       "+test=status +seed=3",
       "+test=reset +seed=4",
-      "+test=ringreset +seed=5"
+      "+test=reset +seed=5",
+      "+test=ringreset +seed=6",
+      "+test=ringreset +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

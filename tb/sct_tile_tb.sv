@@ -1,11 +1,4 @@
 // Self-checking testbench of sct_tile, driven by the tile vectors
-//
-// The bench replays tests/cases/tile/drive.hex and checks ps_e0 and ps_e2
-// against tests/cases/tile/check.hex, both at the values and at the edges at
-// which they appear. Runs can stretch the schedule with idle and wait cycles,
-// cut it with resets and then replay it from the first edge after the reset,
-// while a ring process sends packets through the tile's ring node and checks
-// what comes out.
 module sct_tile_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -176,7 +169,6 @@ module sct_tile_tb;
   bit drive_accepted [DRIVE_DEPTH];
   int drive_pairs [DRIVE_DEPTH];
   int drive_new_at [DRIVE_DEPTH];
-  int drive_shift [DRIVE_DEPTH];
 
   int check_command [CHECK_DEPTH];
   int check_first [CHECK_DEPTH];
@@ -339,7 +331,6 @@ module sct_tile_tb;
         accepted_shift[accepted_count] = total;
         accepted_count++;
       end
-      drive_shift[i] = total;
       drive_new_at[i] = drive_at[i] + total;
       if (drive_new_at[i] > last_edge) last_edge = drive_new_at[i];
     end

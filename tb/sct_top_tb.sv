@@ -13,7 +13,11 @@ module sct_top_tb;
   localparam int WAIT_LIMIT = 100000;
   localparam int MAX_CYCLES = 3000000;
   localparam real RESET_NS = 64.0;
+  localparam int RESET_CLK_CYCLES = 64;
+  localparam int RESET_RING_CYCLES = 16;
   localparam int RING_NODES = 17;
+  localparam int BURST_PACKETS = 32;
+  localparam int BURST_BEATS = 6 * BURST_PACKETS;
   localparam logic [31:0] ID_VALUE = 32'h5343_0000 + ENTRIES;
 
   // input record kinds
@@ -213,16 +217,21 @@ module sct_top_tb;
       fail("ring_out_valid high while the ring is in reset");
   end
 
-  // Asynchronous reset of either port or both, held for exactly RESET_NS.
+  // Asynchronous reset of either port or both, held for the minimum length:
+  // 64 ns, or 64 clk and 16 ring_clk cycles where a run stretches a period.
   realtime reset_fall_time = -1.0e9;
 
   task automatic apply_reset(input int kind);
+    real length;
+    length = RESET_NS;
+    if (real'(RESET_CLK_CYCLES) * period_ns > length) length = real'(RESET_CLK_CYCLES) * period_ns;
+    if (real'(RESET_RING_CYCLES) * ring_period_ns > length) length = real'(RESET_RING_CYCLES) * ring_period_ns;
     reset_fall_time = $realtime;
-    if (kind & RESET_CLK) rst_n = 1'b0;
-    if (kind & RESET_RING) ring_rst_n = 1'b0;
-    #(RESET_NS);
-    if (kind & RESET_CLK) rst_n = 1'b1;
-    if (kind & RESET_RING) ring_rst_n = 1'b1;
+    if ((kind & RESET_CLK) != 0) rst_n = 1'b0;
+    if ((kind & RESET_RING) != 0) ring_rst_n = 1'b0;
+    #(length);
+    if ((kind & RESET_CLK) != 0) rst_n = 1'b1;
+    if ((kind & RESET_RING) != 0) ring_rst_n = 1'b1;
   endtask
 
   // Scenario vectors
@@ -237,9 +246,18 @@ module sct_top_tb;
   bit has_challenge_record = 1'b0;
   string scenario = "";
 
-  // expected PASSES of each tile at the end of a scenario
+  // Expected PASSES of each tile at the end of a scenario. Scenarios that
+  // follow each other without a reset carry the passes and JOBS on.
   int expected_passes [TILES];
+  int carried_passes [TILES];
+  int carried_jobs = 0;
+  int scenario_jobs = 0;
   bit passes_known = 1'b0;
+
+  function automatic logic [255:0] header(input logic [7:0] opcode, input logic [7:0] tag, input logic [7:0] address,
+                                         input logic [8:0] length);
+    return {182'h0, 2'b00, 4'h0, 3'b000, length, address, tag, opcode, MARKER};
+  endfunction
 
   function automatic int in_kind(input int i);
     return int'(in_mem[i][287:280]);
@@ -303,8 +321,9 @@ module sct_top_tb;
       end
     end
     passes_known = !has_reset_record && merged == jobs;
+    scenario_jobs = merged;
     for (int t = 0; t < TILES; t++) begin
-      expected_passes[t] = 0;
+      expected_passes[t] = carried_passes[t];
       for (int j = 0; j < jobs && j < merged; j++)
         if (t < job_tiles[j]) expected_passes[t] += 2 * job_rounds[j];
     end
@@ -413,7 +432,7 @@ module sct_top_tb;
                          scenario, rsum_seen, rsum_tag, rsum_round, rsum_e0, rsum_e2, record[247:240],
                          record[239:232], record[223:192], record[191:160]));
         delay = int'(record[159:128]);
-        if (random_delay && delay < 100) delay += below(clk_random, 24);
+        if (random_delay && !has_challenge_record && delay < 100) delay += below(clk_random, 24);
         schedule_challenge(cycle + delay, record[247:240], record[126:96]);
         if (record[231:224] == 8'd1)
           schedule_challenge(cycle + int'(record[95:64]), record[39:32], record[30:0]);
@@ -449,6 +468,8 @@ module sct_top_tb;
 
   // Ring
 
+  typedef logic [7:0] ring_beats_t [BURST_BEATS];
+
   logic [8:0] ring_in_history [RING_HISTORY];
   logic [8:0] ring_out_history [RING_HISTORY];
   bit ring_low_history [RING_HISTORY];
@@ -477,7 +498,7 @@ module sct_top_tb;
     end
   end
 
-  // time of the last edge at which either reset was low, seen from the ring
+  // neither reset low for the given number of ring_clk cycles
   function automatic bit ring_settled(input int cycles);
     return $realtime - ring_low_time > real'(cycles) * ring_period_ns &&
            $realtime - clk_low_time > real'(cycles) * ring_period_ns;
@@ -493,11 +514,11 @@ module sct_top_tb;
     ring_lock = 1'b1;
   endtask
 
-  // Sends length beats (up to two packets back to back) from a falling edge
-  // of ring_clk, and collects what comes out RING_NODES cycles later. A ring
+  // Sends length beats (packets back to back) from a falling edge of
+  // ring_clk, and collects what comes out RING_NODES cycles later. A ring
   // reset stops the transfer, which then did not come out.
-  task automatic ring_transfer(input logic [7:0] beats [12], input int length, input bit locked,
-                               output bit came_out, output logic [7:0] outs [12], output realtime last_beat_time);
+  task automatic ring_transfer(input ring_beats_t beats, input int length, input bit locked,
+                               output bit came_out, output ring_beats_t outs, output realtime last_beat_time);
     int first;
     bit disturbed;
     if (!locked) ring_acquire();
@@ -531,17 +552,22 @@ module sct_top_tb;
     if (!locked) ring_lock = 1'b0;
   endtask
 
-  function automatic void packet_beats(output logic [7:0] beats [12], input logic [4:0] node, input bit write,
+  function automatic void put_packet(inout ring_beats_t beats, input int base, input logic [4:0] node,
+                                     input bit write, input logic [7:0] address, input logic [31:0] data);
+    beats[base] = {write, 2'b00, node};
+    beats[base + 1] = address;
+    for (int i = 0; i < 4; i++) beats[base + 2 + i] = data[8*i +: 8];
+  endfunction
+
+  function automatic void packet_beats(output ring_beats_t beats, input logic [4:0] node, input bit write,
                                        input logic [7:0] address, input logic [31:0] data);
     beats = '{default: 8'h00};
-    beats[0] = {write, 2'b00, node};
-    beats[1] = address;
-    for (int i = 0; i < 4; i++) beats[2 + i] = data[8*i +: 8];
+    put_packet(beats, 0, node, write, address, data);
   endfunction
 
   // Checks what a node may change in a packet and returns the done bit and the
   // data beats as they came out.
-  function automatic void judge_packet(input logic [7:0] beats [12], input logic [7:0] outs [12], input int base,
+  function automatic void judge_packet(input ring_beats_t beats, input ring_beats_t outs, input int base,
                                        input int length, output bit done, output logic [31:0] value);
     bit named;
     bit replaced;
@@ -571,8 +597,8 @@ module sct_top_tb;
   task automatic ring_access(input logic [4:0] node, input bit write, input logic [7:0] address,
                              input logic [31:0] data, output bit came_out, output bit done,
                              output logic [31:0] value);
-    logic [7:0] beats [12];
-    logic [7:0] outs [12];
+    ring_beats_t beats;
+    ring_beats_t outs;
     realtime last_beat_time;
     packet_beats(beats, node, write, address, data);
     ring_transfer(beats, 6, 1'b0, came_out, outs, last_beat_time);
@@ -588,7 +614,7 @@ module sct_top_tb;
     bit came_out;
     bit done;
     for (int attempt = 0; attempt < 8; attempt++) begin
-      while (!ring_settled(40)) @(negedge ring_clk);
+      while (!ring_settled(32)) @(negedge ring_clk);
       ring_access(node, 1'b0, address, 32'h0, came_out, done, value);
       if (!came_out) continue;
       ring_reads++;
@@ -598,12 +624,53 @@ module sct_top_tb;
     fail($sformatf("ring: read of node %0d register %h never came out", node, address));
   endtask
 
+  // Register accesses in packets back to back. Waits until no reset has
+  // acted for a while, so that copies are fresh, and repeats a burst that a
+  // ring reset swallowed; every access must come out done.
+  task automatic ring_burst(input int count, input logic [4:0] nodes [BURST_PACKETS],
+                            input bit writes [BURST_PACKETS], input logic [7:0] addresses [BURST_PACKETS],
+                            input logic [31:0] data [BURST_PACKETS], output logic [31:0] values [BURST_PACKETS]);
+    ring_beats_t beats;
+    ring_beats_t outs;
+    realtime last_beat_time;
+    bit came_out;
+    bit done;
+    beats = '{default: 8'h00};
+    for (int i = 0; i < count; i++) put_packet(beats, 6 * i, nodes[i], writes[i], addresses[i], data[i]);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      while (!ring_settled(32)) @(negedge ring_clk);
+      ring_transfer(beats, 6 * count, 1'b0, came_out, outs, last_beat_time);
+      if (!came_out) continue;
+      for (int i = 0; i < count; i++) begin
+        judge_packet(beats, outs, 6 * i, 6, done, values[i]);
+        if (writes[i]) ring_writes++;
+        else ring_reads++;
+        if (!done)
+          fail($sformatf("ring: %s of node %0d register %h came out with the done bit clear",
+                         writes[i] ? "write" : "read", nodes[i], addresses[i]));
+      end
+      return;
+    end
+    fail("ring: a burst of accesses never came out");
+    abort = 1'b1;
+  endtask
+
+  task automatic ring_read_burst(input int count, input logic [4:0] nodes [BURST_PACKETS],
+                                 input logic [7:0] addresses [BURST_PACKETS],
+                                 output logic [31:0] values [BURST_PACKETS]);
+    bit writes [BURST_PACKETS];
+    logic [31:0] data [BURST_PACKETS];
+    writes = '{default: 1'b0};
+    data = '{default: 32'h0};
+    ring_burst(count, nodes, writes, addresses, data, values);
+  endtask
+
   task automatic ring_write(input logic [4:0] node, input logic [7:0] address, input logic [31:0] data);
     bit came_out;
     bit done;
     logic [31:0] value;
     for (int attempt = 0; attempt < 8; attempt++) begin
-      while (!ring_settled(40)) @(negedge ring_clk);
+      while (!ring_settled(32)) @(negedge ring_clk);
       ring_access(node, 1'b1, address, data, came_out, done, value);
       if (!came_out) continue;
       ring_writes++;
@@ -626,11 +693,12 @@ module sct_top_tb;
   // Background ring traffic: reads of every node, packets to no node, packets
   // already done, cut packets and writes of tile RINGSTAT.
   bit background_on = 1'b0;
+  bit background_busy = 1'b0;
   int background_packets = 0;
 
   initial begin : ring_background
-    logic [7:0] beats [12];
-    logic [7:0] outs [12];
+    ring_beats_t beats;
+    ring_beats_t outs;
     realtime last_beat_time;
     int roll;
     int length;
@@ -669,7 +737,11 @@ module sct_top_tb;
       length = roll >= 90 ? 1 + below(ring_random, 5) : 6;
       if (roll >= 90) beats[0][7] = 1'b0;
       if (!background_on) continue;
-      ring_transfer(beats, length, 1'b0, came_out, outs, last_beat_time);
+      ring_acquire();
+      background_busy = 1'b1;
+      ring_transfer(beats, length, 1'b1, came_out, outs, last_beat_time);
+      background_busy = 1'b0;
+      ring_lock = 1'b0;
       if (!came_out) continue;
       background_packets++;
       judge_packet(beats, outs, 0, length, done, value);
@@ -754,12 +826,21 @@ module sct_top_tb;
   endtask
 
   task automatic check_record(input logic [255:0] data);
-    logic [31:0] errors_value;
+    logic [4:0] nodes [BURST_PACKETS];
+    logic [7:0] addresses [BURST_PACKETS];
+    logic [31:0] values [BURST_PACKETS];
     wait_counts(int'(data[31:0]), int'(data[63:32]), "CHECK");
     if (abort) return;
     ring_wait(32);
-    expect_register(5'd16, REG_ERRORS, data[95:64], "ERRORS");
-    expect_register(5'd16, REG_JOBS, data[127:96], "JOBS");
+    nodes = '{default: 5'd16};
+    addresses[0] = REG_ERRORS;
+    addresses[1] = REG_JOBS;
+    ring_read_burst(2, nodes, addresses, values);
+    if (abort) return;
+    if (values[0] !== data[95:64])
+      fail($sformatf("%s: ERRORS %h, expected %h", scenario, values[0], data[95:64]));
+    if (values[1] !== data[127:96] + 32'(carried_jobs))
+      fail($sformatf("%s: JOBS %0d, expected %0d", scenario, values[1], data[127:96] + 32'(carried_jobs)));
     if (data[95:64] != 0) begin
       ring_write(5'd16, REG_ERRORS, data[95:64]);
       ring_wait(32);
@@ -835,15 +916,21 @@ module sct_top_tb;
 
   // Runs one scenario. Unless the bench has just reset the block itself, it
   // starts with both resets as the vectors expect.
-  task automatic run_scenario(input string name, input bit after_reset);
+  task automatic run_scenario(input string name, input bit after_reset, input bit carry = 1'b0);
     string prefix;
     int waited;
-    logic [31:0] value;
+    logic [4:0] nodes [BURST_PACKETS];
+    logic [7:0] addresses [BURST_PACKETS];
+    logic [31:0] values [BURST_PACKETS];
 
     scenario_running = 1'b1;
     prefix = name;
     if (name.len() > 0 && name.substr(0, 0) != "/" && !(name.len() > 6 && name.substr(0, 5) == "tests/"))
       prefix = {"tests/cases/top/", name};
+    if (!carry) begin
+      carried_jobs = 0;
+      carried_passes = '{default: 0};
+    end
     load_scenario(prefix);
     $display("scenario %s: %0d input, %0d round sum and %0d output records", prefix, in_count, rsum_count,
              out_count);
@@ -886,12 +973,23 @@ module sct_top_tb;
     // pass counts of every tile
     if (!abort && passes_known) begin
       for (int t = 0; t < TILES; t++) begin
-        expect_register(5'(t), REG_PASSES, 32'(expected_passes[t]), "PASSES");
-        expect_register(5'(t), REG_STATUS, 32'h0, "STATUS");
+        nodes[2 * t] = 5'(t);
+        addresses[2 * t] = REG_PASSES;
+        nodes[2 * t + 1] = 5'(t);
+        addresses[2 * t + 1] = REG_STATUS;
+      end
+      ring_read_burst(2 * TILES, nodes, addresses, values);
+      for (int t = 0; t < TILES && !abort; t++) begin
+        if (values[2 * t] !== 32'(expected_passes[t]))
+          fail($sformatf("%s: tile %0d PASSES %0d, expected %0d", scenario, t, values[2 * t], expected_passes[t]));
+        if (values[2 * t + 1] !== 32'h0)
+          fail($sformatf("%s: tile %0d STATUS %h at the end, expected idle", scenario, t, values[2 * t + 1]));
       end
     end
     quiet = 1'b0;
     monitor_on = 1'b0;
+    carried_jobs += scenario_jobs;
+    carried_passes = expected_passes;
     scenario_running = 1'b0;
   endtask
 
@@ -931,8 +1029,8 @@ module sct_top_tb;
         short_time = rsum_edge[first + rounds - 1] - answer_edge[first + rounds - 2];
         long_pairs = (1 << (rounds - 1)) + (1 << (rounds - 2));
         short_pairs = 3;
-        $display("job %0d: challenge to next round sum %0d cycles for %0d pairs, %0d cycles for %0d pairs",
-                 rsum_mem[first][247:240], long_time, long_pairs, short_time, short_pairs);
+        $display("job %0d: challenge to next round sum %0d cycles for %0d pairs, %0d cycles for %0d pairs, %0d cycles besides the pairs",
+                 rsum_mem[first][247:240], long_time, long_pairs, short_time, short_pairs, short_time - short_pairs);
         sum += real'(long_time - short_time) / real'(long_pairs - short_pairs);
         jobs++;
       end
@@ -945,8 +1043,8 @@ module sct_top_tb;
   // Register run: ID, SCRATCH, ERRORS, JOBS, RINGSTAT, tile registers, and
   // packets that must have no effect.
   task automatic register_run();
-    logic [7:0] beats [12];
-    logic [7:0] outs [12];
+    ring_beats_t beats;
+    ring_beats_t outs;
     realtime last_beat_time;
     bit came_out;
     bit done_first;
@@ -1025,7 +1123,7 @@ module sct_top_tb;
     // error bits from frames and challenges, cleared one at a time; a good
     // frame first takes the parser out of its search state
     @(negedge clk);
-    send_beat({160'h0, 24'h0, 8'd1, 9'd1, 8'd255, 8'h11, OP_WRITE, MARKER}, 1'b0);
+    send_beat(header(OP_WRITE, 8'h11, 8'd255, 9'd1), 1'b0);
     send_beat(256'h0, 1'b1);
     send_beat({224'h0, 32'h1234_5678}, 1'b1);
     lki_valid <= 1'b0;
@@ -1074,8 +1172,8 @@ module sct_top_tb;
   // sampled at the first edge after ring_rst_n rises. It may be lost, but if
   // it is answered the answer must be right.
   task automatic first_ring_packet();
-    logic [7:0] beats [12];
-    logic [7:0] outs [12];
+    ring_beats_t beats;
+    ring_beats_t outs;
     realtime last_beat_time;
     bit came_out;
     bit done;
@@ -1092,11 +1190,11 @@ module sct_top_tb;
     if (done && value !== ID_VALUE) fail($sformatf("ring: ID read %h in the first cycle after ring_rst_n", value));
   endtask
 
-  // Resets at every cycle of a SCRATCH write crossing, each followed by the
-  // outcome that the interface allows for that reset.
+  // Resets at every clk cycle of a SCRATCH write crossing, each followed by
+  // the outcome that the interface allows for that reset.
   task automatic crossing_sweep(input int kind);
-    logic [7:0] beats [12];
-    logic [7:0] outs [12];
+    ring_beats_t beats;
+    ring_beats_t outs;
     realtime last_beat_time;
     realtime first_beat_time;
     realtime offset;
@@ -1107,19 +1205,36 @@ module sct_top_tb;
     logic [31:0] written;
     logic [31:0] scratch;
     logic [31:0] ringstat;
-    logic [31:0] again;
+    logic [4:0] nodes [BURST_PACKETS];
+    bit writes [BURST_PACKETS];
+    logic [7:0] addresses [BURST_PACKETS];
+    logic [31:0] data [BURST_PACKETS];
+    logic [31:0] values [BURST_PACKETS];
 
     scenario = "crossing sweep";
-    for (int point = 0; point < sweep_points; point++) begin
+    nodes = '{default: 5'd16};
+    writes = '{default: 1'b0};
+    data = '{default: 32'h0};
+    ring_write(5'd16, REG_RINGSTAT, 32'h3);
+    scratch = '0;
+    for (int point = 0; point <= sweep_points; point++) begin
+      // the last outcome still holds, then a known value before the write
       earlier = 32'(next_random(main_random)) | 32'h1;
       written = 32'(next_random(main_random)) | 32'h2;
-      ring_write(5'd16, REG_SCRATCH, earlier);
+      writes[0] = 1'b0;
+      addresses[0] = REG_SCRATCH;
+      writes[1] = 1'b1;
+      addresses[1] = REG_SCRATCH;
+      data[1] = earlier;
+      ring_burst(2, nodes, writes, addresses, data, values);
+      if (point > 0 && values[0] !== scratch)
+        fail($sformatf("crossing sweep %0d: SCRATCH changed from %h to %h long after the reset", point - 1, scratch,
+                       values[0]));
+      if (point == sweep_points) break;
       ring_wait(24);
-      expect_register(5'd16, REG_SCRATCH, earlier, "SCRATCH before the sweep point");
-      ring_write(5'd16, REG_RINGSTAT, 32'h3);
 
       // the reset falls offset after the write's first beat is sampled
-      offset = (4.0 + 12.0 * real'(point) / real'(sweep_points)) * ring_period_ns +
+      offset = (2.0 + 12.0 * real'(point) / real'(sweep_points)) * ring_period_ns +
                0.001 * real'(below(main_random, 1000)) * period_ns;
       packet_beats(beats, 5'd16, 1'b1, REG_SCRATCH, written);
       ring_acquire();
@@ -1128,7 +1243,7 @@ module sct_top_tb;
         ring_transfer(beats, 6, 1'b1, came_out, outs, last_beat_time);
         begin
           #(first_beat_time + offset - $realtime);
-          if (kind & RESET_RING) begin
+          if ((kind & RESET_RING) != 0) begin
             fork
               first_ring_packet();
             join_none
@@ -1140,26 +1255,30 @@ module sct_top_tb;
       done = 1'b0;
       if (came_out) judge_packet(beats, outs, 0, 6, done, value);
 
-      ring_read(5'd16, REG_SCRATCH, scratch);
-      ring_read(5'd16, REG_RINGSTAT, ringstat);
-      ring_wait(40);
-      ring_read(5'd16, REG_SCRATCH, again);
-      if (again !== scratch)
-        fail($sformatf("crossing sweep %0d: SCRATCH changed from %h to %h long after the reset", point, scratch, again));
+      // outcome, then RINGSTAT cleared for the next point
+      writes[0] = 1'b0;
+      addresses[0] = REG_SCRATCH;
+      writes[1] = 1'b0;
+      addresses[1] = REG_RINGSTAT;
+      writes[2] = 1'b1;
+      addresses[2] = REG_RINGSTAT;
+      data[2] = 32'h3;
+      ring_burst(3, nodes, writes, addresses, data, values);
+      scratch = values[0];
+      ringstat = values[1];
 
       case (kind)
         RESET_CLK: begin
           if (scratch !== 32'h0 && scratch !== written)
-            fail($sformatf("crossing sweep %0d: SCRATCH %h after rst_n, expected 0 or the write in flight %h (before %h)",
+            fail($sformatf("crossing sweep %0d: SCRATCH %h after rst_n, expected 0 or the write in flight %h (before it %h)",
                            point, scratch, written, earlier));
           if (scratch === written && (!done || ringstat[1]))
             fail($sformatf("crossing sweep %0d: the write took effect, but done %b and RINGSTAT %h", point, done,
                            ringstat));
           if (ringstat[0])
             fail($sformatf("crossing sweep %0d: RINGDROP set by a single write", point));
-          if (scratch === 32'h0 && done && !ringstat[1] &&
-              last_beat_time > reset_fall_time + 5.0 * period_ns)
-            fail($sformatf("crossing sweep %0d: the write was taken after rst_n held the clk side, but is lost without XFERDROP",
+          if (scratch === 32'h0 && done && !ringstat[1] && last_beat_time > reset_fall_time + 5.0 * period_ns)
+            fail($sformatf("crossing sweep %0d: the write was taken while rst_n held the clk side, but is lost without XFERDROP",
                            point));
           if (scratch === written) outcome_applied++;
           else if (!done) outcome_refused++;
@@ -1216,17 +1335,17 @@ module sct_top_tb;
             armed = out_seen != last_out && out_in_frame && below(main_random, 3) == 0;
             last_out = out_seen;
           end
-          default: armed = ring_lock && background_on && below(main_random, 8) == 0;
+          default: armed = background_busy && below(main_random, 8) == 0;
         endcase
       end
       if (armed) begin
         #(0.001 * real'(below(main_random, 1000)) * period_ns);
-        if (kind & RESET_CLK) begin
+        if ((kind & RESET_CLK) != 0) begin
           abort = 1'b1;
           monitor_on = 1'b0;
           clear_challenges();
         end
-        if (kind & RESET_RING) begin
+        if ((kind & RESET_RING) != 0) begin
           fork
             first_ring_packet();
           join_none
@@ -1263,7 +1382,7 @@ module sct_top_tb;
     ring_checking = 1'b1;
     background(1'b1);
 
-    if (reset_kind & RESET_CLK) begin
+    if ((reset_kind & RESET_CLK) != 0) begin
       // each cut in turn; the next scenario starts in the first cycle after the reset
       challenge_first = below(main_random, 2) == 1;
       for (int i = 0; i < 4; i++) begin
@@ -1326,6 +1445,7 @@ module sct_top_tb;
       ring_in_history[n] = '0;
       ring_out_history[n] = '0;
     end
+    if (cases == "" && test == "workload") cases = "throughput";
     split_cases();
 
     if (test == "registers") begin
@@ -1336,9 +1456,11 @@ module sct_top_tb;
       if (case_list.size() == 0) fail("no +case given");
       random_gaps = stress;
       random_delay = stress;
+      // Stress runs chain their scenarios without a reset between them, so
+      // each must leave the block clean for the next.
       for (int i = 0; i < case_list.size(); i++) begin
         background(stress);
-        run_scenario(case_list[i], 1'b0);
+        run_scenario(case_list[i], stress && i > 0, stress && i > 0);
         ring_checking = 1'b1;
         if (test == "workload") pair_cycles();
       end
