@@ -84,7 +84,8 @@
   "spec": "doc/specification.rst",
   "model": "model/block.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "sct_tile"
   ],
   "platform": "asap7",
   "flow": {
