@@ -92,9 +92,18 @@ module sct_tile
   logic [ENTRIES-1:0] pending_set;
   logic [ENTRIES-1:0] pending_clear;
 
+  // Reset distribution register. The top's reset registers sit at the spine,
+  // so the tile takes rst_n through one flop of its own to keep the fan-out to
+  // every flip-flop inside one tile cycle.
+  logic core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   sct_tile_control u_control (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .cmd_valid        (cmd_valid),
     .cmd_op           (cmd_op),
     .cmd_pairs        (cmd_pairs),
@@ -123,7 +132,7 @@ module sct_tile
 
   sct_tile_load u_load (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .load_accept  (load_accept),
     .load_active  (load_active),
@@ -153,7 +162,7 @@ module sct_tile
 
   sct_tile_regfile u_regfile (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (core_rst_n),
     .scan_en      (scan_en),
     .read_a0_slot (read_a0_slot),
     .read_a1_slot (read_a1_slot),
@@ -177,7 +186,7 @@ module sct_tile
 
   sct_tile_datapath u_datapath (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (core_rst_n),
     .scan_en          (scan_en),
     .fold             (fold),
     .advance          (advance),
@@ -213,7 +222,7 @@ module sct_tile
     .WIDTH (19)
   ) u_status_crossing (
     .src_clk     (clk),
-    .src_rst_n   (rst_n),
+    .src_rst_n   (core_rst_n),
     .src_valid   (1'b1),
     .src_data    ({passes, status_state}),
     .src_busy    (),
@@ -244,7 +253,7 @@ module sct_tile
   assign pending_clear = fold_write ? ENTRIES'(1) << write_slot : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!core_rst_n) begin
       pending <= '0;
     end else begin
       pending <= (pending | pending_set) & ~pending_clear;
@@ -252,10 +261,10 @@ module sct_tile
   end
 
   always @(posedge clk) begin
-    if (rst_n && fold && advance) begin
+    if (core_rst_n && fold && advance) begin
       assert (!pending[read_a0_slot] && !pending[read_a1_slot]);
     end
-    if (rst_n && fold_write) begin
+    if (core_rst_n && fold_write) begin
       assert (pending[write_slot]);
     end
   end
