@@ -279,8 +279,10 @@ The block has two job slots. A RUN takes a free slot and holds it until the
 last beat of its MERGED frame has been accepted on ``lko_``. While a slot is
 held, a WRITE that overlaps its range is dropped with ``CONFLICT``. Ranges of
 two jobs may overlap each other. Jobs run one at a time, in the order of their
-RUN headers, and a job starts loading only after the previous job's merge
-words are written. WRITE and READ frames go on while a job waits or runs.
+RUN headers. A queued job starts loading as soon as the previous job's merge
+words are written, whether or not that job's MERGED frame has been accepted,
+and its own merge words are written only after the previous MERGED frame has
+been accepted. WRITE and READ frames go on while a job waits or runs.
 
 A job runs as follows, with T = max(1, N / ``ENTRIES``) tiles and E = N / T
 entries per tile.
@@ -525,7 +527,8 @@ reset, ``lki_ready``, ``lko_valid`` and ``rsum_valid`` are low, and no
 challenge is taken. A frame cut by the reset is lost, on both links.
 
 While the ``clk`` domain is in reset, and until its first fresh copy has
-crossed, ring reads of its registers return zero.
+crossed, ring reads of ERRORS, JOBS and SCRATCH return zero. The tiles'
+STATUS and PASSES keep their last copy until a fresh one crosses.
 
 ``ring_rst_n`` alone clears the ring nodes and their RINGSTAT bits. Beats that
 enter while the ring is in reset are lost, and ``ring_out_valid`` is low. A
@@ -625,7 +628,8 @@ after reset. Its states are idle, load (while load writes are pending),
 evaluation, wait and fold. A command or load word sampled in any state other
 than idle is ignored, and so is a challenge sampled in any state other than
 wait. A command and a load word sampled at the same edge in the idle state:
-the command is taken and the load word is ignored.
+the command is taken and the load word is ignored. A command with
+``cmd_op`` 2 or 3 is ignored and does not block a load word at the same edge.
 
 LOAD, ``ld_valid`` sampled at edge k. Lane i (i below 2^``ld_lanes``) is
 written to slot ``ld_slot`` + i of the table, lanes 2i and 2i + 1 at edge

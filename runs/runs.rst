@@ -1,0 +1,89 @@
+Runs
+====
+
+One row per run of the flow that reached a stage and told us something. WNS,
+TNS and hold are in ps at the stage's own timing (placement: estimated
+parasitics, ideal clocks, SS for setup and FF for hold). Overflow is global
+placement's final overflow. Cells and area exclude fill and taps. Records of
+the runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
+   * - synth-1
+     - sct_tile
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26,400
+     - 3,350
+     - :doc:`tile_synthesis`
+   * - place-1
+     - sct_tile
+     - 3_3 (failed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`tile_placement`
+   * - place-2
+     - sct_tile
+     - 3_5 (failed, DPL-0008)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`tile_placement`
+   * - place-3
+     - sct_tile
+     - global placement
+     - -2081
+     - -2081
+     - +2.4
+     - < 0.1
+     - -
+     - 25,750
+     - 3,539
+     - :doc:`tile_placement`
+   * - place-4
+     - sct_tile
+     - global placement
+     - -24.3
+     - -1266
+     - +2.4
+     - < 0.1
+     - -
+     - 25,744
+     - 3,538
+     - :doc:`tile_placement`
+   * - synth-1
+     - sct_top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 31,107 own
+     - 6,830 own
+     - :doc:`top_synthesis`
