@@ -69,12 +69,12 @@
     "plusargs": [
       "+test=workload +case=throughput",
       "+case=sizes",
-      "+case=queued",
+      "+case=queued,slot_order,mixed",
       "+case=chip_t1,chip_t2,chip_t4,chip_t16",
       "+case=err_header,err_opcode,err_size,err_range,err_length",
       "+case=err_conflict,err_overflow,err_challenge,err_noncanon,search",
       "+test=stress +case=sizes,queued,chip_t4 +seed=1",
-      "+test=stress +case=throughput,err_overflow,err_conflict,chip_t16 +seed=2",
+      "+test=stress +case=throughput,err_overflow,throughput,err_conflict,throughput,chip_t16 +seed=2",
       "+test=reset +reset=clk +seed=3",
       "+test=reset +reset=ring +seed=4",
       "+test=reset +reset=both +seed=5",

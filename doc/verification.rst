@@ -103,6 +103,11 @@ the first or last edge of a state. A load word writes lanes 0 to
 2^lanes - 1, and the lanes above them carry random canonical values that the
 tile must not write.
 
+Every run except ``workload`` also drives a load word of its own at the edge of
+about half of the commands that the tile takes, which the tile must ignore. It
+writes eight random lanes from slot 0 of a random table, so an EVAL that took it
+would read the new slots 0 and 1 as pair 0 and show another result.
+
 Check records
 ~~~~~~~~~~~~~
 
@@ -354,12 +359,21 @@ waits for such a late answer.
      - One job at a time with N from 2 to 512 and G from 1 to 8,
        unused lanes filled with non-canonical values that must not set
        ``NONCANON``, challenges 0, 1 and p - 1 among random ones, and a READ
-       of the merged words after each job.
+       of the merged words after each job. Two jobs fill the whole buffer
+       (N = 256 with G = 2, N = 512 with G = 4), so that every tile also loads
+       words of fewer than eight lanes.
    * - ``queued``
      - Two RUNs queued back to back, the second on the first one's range so
        that it loads the merged words, with a challenge carrying the queued
        job's tag. A full 16-tile job followed by jobs with T = 2 and T = 1.
        WRITE and READ frames while a job waits for its challenge.
+   * - ``slot_order``
+     - Three jobs, of which the third takes slot 0 after the first has left
+       while the second still holds slot 1 and waits for a late answer.
+       ``lko_ready`` is then held low until every round sum of the third job
+       has been seen, so it must start as soon as the second job's merge words
+       are written although that job's MERGED frame is held. A fourth RUN
+       meanwhile finds both slots held and sets ``OVERFLOW``.
    * - ``chip_t1``, ``chip_t2``, ``chip_t4``, ``chip_t16``
      - A local job with T = 1, 2, 4 or 16, then a chip-level RUN on the
        merged tables of several blocks (this block's and model results for
@@ -426,12 +440,18 @@ Testbench plan
      - ``tb/sct_tile_tb.sv`` on the tile vectors. Values and exact edges of
        ``ps_e0`` and ``ps_e2`` for N = 2 to 32 per tile, every M from 1 to 16,
        loads of 1, 2, 4 and 8 lanes, inputs at the earliest edge that the
-       interface allows, inputs that must be ignored, and the
-       ``pair_cycles`` figure.
-   * - top, one run a scenario
-     - ``tb/sct_top_tb.sv`` on each scenario in ``scenarios.txt``. Round
-       sums, output frames and error bits bit for bit, the ``lko_`` hold
-       rule, and the ``pair_cycles`` figure in ``throughput``.
+       interface allows, inputs that must be ignored (a load word beside a
+       command among them), and the ``pair_cycles`` figure.
+   * - top
+     - ``tb/sct_top_tb.sv`` on every scenario in ``scenarios.txt``, several
+       short scenarios to a run, each from a reset. Round sums, output frames
+       and error bits bit for bit, the ``lko_`` hold rule, and the
+       ``pair_cycles`` figure in ``throughput``. Two stress runs chain
+       scenarios without a reset, with random gaps between beats, a random
+       ``lko_ready`` where the vectors hold it high, longer answer delays and
+       ring traffic beside them. One of them runs ``throughput`` three times,
+       so that every tile has counted more than 128 passes when its PASSES
+       register is read.
 
 Resets, ring traffic and the latency budgets are not in the vector files. The
 testbenches drive them on their own, from the interface description: each

@@ -3,7 +3,8 @@
 from random import Random
 
 from . import frames, sumcheck
-from .block import (Block, Answer, READY_LOW, READY_HIGH, READY_RANDOM, FREEZE_DELAY)
+from .block import (Block, Answer, Record, READY_LOW, READY_HIGH, READY_RANDOM, FREEZE_DELAY, IN_READY,
+                    IN_SYNC, ScenarioError)
 from .field import P
 from .frames import Header, OP_WRITE, OP_READ, OP_RUN, MARKER
 
@@ -94,6 +95,30 @@ class Scenario:
         self.scratch = (address, length)
         self.write(address, [self.rng.getrandbits(256) for _ in range(length)])
 
+    # held output
+
+    def hold_output(self):
+        """Hold lko_ready low while jobs are pending.
+
+        The model only allows this when every pending job certainly has not
+        written its merge words yet, that is, from a freeze on the oldest one.
+        None of their MERGED frames can then have started, so each job keeps its
+        slot until lko_ready rises again.
+        """
+        block = self.block
+        if block.reads or not all(block._job_unmerged(job) for job in block.jobs):
+            raise ScenarioError("lko_ready is held low only while every pending job is frozen")
+        for job in block.jobs:
+            job.blocked = True
+        block.ready_mode = READY_LOW
+        block._unfreeze()
+        block.inputs.append(Record(IN_READY, 0, False, frames.pack_lanes([READY_LOW])))
+
+    def wait_round_sums(self):
+        """Wait for every round sum so far, but only for the output beats of the last full sync."""
+        block = self.block
+        block.inputs.append(Record(IN_SYNC, 0, False, frames.pack_lanes([len(block.rsums), block.synced_beats])))
+
     def vectors(self):
         block = self.block
         block.end()
@@ -110,7 +135,7 @@ def late(rng):
 def sizes():
     s = Scenario("sizes", 101)
     jobs = [(2, 1, 0), (2, 2, 4), (4, 1, 6), (8, 4, 14), (16, 8, 18), (32, 2, 22),
-            (64, 8, 54), (128, 4, 70), (256, 8, 134), (512, 8, 128)]
+            (64, 8, 54), (128, 4, 70), (256, 8, 134), (256, 2, 0), (512, 4, 0), (512, 8, 128)]
     tag = 0x20
     for size, group, address in jobs[:-1]:
         s.load_and_run(address, size, group, tag, style="special" if size == 32 else "random")
@@ -195,6 +220,35 @@ def chip(tiles):
     s.run(base, chip_size, group, 0x61)
     s.block.sync()
     s.read(0, 2 * ((tiles + 7) // 8))
+    s.block.check()
+    return s
+
+
+def slot_order():
+    """A third job takes slot 0 while slot 1 holds the older job, whose MERGED frame is then held."""
+    s = Scenario("slot_order", 105)
+    jobs = [(0, 32, 2, 0x90), (32, 64, 8, 0x91), (64, 16, 4, 0x92)]
+    for address, size, group, _ in jobs:
+        words, _, _ = s.table_words(size, group)
+        s.write(address, words)
+
+    # the first job ends and frees slot 0 while the second waits for a late answer
+    s.run(0, 32, 2, 0x90)
+    s.run(32, 64, 8, 0x91, [late(s.rng)])
+    s.block.sync_jobs(1)
+    s.block.freeze(0, 0)
+    s.run(64, 16, 4, 0x92)
+
+    # The newer job must start once the older one has written its merge
+    # words, although the older MERGED frame cannot leave. lko_ready rises
+    # late enough for the newer job's merge to wait for that frame.
+    s.hold_output()
+    s.wait_round_sums()
+    s.run(80, 16, 4, 0x93)
+    s.block.ready(READY_HIGH, gap=100)
+    s.block.sync()
+    s.read(32, 2)
+    s.read(64, 2)
     s.block.check()
     return s
 
@@ -526,6 +580,6 @@ def search():
     return s
 
 
-SCENARIOS = [sizes, queued, lambda: chip(1), lambda: chip(2), lambda: chip(4), lambda: chip(16),
+SCENARIOS = [sizes, queued, slot_order, lambda: chip(1), lambda: chip(2), lambda: chip(4), lambda: chip(16),
              throughput, mixed, err_header, err_opcode, err_size, err_range, err_length, err_conflict,
              err_overflow, err_challenge, err_noncanon, search]

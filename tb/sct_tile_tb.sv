@@ -94,6 +94,7 @@ module sct_tile_tb;
   real ring_offset_ns = 1.37;
   bit with_clk_resets = 1'b0;
   bit ring_resets = 1'b0;
+  bit stray_loads = 1'b0;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -101,6 +102,7 @@ module sct_tile_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     with_clk_resets = (test == "reset") || (test == "ringreset");
     ring_resets = (test == "ringreset");
+    stray_loads = test != "workload";
 
     // Offset the ring clock by an odd fraction of a clk period, and in reset
     // runs stretch its period by a few ps so that its edges sweep every phase
@@ -457,6 +459,25 @@ module sct_tile_tb;
     seen_e2 = e2;
   endtask
 
+  // A load word at the edge of a command that the tile takes must be ignored.
+  // It writes eight new lanes from slot 0, which every EVAL reads as pair 0
+  // one edge after lanes 0 and 1 would land, so taking it changes the result.
+  int stray_count = 0;
+
+  task automatic drive_stray_load();
+    logic [30:0] lane;
+    ld_valid <= 1'b1;
+    ld_table <= 1'(below(main_random, 2));
+    ld_slot <= '0;
+    ld_lanes <= 2'd3;
+    for (int i = 0; i < 8; i++) begin
+      lane = 31'(next_random(main_random));
+      if (lane == MODULUS) lane = '0;
+      ld_data[31*i +: 31] <= lane;
+    end
+    stray_count++;
+  endtask
+
   // Runs one pass over the vectors. It starts at a clk falling edge and
   // releases rst_n there, so edge 0 is the next rising edge. With cut >= 0 it
   // stops after edge cut and returns with rst_n still high.
@@ -519,6 +540,7 @@ module sct_tile_tb;
           cmd_valid <= 1'b1;
           cmd_op <= record[337:336];
           cmd_pairs <= record[332:328];
+          if (stray_loads && drive_accepted[next_record] && below(main_random, 2) == 0) drive_stray_load();
         end
         if (record[346]) begin
           chl_valid <= 1'b1;
@@ -924,6 +946,8 @@ module sct_tile_tb;
     ring_stop = 1'b1;
     wait (ring_done);
     repeat (8) @(negedge clk);
+    if (stray_loads && stray_count == 0) fail("no load word was sent at the edge of a command");
+    if (stray_loads) $display("%0d load words sent at the edge of a command", stray_count);
     if (reads_checked[0] == 0 || reads_checked[1] == 0 || reads_checked[2] == 0)
       fail($sformatf("ring: too few reads judged (STATUS %0d, PASSES %0d, RINGSTAT %0d)", reads_checked[0],
                      reads_checked[1], reads_checked[2]));
