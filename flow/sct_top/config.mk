@@ -1,0 +1,73 @@
+# sct_top on OpenROAD-flow-scripts, asap7
+
+SCT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export SCT_ROOT
+export SCT_BLOCK_DIR = $(SCT_ROOT)/flow/sct_top
+export SCT_TILE_VIEWS ?= $(SCT_ROOT)/build/sct_tile/views
+
+export PLATFORM = asap7
+export DESIGN_NAME = sct_top
+export DESIGN_NICKNAME = sct_top
+export NUM_CORES ?= 8
+
+# Sources
+# The tile and the SRAM enter as black boxes from their views.
+export VERILOG_FILES = $(SCT_ROOT)/rtl/sct_pkg.sv \
+                       $(sort $(wildcard $(SCT_ROOT)/rtl/sct_top*.sv)) \
+                       $(SCT_ROOT)/rtl/sct_sram.sv \
+                       $(SCT_ROOT)/rtl/sct_mod_add.sv \
+                       $(SCT_ROOT)/rtl/sct_handshake.sv \
+                       $(SCT_ROOT)/rtl/sct_sync.sv \
+                       $(SCT_ROOT)/rtl/sct_reset_sync.sv \
+                       $(SCT_ROOT)/flow/lib/sct_clock_gate.v
+export SDC_FILE = $(SCT_BLOCK_DIR)/flow.sdc
+export SCT_FUNC_SDC = $(SCT_ROOT)/constraints/sct_top.func.sdc
+export SCT_FLOW_SDC = $(SDC_FILE)
+
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(SCT_TILE_VIEWS)/sct_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(SCT_TILE_VIEWS)/sct_tile_ss.lib
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SCT_TILE_VIEWS)/sct_tile_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SCT_TILE_VIEWS)/sct_tile_ff.lib
+export LAYER_PARASITICS_FILE = $(SCT_BLOCK_DIR)/setup.tcl
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export POST_SYNTH_TCL = $(SCT_BLOCK_DIR)/post_synth.tcl
+
+# Floorplan
+# Five slots of a tile plus a 10 um channel across, and four rows with the
+# 10 um south band and the 25 um spine (see the floorplan script).
+export DIE_AREA = 0 0 454.625 388.7
+export CORE_AREA = 1.0 1.08 453.6 387.6
+export FOOTPRINT_TCL = $(SCT_BLOCK_DIR)/floorplan.tcl
+export PDN_TCL = $(SCT_BLOCK_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY ?= 0.60
+# Timing-driven placement stops on the scan_en net, which reaches all 16
+# tiles and every scan flop of the top (RSZ-2008, wire step options empty).
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SCT_BLOCK_DIR)/scan_stitch.tcl
+export ENABLE_DPO = 0
+# Repair buffers on long wires land over the tiles, up to 41 um from the
+# nearest row, so legalisation may move them that far.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+export POST_DETAIL_PLACE_TCL = $(SCT_ROOT)/flow/lib/supply_connect.tcl
+
+export SKIP_REPORT_METRICS ?= 1
