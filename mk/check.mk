@@ -5,9 +5,9 @@
 SIGNOFF_CORES ?= 8
 CHECK_OUT := $(BUILD)/check
 
-.PHONY: check check-model check-function check-xprop check-tile-flow check-scan check-early
+.PHONY: check check-model check-function check-assertions check-xprop check-tile-flow check-scan check-early
 
-check: check-model check-function check-xprop check-tile-flow check-scan check-early
+check: check-model check-function check-assertions check-xprop check-tile-flow check-scan check-early
 	@echo "check: every landing check passed"
 
 # reference model and its vectors
@@ -20,6 +20,12 @@ check-model:
 check-function:
 	signoff run signoff/sct_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/sct_tile.function
 	signoff run signoff/sct_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/sct_top.function
+
+# both benches with the RTL's latency and hazard assertions enabled
+check-assertions:
+	scripts/bench_assert.sh sct_tile $(CHECK_OUT)/assert/sct_tile
+	scripts/bench_assert.sh sct_top $(CHECK_OUT)/assert/sct_top
+	scripts/bench_assert_selftest.sh
 
 # no unknown control output after reset, and the check fails on a bad copy
 check-xprop:

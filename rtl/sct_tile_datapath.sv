@@ -214,4 +214,20 @@ module sct_tile_datapath
     end
   end
 
+  // The accepted challenge must be in both multiplier operand registers one
+  // edge after the challenge input register takes it.
+  logic challenge_taken;
+  logic challenge_applied;
+
+  always_ff @(posedge clk) begin
+    challenge_taken <= challenge_accept && rst_n;
+    challenge_applied <= challenge_taken && rst_n;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && challenge_applied) begin
+      assert (mul0_x == challenge && mul1_x == challenge);
+    end
+  end
+
 endmodule

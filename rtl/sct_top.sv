@@ -439,4 +439,34 @@ module sct_top
   // chains 8 to 11 stay low until scan insertion
   assign scan_out = {4'b0000, scan_chain[TILES]};
 
+  // Latency checks. A challenge reaches the tiles' challenge input registers
+  // two edges after the port samples it, and a round sum leaves the port
+  // register 13 + M edges after the tiles sample EVAL, which is 7 edges after
+  // the last accumulate.
+  logic [1:0] challenge_seen;
+  logic [5:0] rsum_due;
+
+  always_ff @(posedge clk) begin
+    challenge_seen <= {challenge_seen[0], chl_valid && core_rst_n[SOUTH]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n[SPINE]) begin
+      rsum_due <= '0;
+    end else if (cmd_valid[0] && cmd_op == CMD_EVAL) begin
+      rsum_due <= 6'(cmd_pairs) + 6'd13;
+    end else if (rsum_due != '0) begin
+      rsum_due <= rsum_due - 6'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_rst_n[SOUTH] && tile_chl_valid) begin
+      assert (challenge_seen[1]);
+    end
+    if (core_rst_n[SOUTH] && rsum_due == 6'd1) begin
+      assert (rsum_fire);
+    end
+  end
+
 endmodule
