@@ -27,11 +27,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # ring_clk to clk, held still by the handshake around the capturing edge
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# rst_n and ring_rst_n also enter the synchronisers of the status crossing in
-# the other domain. Those bounds add the outside part of the port budget to
-# the one clk period allowed inside.
-# rst_n into the ring_clk synchroniser, 300 ps outside
-set_max_delay 1300 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks ring_clk]
+# ring_rst_n also enters the synchroniser of the status crossing in the clk
+# domain. The bound adds the outside part of its port budget to the one clk
+# period allowed inside. rst_n needs no such bound, because it passes the
+# tile's own reset register before it crosses.
 # ring_rst_n into the clk synchroniser, 3000 ps outside
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 

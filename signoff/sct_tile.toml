@@ -55,7 +55,7 @@ input_ns = [0.0, 0.65]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.75]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "ring_in_*"
