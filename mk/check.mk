@@ -47,6 +47,6 @@ check-scan: $(TILE_WORK)/placed.odb
 	python3 scripts/scan_shift.py $(TILE_WORK)/placed.v --chains $(TILE_RESULTS)/scan_chains.txt --out $(CHECK_OUT)/scan_selftest --self-test
 
 # constraints and taps of each level before routing
-check-early: $(TILE_WORK)/placed.odb $(TOP_WORK)/synth.v
+check-early: tile-views $(TILE_WORK)/placed.odb $(TOP_WORK)/synth.v
 	signoff run signoff/sct_tile.toml --early $(TILE_WORK)/placed.odb -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/sct_tile.early
 	signoff run signoff/sct_top.toml --early $(TOP_WORK)/synth.v -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/sct_top.early
