@@ -27,9 +27,11 @@ Plan review
      - Every clock-gate enable is forced on while ``rst_n`` is asserted, the
        valid bits run on the ungated clock, and the minimum reset length
        covers the tile pipeline.
-     - Gate-level simulation from random and all-ones start states with a
-       job in the first cycles after reset. Four-state simulation with no
-       unknown control output after reset.
+     - Four-state check ``scripts/xprop.sh`` (run by ``make check``, with
+       a self-test). Bench runs ``+test=reset`` of both benches, which
+       start a job in the first cycles after each reset. Gate-level
+       simulation from random and all-ones starts is signoff's
+       ``gatesim``, not run yet.
    * - DR-2
      - A WRITE cut by ``rst_n`` after 20 beats left beat 21 to be parsed as a
        header. Data could decode as RUN or WRITE, so the link never found
@@ -39,9 +41,8 @@ Plan review
      - ``lki_last`` and ``lko_last`` mark frame ends, headers carry a fixed
        marker, a failed header is dropped through the next last beat, and
        the parser searches for a good header after reset.
-     - Top testbench runs with a reset in mid-WRITE, a corrupt marker and an
-       unknown opcode with data beats, each followed by a good frame that
-       must complete.
+     - Top bench runs ``+case=err_header,err_opcode,...`` and
+       ``+case=...,search``, and ``+test=reset +reset=clk``.
    * - DR-3
      - A toggle handshake idled at 1 on both sides. ``rst_n`` alone cleared
        the ``clk`` side, which then saw a new request and repeated the last
@@ -50,9 +51,10 @@ Plan review
      - Four-phase handshake idling at zero. A reset of either domain clears
        both halves, and a transfer in flight is dropped and reported in
        ``XFERDROP``.
-     - Top testbench runs with each reset alone asserted in each cycle of a
-       ring register write, then an access in the first cycle after reset.
-       No write repeats, and none is lost without a report.
+     - Top bench runs ``+test=reset`` with ``+reset=clk``, ``ring`` and
+       ``both``, which sweep each reset across every cycle of a SCRATCH
+       write crossing and access the block in the first cycle after it;
+       tile bench runs ``+test=ringreset``.
    * - DR-4
      - With ``ENTRIES`` = 16, a RUN with n = 9 needed 32 tiles, the tile
        index wrapped and the round sums were wrong with no error. n = 0 had
@@ -61,8 +63,7 @@ Plan review
      - The header check rejects n outside 1 to log2(16 x ``ENTRIES``) and
        g > n with ``SIZE``, and a table that runs past the buffer with
        ``RANGE``.
-     - Top testbench error runs with n = 0, n = 10 and a table that ends
-       past word 255.
+     - Top bench run ``+case=err_size`` and ``err_range``.
    * - DR-5
      - A merge with T = 2 filled only part of a word. The SRAM has no write
        mask, so a peer block's merged table could not go into the rest of
@@ -71,8 +72,7 @@ Plan review
      - A table in the buffer uses the first G lanes of each word, with G
        from the RUN header. A merged table with T < 8 sits in lanes 0 to
        T - 1 of one word.
-     - Chip-level RUNs on the merged tables of several blocks with T = 1, 2,
-       4 and 16, compared with the reference model.
+     - Top bench run ``+case=chip_t1,chip_t2,chip_t4,chip_t16``.
    * - DR-6
      - A RUN with N = 16 (T = 1) sent four words to tile 0 on consecutive
        cycles, while a tile writes one word in four cycles. Entries were
@@ -80,7 +80,7 @@ Plan review
      - high
      - A tile takes at most one word every four cycles. The loader streams
        one word a cycle only when four or more tiles are loading.
-     - Top testbench RUNs with N = 2, 8, 16, 32, 64 and 512.
+     - Top bench run ``+case=sizes``.
    * - DR-7
      - After a full job the gated tiles kept non-zero accumulators. A next
        job with T = 2 added 14 stale ``ps_`` values to its round sums. The
@@ -89,8 +89,7 @@ Plan review
      - The top masks the tree inputs by the active set, and by a one-hot
        select for the merge. The tile has a ``ps_`` multiplexer for slot 0,
        and its accumulators clear at each evaluation pass.
-     - A full job followed by a job with T = 2 and one with T = 1, compared
-       with the reference model.
+     - Top bench run ``+case=queued,slot_order,mixed``.
    * - DR-8
      - In the last round each tile folds one pair, whose write lands at t7.
        A merge issued right after read the unfolded slot 0, so the final
@@ -98,8 +97,9 @@ Plan review
      - high
      - The sequencer starts an evaluation pass or the merge only after the
        fold's last write-back has landed.
-     - Every testbench job checks its MERGED frame bit-exactly. An RTL
-       assertion holds that no slot is read while its write is in flight.
+     - Every top bench job checks its MERGED frame bit-exactly. RTL
+       assertions in ``sct_tile`` hold that no slot is read while its
+       fold write is pending (``make check-assertions``).
    * - DR-9
      - With two RUNs queued, the controller could not tell the second job's
        round sums from those of a chip-level job, and a challenge meant for
@@ -108,8 +108,8 @@ Plan review
      - ``rsum_`` carries the tag and round number and ``chl_`` carries the
        tag. A challenge with another tag is dropped with ``CHALLENGE``. RUNs
        run in arrival order.
-     - Top testbench run with two queued RUNs and a challenge with a wrong
-       tag.
+     - Top bench runs ``+case=queued,...`` and
+       ``+case=...,err_challenge,...``.
    * - DR-10
      - The plan counted port, spine root, spine tap and tile challenge
        register as the 4 stages, but c reaches the multipliers through the
@@ -118,8 +118,11 @@ Plan review
      - The spine tap is removed. The root drives every tile's challenge
        input register directly, so the stages are port, root, tile input
        and operand register.
-     - Tile testbench timing of fold results against the challenge edge.
-       Signed-off timing of the root-to-tile paths.
+     - RTL assertions of the challenge path (port to tile input in two
+       edges, tile input to multiplier operand in one), run with both
+       benches by ``make check-assertions``; the tile bench's fold
+       timing. Signed-off timing of the root-to-tile paths is not run
+       yet.
    * - DR-11
      - The top's skew budget was taken at the tile clock pins, so the tile's
        own insertion delay (about 85 to 150 ps) became skew between top and
@@ -130,7 +133,7 @@ Plan review
        insertion delay from the tile's views, and skew is measured flop to
        flop in a flat run.
      - Flat timing of the whole block in both modes at SS and FF, and its
-       skew report.
+       skew report. Not run yet, because the top is not routed.
    * - DR-12
      - With point feeds at the bumps the top's drop reached about 1.7 to
        2.2%, above a 2% share, while the tile used about 0.2% of its 1%. The
@@ -142,7 +145,7 @@ Plan review
        20 um apart over the tiles, and the tile is fed only at the via-stack
        points.
      - Sign-off IR analysis at both levels with those sources, and the
-       project script that adds the two drops.
+       project script that adds the two drops. Not run yet.
    * - DR-13
      - The top's 12 scan ports put about 6,900 flip-flops on each
        tile-threaded chain and about 1,000 on each of the top's own four,
@@ -151,15 +154,17 @@ Plan review
      - No change. The requirement is read as each level's own chains. The
        specification states the shift time (about 69 us a load), and
        splitting by tile is left to chip-level compression.
-     - Scan shift simulation through every chain of the final netlists,
-       with each chain's length reported.
+     - ``scripts/scan_shift.py`` on the placed tile: eight chains of 439
+       and 434 flip-flops shift. The final netlists of both levels are
+       not built yet.
    * - DR-14
      - The 30 tree adders alone are about 10,500 cells, so the top's own
        logic is likely nearer 20,000 cells than 13,000.
      - low
      - No change now. The top's cells are counted at the first synthesis,
        and the planned size is corrected if needed.
-     - The first synthesis report of the top.
+     - The first synthesis of the top: 31,107 cells of its own logic,
+       above both figures (``runs/top_synthesis.rst``).
 
 Later cases
 -----------
@@ -184,8 +189,9 @@ These cases were worked through against the design after the fixes above.
      - Fixed. After its evaluation pass the tile reads fold pairs 0 and 1
        ahead and stops its datapath clock. The accepted challenge opens the
        tile's gates locally for the next edge, so no command is needed.
-     - Tile testbench timing of fold results. The top testbench's
-       ``pair_cycles`` run.
+     - Tile bench fold timing, the challenge assertions (``make
+       check-assertions``), and the top bench's workload run, which
+       prints ``FIGURE pair_cycles 1.000``.
    * - R2-2
      - Merge writes and link writes could overwrite the tables of jobs that
        had not run yet.
@@ -193,7 +199,7 @@ These cases were worked through against the design after the fixes above.
      - Fixed. The merge is written into the job's own range. A job holds its
        range from its RUN header until its MERGED frame has been sent, and an
        overlapping WRITE is dropped with ``CONFLICT``.
-     - Top testbench error run with a WRITE into a held range.
+     - Top bench run ``+case=err_conflict,...``.
    * - R2-3
      - Two blocks whose links feed each other could deadlock, because the
        link input waited for the link output.
@@ -201,7 +207,9 @@ These cases were worked through against the design after the fixes above.
      - Fixed. The input side never waits for ``lko_ready``. READ requests
        queue up to four deep and RUN headers take one of two job slots. A
        header that finds its queue full is dropped with ``OVERFLOW``.
-     - Top testbench run with ``lko_ready`` held low while READs arrive.
+     - Top bench runs ``+case=...,err_overflow,...`` and
+       ``+case=queued,slot_order,mixed``, which hold ``lko_ready`` low
+       while READs and RUNs arrive.
    * - R2-4
      - The clock insertion delay was said to be missing from the round-sum
        output budget.
@@ -211,7 +219,8 @@ These cases were worked through against the design after the fixes above.
        cancels out of the 550 ps budget. The chip's clock latency to the
        block is for chip integration to balance, as stated in Markdorf-SCT
        integration notes (Clocks).
-     - Sign-off timing of the ``rsum_`` ports after clock tree synthesis.
+     - Sign-off timing of the ``rsum_`` ports after the top's clock tree,
+       not run yet.
    * - R2-5
      - A core reset could change handshake data while the ring domain was
        still capturing it.
@@ -219,5 +228,6 @@ These cases were worked through against the design after the fixes above.
      - Fixed. The data registers of a crossing are not reset and are loaded
        only when a request starts, and no new request starts until both
        halves are back at zero. A reset can only drop the transfer.
-     - Top testbench runs with each reset asserted in each cycle of a ring
-       register write crossing.
+     - Top bench runs ``+test=reset`` (``clk``, ``ring``, ``both``),
+       which assert each reset in each cycle of a SCRATCH write crossing
+       and check that no write repeats or is lost without ``XFERDROP``.
