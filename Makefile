@@ -124,7 +124,8 @@ TOP_RTL := rtl/sct_pkg.sv $(wildcard rtl/sct_top*.sv) rtl/sct_sram.sv rtl/sct_mo
 TOP_SETUP := $(TOP_WORK)/settings/synth.mk flow/sct_top/setup.tcl flow/sct_top/flow.sdc constraints/sct_top.func.sdc
 TOP_SYNTH_HOOKS := flow/sct_top/post_synth.tcl flow/lib/scan.tcl flow/lib/vt.tcl
 TOP_FLOORPLAN_HOOKS := flow/sct_top/floorplan.tcl flow/sct_top/pdn.tcl flow/lib/pins.tcl flow/lib/regions.tcl
-TOP_PLACE_HOOKS := flow/sct_top/scan_stitch.tcl flow/lib/scan.tcl flow/lib/supply_connect.tcl
+TOP_PLACE_HOOKS := flow/sct_top/scan_stitch.tcl flow/lib/scan.tcl flow/lib/supply_connect.tcl \
+                   flow/sct_top/pre_detail_place.tcl
 
 .PHONY: top-synth top-floorplan top-place
 top-synth: $(TOP_WORK)/synth.v

@@ -57,21 +57,14 @@ set_load 5 [all_outputs]
 # the top balances its tree to the tile's flip-flops, so the two levels share
 # one clock edge.
 #
-# cmd_, ld_, chl_ and scan_in come from registers on the spine (the
-# sequencer, the load distribution and the challenge root) and end on the
-# tile's boundary registers. The longest route runs from the spine centre to
+# cmd_, ld_, chl_, rst_n and scan_in come from registers on the spine (the
+# sequencer, the load distribution, the challenge root and the reset
+# distribution) and end on the tile's boundary registers. rst_n, too, passes
+# one register of the tile before it fans out. The longest route runs from the spine centre to
 # a corner tile, about 330 um with a fanout of 16 tiles. Of the 1000 ps
 # period:
 #   top share  650 ps  clock to output, buffered wire and the fanout tree
 #   tile share 320 ps  input buffer and wire to the boundary register, setup
-#   uncertainty 30 ps
-#
-# rst_n comes from the reset distribution's own register for this tile,
-# which sits on the spine beside the tile's pins, and inside the tile it
-# opens every clock gate:
-#   top share  300 ps  clock to output and about 100 um of wire
-#   tile share 670 ps  fanout to the 71 clock-gate enables and the
-#                      synchronous resets, clock-gate setup
 #   uncertainty 30 ps
 #
 # ps_e0 and ps_e2 leave tile registers placed along the pin edge and end at
@@ -102,11 +95,9 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 set core_clock [at_mean_arrival clk]
-set spine_inputs [get_ports {cmd_* ld_* chl_* scan_in*}]
+set spine_inputs [get_ports {rst_n cmd_* ld_* chl_* scan_in*}]
 set_input_delay {*}$core_clock -max 650 $spine_inputs
 set_input_delay {*}$core_clock -min 0 $spine_inputs
-set_input_delay {*}$core_clock -max 300 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
 set_output_delay {*}$core_clock -max 750 [get_ports ps_*]
 set_output_delay {*}$core_clock -min 0 [get_ports ps_*]
 set_output_delay {*}$core_clock -max 500 [get_ports scan_out*]

@@ -40,7 +40,7 @@ input_ns = [0.0, 0.65]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "ps_*"

@@ -65,9 +65,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SCT_BLOCK_DIR)/scan_stitch.tcl
 export ENABLE_DPO = 0
-# Repair buffers on long wires land over the tiles, up to 41 um from the
-# nearest row, so legalisation may move them that far.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+export PRE_DETAIL_PLACE_TCL = $(SCT_BLOCK_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCT_ROOT)/flow/lib/supply_connect.tcl
 
 export SKIP_REPORT_METRICS ?= 1
