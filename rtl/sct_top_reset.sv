@@ -27,8 +27,23 @@ module sct_top_reset
 
   always_ff @(posedge clk) begin
     core_root_n <= core_sync_n;
-    core_rst_n <= {CORE_COPIES{core_root_n}};
-    tile_rst_n <= {TILES{core_root_n}};
+  end
+
+  // Every region and every tile gets a reset flop of its own, placed beside
+  // it. The copies carry keep so that synthesis does not merge them back into
+  // one flop that drives the whole die.
+  for (genvar i = 0; i < CORE_COPIES; i++) begin : g_core_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      core_rst_n[i] <= core_root_n;
+    end
+  end
+
+  for (genvar i = 0; i < TILES; i++) begin : g_tile_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      tile_rst_n[i] <= core_root_n;
+    end
   end
 
   // ring domain
@@ -44,7 +59,13 @@ module sct_top_reset
   always_ff @(posedge ring_clk) begin
     ring_root_n <= ring_sync_n;
     node_ring_rst_n <= ring_root_n;
-    tile_ring_rst_n <= {TILES{ring_root_n}};
+  end
+
+  for (genvar i = 0; i < TILES; i++) begin : g_tile_ring_copy
+    (* keep *)
+    always_ff @(posedge ring_clk) begin
+      tile_ring_rst_n[i] <= ring_root_n;
+    end
   end
 
 endmodule

@@ -175,7 +175,8 @@ proc without {insts excluded} {
 }
 
 set spine_cells [without [instances_under {sequencer/ challenge/ tree/ loader/ merge/}] $south_band]
-set west_cells [without [instances_under {link_in/ link_out/ buffer/ job_slots/}] $south_band]
+set link_cells [without [instances_under {link_in/ link_out/}] $south_band]
+set west_cells [without [instances_under {buffer/ job_slots/}] $south_band]
 set status_cells [without [instances_under {ring_node/}] $south_band]
 
 set core_x0 [um [$core xMin]]
@@ -185,6 +186,15 @@ set core_x1 [um [$core xMax]]
 # port registers stay by their pins anyway.
 create_group_region south_band INCLUSIVE [list $core_x0 [um [$core yMin]] $core_x1 $band] $south_band
 create_group_region spine INCLUSIVE [list $core_x0 $spine_y0 $core_x1 $spine_y1] $spine_cells
-create_group_region west INCLUSIVE [list $core_x0 [um [$core yMin]] [column_x 1 $channel $pitch] $spine_y0] $west_cells
+# The global placer takes a region as its bounding box and does not see the
+# SRAMs inside it as obstacles (3,144 cells over the four slices in the first
+# top placement). So the link registers get the strip west of the SRAM
+# column, the buffer controller and job slots the slot east of it, and no
+# region covers the column.
+set sram_width [um [[[dict get $slices 0] getMaster] getWidth]]
+create_group_region link INCLUSIVE \
+  [list $core_x0 [um [$core yMin]] [expr {$sram_x - 2.0}] $spine_y0] $link_cells
+create_group_region west INCLUSIVE \
+  [list [expr {$sram_x + $sram_width + 2.0}] [um [$core yMin]] [column_x 1 $channel $pitch] $spine_y0] $west_cells
 create_group_region status INCLUSIVE \
   [list [expr {[column_x 4 $channel $pitch] - $channel / 2}] $spine_y1 $core_x1 $keepout_y0] $status_cells

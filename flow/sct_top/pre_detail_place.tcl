@@ -7,6 +7,21 @@
 # starts in the channel beside the macro and only moves a few sites.
 
 set block [ord::get_db_block]
+
+# Placement regions end with global placement
+# The legaliser keeps every cell outside a group out of all regions, and the
+# regions cover the spine, the south band and the west and status slots, so
+# repair buffers of top-level nets would have only the channels left.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  utl::info FLW 921 "Releasing group [$group getName] ([llength [$group getInsts]] cells)"
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# Cells on the macros
 set halo [ord::microns_to_dbu 2.2]
 set core [$block getCoreArea]
 
