@@ -125,7 +125,7 @@ TOP_SETUP := $(TOP_WORK)/settings/synth.mk flow/sct_top/setup.tcl flow/sct_top/f
 TOP_SYNTH_HOOKS := flow/sct_top/post_synth.tcl flow/lib/scan.tcl flow/lib/vt.tcl
 TOP_FLOORPLAN_HOOKS := flow/sct_top/floorplan.tcl flow/sct_top/pdn.tcl flow/lib/pins.tcl flow/lib/regions.tcl
 TOP_PLACE_HOOKS := flow/sct_top/scan_stitch.tcl flow/lib/scan.tcl flow/lib/supply_connect.tcl \
-                   flow/sct_top/pre_detail_place.tcl
+                   flow/sct_top/pre_detail_place.tcl flow/sct_top/place_repair.tcl
 
 .PHONY: top-synth top-floorplan top-place
 top-synth: $(TOP_WORK)/synth.v
@@ -144,9 +144,10 @@ $(TOP_WORK)/floorplan.odb: $(TOP_WORK)/synth.v $(TOP_WORK)/settings/floorplan.mk
 
 $(TOP_WORK)/placed.odb: $(TOP_WORK)/floorplan.odb $(TOP_WORK)/settings/place.mk $(TOP_PLACE_HOOKS)
 	$(TOP_ORFS) do-place
-	cp $(TOP_RESULTS)/3_place.odb $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/place_repair.tcl RUN_LOG_NAME_STEM=place_repair \
+	  REPAIR_ODB=$(TOP_RESULTS)/3_place.odb REPAIR_SDC=$(CURDIR)/constraints/sct_top.func.sdc REPAIR_OUT=$@
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/place_report.tcl RUN_LOG_NAME_STEM=place_report \
-	  REPORT_ODB=$@ REPORT_SDC=$(CURDIR)/flow/sct_top/flow.sdc
+	  REPORT_ODB=$@ REPORT_SDC=$(CURDIR)/constraints/sct_top.func.sdc
 
 include mk/check.mk
 
