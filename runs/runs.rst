@@ -87,3 +87,91 @@ the runs that decided something are beside this table.
      - 31,107 own
      - 6,830 own
      - :doc:`top_synthesis`
+   * - place-5
+     - sct_tile
+     - global placement
+     - +22.4
+     - 0
+     - -1.5
+     - < 0.1
+     - -
+     - 26,106
+     - 3,547
+     - :doc:`tile_placement`
+   * - place-1
+     - sct_top
+     - 3_3 (failed, GPL-0305)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_placement`
+   * - place-2
+     - sct_top
+     - 3_3 (failed, RSZ-2008)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_placement`
+   * - place-3
+     - sct_top
+     - 3_5 (failed, DPL-0036)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_placement`
+   * - place-4
+     - sct_top
+     - 3_5 (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_placement`
+   * - place-5
+     - sct_top
+     - 3_5 (failed, DPL-0036)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_placement`
+   * - place-6
+     - sct_top
+     - detailed placement
+     - -189.2
+     - -6722
+     - -12.2
+     - -
+     - -
+     - 34,319
+     - 5,244
+     - :doc:`top_placement`
+   * - place-7
+     - sct_top
+     - placement and repair
+     - -13.3
+     - -13.3
+     - -11.5
+     - -
+     - -
+     - 34,495
+     - 5,266
+     - :doc:`top_placement`
