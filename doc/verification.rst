@@ -458,3 +458,30 @@ testbenches drive them on their own, from the interface description: each
 reset alone and both together at the minimum length, in mid-frame, in each
 cycle of a ring register transfer and followed by an access in the first
 cycle after it, with the outcome that the interface gives for each case.
+
+Mutants that survive
+--------------------
+
+The benches catch 26 of the 30 mutants drawn over all modules of the tile
+and 27 of 30 of the top (signoff's default draw). The survivors below change
+nothing that a test keeping to the interface can observe, so they stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no port shows it
+   * - tile, clock gate ``test_enable`` stuck at 0
+     - shows only with ``scan_en`` high, which the functional mode never has
+   * - tile, clock gate ``clk`` inverted on one entry
+     - the entry takes the same write data half a cycle early, and no edge
+       reads a slot that is being written
+   * - tile, ``offset_select`` without reset
+     - it follows ``fold``, which is 0 through the whole reset
+   * - tile, register-file gate not forced open in reset
+     - register-file contents after reset are not defined
+   * - top, status copy captured on the inverted condition
+     - the copy is newer than usual, which the 16-cycle age rule allows
+   * - top, one synchroniser stage lost (tile 8, ring reset)
+     - the reset ends one cycle earlier, still within 4 cycles of its port
