@@ -1,8 +1,11 @@
 # sct_tile from the placed database to GDS, routed views and sign-off
 
-# Thread count is pinned so that a rerun repeats the routing exactly.
+# Thread count is pinned so that a rerun repeats the routing exactly. The
+# stages after placement run as an ORFS variant of their own, so that their
+# results and logs stay apart from a placement run in the same folder.
 TILE_BACKEND_CORES := 6
-TILE_BACKEND_ORFS = $(TILE_ORFS) NUM_CORES=$(TILE_BACKEND_CORES)
+TILE_BACKEND_ORFS = $(TILE_ORFS) NUM_CORES=$(TILE_BACKEND_CORES) FLOW_VARIANT=backend
+TILE_BACKEND_RESULTS := $(TILE_WORK)/results/asap7/sct_tile/backend
 TILE_STAMPS := $(TILE_WORK)/stamps
 
 # Stage settings
@@ -44,10 +47,11 @@ define tile_stage_report
 	done
 endef
 
-.PHONY: tile-cts tile-grt tile-route tile-final tile-final-views tile-final-picture
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-final-views tile-final-picture
 tile-cts: $(TILE_WORK)/cts.odb
 tile-grt: $(TILE_WORK)/grt.odb
 tile-route: $(TILE_WORK)/routed.odb
+tile-eco: $(TILE_WORK)/eco.odb
 tile-final: $(TILE_WORK)/final.odb
 tile-final-picture: $(TILE_WORK)/final.png
 
@@ -60,11 +64,11 @@ $(TILE_STAMPS)/cts.sha256: $(TILE_WORK)/placed.odb $(TILE_WORK)/placed.sdc $(TIL
 	$(content_stamp)
 
 $(TILE_WORK)/cts.odb: $(TILE_STAMPS)/cts.sha256
-	cp $(TILE_WORK)/placed.odb $(TILE_RESULTS)/3_place.odb
-	cp $(TILE_WORK)/placed.sdc $(TILE_RESULTS)/3_place.sdc
+	cp $(TILE_WORK)/placed.odb $(TILE_BACKEND_RESULTS)/3_place.odb
+	cp $(TILE_WORK)/placed.sdc $(TILE_BACKEND_RESULTS)/3_place.sdc
 	$(TILE_BACKEND_ORFS) do-cts
-	cp $(TILE_RESULTS)/4_cts.odb $@
-	cp $(TILE_RESULTS)/4_cts.sdc $(TILE_WORK)/cts.sdc
+	cp $(TILE_BACKEND_RESULTS)/4_cts.odb $@
+	cp $(TILE_BACKEND_RESULTS)/4_cts.sdc $(TILE_WORK)/cts.sdc
 	$(call tile_stage_report,cts,$@)
 
 # Global route, with repair on its parasitics
@@ -73,11 +77,11 @@ $(TILE_STAMPS)/grt.sha256: $(TILE_WORK)/cts.odb $(TILE_WORK)/settings/grt.mk flo
 	$(content_stamp)
 
 $(TILE_WORK)/grt.odb: $(TILE_STAMPS)/grt.sha256
-	cp $(TILE_WORK)/cts.odb $(TILE_RESULTS)/4_cts.odb
-	cp $(TILE_WORK)/cts.sdc $(TILE_RESULTS)/4_cts.sdc
+	cp $(TILE_WORK)/cts.odb $(TILE_BACKEND_RESULTS)/4_cts.odb
+	cp $(TILE_WORK)/cts.sdc $(TILE_BACKEND_RESULTS)/4_cts.sdc
 	$(TILE_BACKEND_ORFS) do-5_1_grt
-	cp $(TILE_RESULTS)/5_1_grt.odb $@
-	cp $(TILE_RESULTS)/5_1_grt.sdc $(TILE_WORK)/grt.sdc
+	cp $(TILE_BACKEND_RESULTS)/5_1_grt.odb $@
+	cp $(TILE_BACKEND_RESULTS)/5_1_grt.sdc $(TILE_WORK)/grt.sdc
 	$(call tile_stage_report,grt,$@)
 
 # Detailed route and filler cells
@@ -85,26 +89,36 @@ $(TILE_STAMPS)/route.sha256: $(TILE_WORK)/grt.odb $(TILE_WORK)/settings/route.mk
 	$(content_stamp)
 
 $(TILE_WORK)/routed.odb: $(TILE_STAMPS)/route.sha256
-	cp $(TILE_WORK)/grt.odb $(TILE_RESULTS)/5_1_grt.odb
-	cp $(TILE_WORK)/grt.sdc $(TILE_RESULTS)/5_1_grt.sdc
+	cp $(TILE_WORK)/grt.odb $(TILE_BACKEND_RESULTS)/5_1_grt.odb
+	cp $(TILE_WORK)/grt.sdc $(TILE_BACKEND_RESULTS)/5_1_grt.sdc
 	$(TILE_BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(TILE_RESULTS)/5_route.odb $@
-	cp $(TILE_RESULTS)/5_route.sdc $(TILE_WORK)/routed.sdc
+	cp $(TILE_BACKEND_RESULTS)/5_route.odb $@
+	cp $(TILE_BACKEND_RESULTS)/5_route.sdc $(TILE_WORK)/routed.sdc
+
+# Repair on extracted parasitics, with incremental routing
+$(TILE_STAMPS)/eco.sha256: $(TILE_WORK)/routed.odb flow/sct_tile/eco.tcl flow/sct_tile/flow.sdc \
+                           constraints/sct_tile.func.sdc tile_backend_force
+	$(content_stamp)
+
+$(TILE_WORK)/eco.odb: $(TILE_STAMPS)/eco.sha256
+	$(TILE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$(TILE_WORK)/routed.odb ECO_OUTPUT=$@.new
+	mv $@.new $@
 
 # Final database, netlist and GDS
-$(TILE_STAMPS)/final.sha256: $(TILE_WORK)/routed.odb $(TILE_WORK)/settings/final.mk tile_backend_force
+$(TILE_STAMPS)/final.sha256: $(TILE_WORK)/eco.odb $(TILE_WORK)/settings/final.mk tile_backend_force
 	$(content_stamp)
 
 $(TILE_WORK)/final.odb: $(TILE_STAMPS)/final.sha256
-	cp $(TILE_WORK)/routed.odb $(TILE_RESULTS)/5_route.odb
-	cp $(TILE_WORK)/routed.sdc $(TILE_RESULTS)/5_route.sdc
+	cp $(TILE_WORK)/eco.odb $(TILE_BACKEND_RESULTS)/5_route.odb
+	cp $(TILE_WORK)/routed.sdc $(TILE_BACKEND_RESULTS)/5_route.sdc
 	$(TILE_BACKEND_ORFS) do-finish
 	$(TILE_BACKEND_ORFS) do-gds
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
-	cp $(TILE_RESULTS)/6_final.v $(TILE_WORK)/final.v
-	cp $(TILE_RESULTS)/6_final.sdc $(TILE_WORK)/final.sdc
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_WORK)/final.spef
-	cp $(TILE_RESULTS)/6_final.odb $@
+	cp $(TILE_BACKEND_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
+	cp $(TILE_BACKEND_RESULTS)/6_final.v $(TILE_WORK)/final.v
+	cp $(TILE_BACKEND_RESULTS)/6_final.sdc $(TILE_WORK)/final.sdc
+	cp $(TILE_BACKEND_RESULTS)/6_final.spef $(TILE_WORK)/final.spef
+	cp $(TILE_BACKEND_RESULTS)/6_final.odb $@
 	$(call tile_stage_report,final,$@)
 
 $(TILE_WORK)/final.gds $(TILE_WORK)/final.v: $(TILE_WORK)/final.odb

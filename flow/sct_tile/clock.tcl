@@ -34,44 +34,81 @@ proc register_arrivals {} {
   return $arrivals
 }
 
+# Gate output buffers
+# The staging and challenge gates take their enables from the cmd_ and chl_
+# ports, and a gate is clocked ahead of its registers by the depth of its
+# branch. The tree builder puts a single buffer right below each gate. For
+# these two we take it out and let the gate drive the next level, which the
+# trim below turns into about 25 ps more for the enable.
+foreach name {u_load/u_staging_gate/u_icg u_datapath/u_challenge_gate/u_icg} {
+  set output [[$block findInst $name] findITerm GCLK]
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} continue
+  set below [[$buffer findITerm Y] getNet]
+  utl::info FLW 963 "Removing [$buffer getName] below $name"
+  $output disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $output connect $below
+}
+estimate_parasitics -placement
+
 # Branch trim
-# The tree builder balances the 71 gated branches coarsely: their means spread
-# from 250 to 286 ps at SS, with the free registers at 293. A buffer ahead of
-# the clock pin of each early gate brings its branch up to the late ones.
-# This also clocks those gates later, which their enables need, because the
-# enable paths start at the ports.
-set gates {}
+# The tree builder balances the 71 gated branches and the free registers
+# coarsely: their means spread over about 40 ps at SS. A buffer ahead of each
+# early branch brings it up to the latest branch, whose mean is kept as the
+# target so that the rounds cannot climb. A branch starts at a gate's clock
+# pin, or at a load of the clock port that leads to free registers.
+set branches {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+    lappend branches [list [$inst findITerm CLK] [[$inst findITerm GCLK] getNet]]
   }
 }
+foreach iterm [[$block findNet clk] getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend branches [list $iterm [[$inst findITerm Y] getNet]]
+  }
+}
+set target ""
 for {set round 0} {$round < 4} {incr round} {
   set arrivals [register_arrivals]
   set means [dict create]
-  foreach gate $gates {
+  foreach branch $branches {
+    lassign $branch start net
     set values {}
-    foreach register [branch_registers [[$gate findITerm GCLK] getNet]] {
+    foreach register [branch_registers $net] {
       if {[dict exists $arrivals $register]} {
         lappend values [dict get $arrivals $register]
       }
     }
     if {[llength $values]} {
-      dict set means $gate [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      dict set means $start [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
   }
-  set target [expr {[tcl::mathfunc::max {*}[dict values $means]] - 4.0}]
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
   set added 0
-  dict for {gate mean} $means {
-    if {$mean > $target - 10.0} continue
-    set box [$gate getBBox]
+  dict for {start mean} $means {
+    if {$mean > $target - 11.0} continue
+    set inst [$start getInst]
+    set box [$inst getBBox]
     set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/[[$start getMTerm] getName]] \
       -location $location -buffer_name clock_trim -net_name clock_trim
     incr added
   }
-  utl::info FLW 961 [format "Branch trim round %d: branch means %.1f to %.1f ps, %d buffers added" \
-    $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $added]
+  utl::info FLW 961 [format "Branch trim round %d: branch means %.1f to %.1f ps against %.1f, %d buffers added" \
+    $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target $added]
   if {$added == 0} break
   estimate_parasitics -placement
 }

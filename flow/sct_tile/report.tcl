@@ -46,12 +46,14 @@ foreach {name corner side} {setup slow max hold fast min setup_fast fast max hol
 }
 
 # Clock tree
-# Arrival at every register clock pin, midway between early and late, by
-# the same measure that places the port budgets.
+# Arrival at every flip-flop clock pin, midway between early and late, by
+# the same measure that places the port budgets. The lockup latch is left
+# out, since it is clocked on the other phase on purpose.
 set latencies [::clock_arrival::latencies]
 dict for {clock pins} $latencies {
   set times {}
   dict for {pin corners} $pins {
+    if {[string match DLL* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     dict for {corner seconds} $corners {
       dict lappend times $corner [expr {$seconds * 1e12}]
     }
@@ -73,7 +75,7 @@ set area 0.0
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
+  if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   incr cells
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
