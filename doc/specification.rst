@@ -198,6 +198,12 @@ The two write ports are not tied to a table. A load writes lanes 2i and
 2i + 1 of one word into two slots of the same table in one cycle, and the
 fold write-back writes slot j of A and slot j of B.
 
+The read ports are written to reach any entry of their table, but the
+pipeline addresses a0 and b0 only at even slots and a1 and b1 only at odd
+ones, since a pass always reads pair j as slots 2j and 2j + 1. Synthesis
+therefore reduces each port to the 16 entries it can reach, which halves the
+multiplexer area that the plan counted.
+
 Pipeline
 ~~~~~~~~
 
