@@ -200,9 +200,12 @@ fold write-back writes slot j of A and slot j of B.
 
 The read ports are written to reach any entry of their table, but the
 pipeline addresses a0 and b0 only at even slots and a1 and b1 only at odd
-ones, since a pass always reads pair j as slots 2j and 2j + 1. Synthesis
-therefore reduces each port to the 16 entries it can reach, which halves the
-multiplexer area that the plan counted.
+ones, since a pass always reads pair j as slots 2j and 2j + 1. Once that
+constant address bit is propagated, each port needs only the 16 entries it
+can reach. The hierarchical synthesis of this build does not propagate it
+across the boundary between the datapath and the register file, so the
+netlist still holds the full multiplexers with constant select nets, and
+their removal is open work.
 
 Pipeline
 ~~~~~~~~
