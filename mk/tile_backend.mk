@@ -1,4 +1,4 @@
-# sct_tile from the placed database to GDS, routed views and sign-off
+# sct_tile from the placed database to GDS and routed views
 
 # Thread count is pinned so that a rerun repeats the routing exactly. The
 # stages after placement run as an ORFS variant of their own, so that their
@@ -95,7 +95,7 @@ $(TILE_WORK)/routed.odb: $(TILE_STAMPS)/route.sha256
 	cp $(TILE_BACKEND_RESULTS)/5_route.odb $@
 	cp $(TILE_BACKEND_RESULTS)/5_route.sdc $(TILE_WORK)/routed.sdc
 
-# Repair on extracted parasitics, with incremental routing
+# Repair on extracted parasitics, where the routed tile needs it
 $(TILE_STAMPS)/eco.sha256: $(TILE_WORK)/routed.odb flow/sct_tile/eco.tcl flow/sct_tile/flow.sdc \
                            constraints/sct_tile.func.sdc tile_backend_force
 	$(content_stamp)
@@ -145,5 +145,4 @@ endif
 
 # Picture of the routed tile, drawn from the GDS
 $(TILE_WORK)/final.png: $(TILE_WORK)/final.gds flow/sct_tile/picture.py
-	klayout -zz -rd gds=$< -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd image=$@ \
-	  -r flow/sct_tile/picture.py
+	klayout -zz -rd gds=$< -rd image=$@ -r flow/sct_tile/picture.py

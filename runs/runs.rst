@@ -175,3 +175,91 @@ the runs that decided something are beside this table.
      - 34,495
      - 5,266
      - :doc:`top_placement`
+   * - cts-1
+     - sct_tile
+     - 4_1 (failed, DPL-0036)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`tile_clock_tree`
+   * - cts-2
+     - sct_tile
+     - clock tree
+     - -42.0
+     - -69.8
+     - +8.3
+     - -
+     - -
+     - -
+     - -
+     - :doc:`tile_clock_tree`
+   * - cts-4
+     - sct_tile
+     - clock tree
+     - -45.5
+     - -76.2
+     - +9.8
+     - -
+     - -
+     - -
+     - -
+     - :doc:`tile_clock_tree`
+   * - cts-6
+     - sct_tile
+     - clock tree
+     - -8.6
+     - -9.0
+     - +8.5
+     - -
+     - -
+     - -
+     - -
+     - :doc:`tile_clock_tree`
+   * - cts-9
+     - sct_tile
+     - clock tree
+     - -6.3
+     - -34.6
+     - +8.5
+     - -
+     - -
+     - -
+     - -
+     - :doc:`tile_clock_tree`
+   * - cts-10
+     - sct_tile
+     - clock tree
+     - +4.7
+     - 0
+     - +6.3
+     - -
+     - -
+     - 33,420
+     - 4,048
+     - :doc:`tile_clock_tree`
+   * - route-1
+     - sct_tile
+     - final, GDS, sign-off
+     - +10.7
+     - 0
+     - -1.3 (SS)
+     - 0 (route)
+     - 0
+     - 33,314
+     - 4,043
+     - :doc:`tile_route`
+   * - route-2
+     - sct_tile
+     - final, GDS, sign-off
+     - +17.5
+     - 0
+     - +3.7
+     - 0 (route)
+     - 0
+     - 33,385
+     - 4,053
+     - :doc:`tile_route`

@@ -76,6 +76,9 @@ export SKIP_REPORT_METRICS ?= 1
 
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(SCT_BLOCK_DIR)/route.tcl
+# Extraction put the scan_en distribution 9% over the slew limit where the
+# global route estimate had it under, so repair aims 20% below the limit.
+export SLEW_MARGIN = 20
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64

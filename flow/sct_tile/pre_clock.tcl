@@ -1,4 +1,4 @@
-# Before the tree: regions, tie nets, inverter pairs and clock gate flavours
+# Before the tree: regions, tie nets, inverter pairs, port buffers and clock gates
 
 # Placement regions end with placement
 # The legaliser keeps every cell outside a group out of all regions, and the
@@ -76,6 +76,27 @@ foreach pair $pairs {
   odb::dbNet_destroy $target
 }
 utl::info FLW 964 "Removed [llength $pairs] inverter pairs"
+
+# Port buffers
+# Scan stitching joins each scan_in port straight to the first flop of its
+# chain, and repair gave seven of the eight a hold buffer only by chance.
+# Every input port that still meets logic gets a buffer next to its pin.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in {clk ring_clk}} continue
+  set net [$bterm getNet]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xCenter]] [expr {[ord::dbu_to_microns [$box yMin]] - 1.5}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location $location -buffer_name port_buffer
+  utl::info FLW 965 "Buffer added at input [$bterm getName]"
+}
 
 # Clock gates in the flops' flavour
 # Synthesis maps every gate to ICGx2_ASAP7_75t_R, and repair never resizes a
