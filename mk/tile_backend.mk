@@ -133,14 +133,21 @@ tile-final-views: $(TILE_WORK)/final.odb
 tile_final_libs = $(TILE_VIEWS)/sct_tile_ss.lib $(TILE_VIEWS)/sct_tile_tt.lib $(TILE_VIEWS)/sct_tile_ff.lib
 
 ifneq ($(wildcard $(TILE_WORK)/final.odb),)
-$(TILE_STAMPS)/views.sha256: $(TILE_WORK)/final.odb flow/sct_tile/views.tcl constraints/sct_tile.func.sdc \
-                             tile_backend_force
+$(TILE_STAMPS)/views.sha256: $(TILE_WORK)/final.odb $(TILE_WORK)/final.spef flow/sct_tile/views.tcl \
+                             constraints/sct_tile.func.sdc scripts/view_pins.py tile_backend_force
 	$(content_stamp)
 
+# write_timing_model's view goes to raw/; scripts/view_pins.py then adds each
+# input net's routed wire to its pin's capacitance and the cells' 320 ps slew
+# limit to each input pin, so that the top sizes its drivers for the real
+# load and keeps the slew at the tile's pins within what the view holds for.
 $(tile_final_libs): $(TILE_VIEWS)/sct_tile_%.lib: $(TILE_STAMPS)/views.sha256
 	$(TILE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_tile/views.tcl RUN_LOG_NAME_STEM=final_view_$* \
 	  CORNERS= CORNER=$(VIEW_CORNER_$*) SDC_NO_DRIVER=1 VIEW_CORNER=$* VIEW_ODB=$(TILE_WORK)/final.odb \
-	  VIEW_DIR=$(TILE_VIEWS)
+	  VIEW_DIR=$(TILE_VIEWS)/raw
+	python3 scripts/view_pins.py $(TILE_VIEWS)/raw/sct_tile_$*.lib $(TILE_WORK)/final.spef $@.new
+	mv $@.new $@
+	if [ $* = ss ]; then cp $(TILE_VIEWS)/raw/sct_tile.lef $(TILE_VIEWS)/sct_tile.lef; fi
 	test -s $@
 endif
 
