@@ -260,13 +260,22 @@ module sct_tile
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once the reset has been seen: from power-up the
+  // registers hold any value until the first reset reaches them.
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (core_rst_n && fold && advance) begin
+    if (!core_rst_n) checks_on <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && core_rst_n && fold && advance) begin
       assert (!pending[read_a0_slot] && !pending[read_a1_slot]);
     end
-    if (core_rst_n && fold_write) begin
+    if (checks_on && core_rst_n && fold_write) begin
       assert (pending[write_slot]);
     end
   end
+`endif
 
 endmodule

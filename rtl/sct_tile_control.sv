@@ -178,11 +178,20 @@ module sct_tile_control
   assign fold_write = fold & valid6;
 
   // checks
+`ifndef SYNTHESIS
+  // The checks start once the reset has been seen: from power-up the
+  // registers hold any value until the first reset reaches them.
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(partial_load && merge_load));
       assert (!(fold_write && load_active));
     end
   end
+`endif
 
 endmodule

@@ -208,8 +208,16 @@ module sct_tile_datapath
   end
 
   // checks
+`ifndef SYNTHESIS
+  // The checks start once the reset has been seen: from power-up the
+  // registers hold any value until the first reset reaches them.
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n && issue_valid) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && issue_valid) begin
       assert (operand_pair == issue_pair);
     end
   end
@@ -225,9 +233,10 @@ module sct_tile_datapath
   end
 
   always @(posedge clk) begin
-    if (rst_n && challenge_applied) begin
+    if (checks_on && rst_n && challenge_applied) begin
       assert (mul0_x == challenge && mul1_x == challenge);
     end
   end
+`endif
 
 endmodule

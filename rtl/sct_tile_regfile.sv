@@ -84,10 +84,19 @@ module sct_tile_regfile
   assign entry_b0 = table_b[0];
 
   // checks
+`ifndef SYNTHESIS
+  // The checks start once the reset has been seen: from power-up the
+  // registers hold any value until the first reset reaches them.
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(write0_valid && write1_valid && write0_table == write1_table && write0_slot[0] == write1_slot[0]));
     end
   end
+`endif
 
 endmodule

@@ -399,6 +399,7 @@ module sct_top
   logic [TILES:0] ring_valid;
   logic [TILES:0][7:0] ring_data;
   logic [TILES:0][7:0] scan_chain;
+  logic [TILES-1:0][7:0] tile_scan_in;
 
   assign ring_valid[0] = node_out_valid;
   assign ring_data[0] = node_out_data;
@@ -428,9 +429,29 @@ module sct_top
       .ring_out_valid(ring_valid[t+1]),
       .ring_out_data(ring_data[t+1]),
       .scan_en(scan_en),
-      .scan_in(scan_chain[t]),
+      .scan_in(tile_scan_in[t]),
       .scan_out(scan_chain[t+1])
     );
+  end
+
+  // Chain 7 of a tile starts on clk flip-flops and ends on ring_clk ones, so
+  // each hop from one tile to the next passes from ring_clk back to clk. A
+  // lockup latch on ring_clk, open while it is low, holds the sending tile's
+  // bit for half a ring_clk period on each hop.
+  logic [TILES-2:0] scan_chain_hop;
+  logic [TILES-2:0] scan_lockup_tile;
+
+  always_latch begin
+    if (!ring_clk) scan_lockup_tile = scan_chain_hop;
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_tile_scan
+    if (t == 0) begin : g_first
+      assign tile_scan_in[t] = scan_chain[t];
+    end else begin : g_next
+      assign scan_chain_hop[t-1] = scan_chain[t][7];
+      assign tile_scan_in[t] = {scan_lockup_tile[t-1], scan_chain[t][6:0]};
+    end
   end
 
   assign ring_out_valid = ring_valid[TILES];
@@ -460,13 +481,22 @@ module sct_top
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once the reset has been seen: from power-up the
+  // registers hold any value until the first reset reaches them.
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (core_rst_n[SOUTH] && tile_chl_valid) begin
+    if (!core_rst_n[SOUTH]) checks_on <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && core_rst_n[SOUTH] && tile_chl_valid) begin
       assert (challenge_seen[1]);
     end
-    if (core_rst_n[SOUTH] && rsum_due == 6'd1) begin
+    if (checks_on && core_rst_n[SOUTH] && rsum_due == 6'd1) begin
       assert (rsum_fire);
     end
   end
+`endif
 
 endmodule

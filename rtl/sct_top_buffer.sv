@@ -124,10 +124,19 @@ module sct_top_buffer (
   end
 
   // one access an edge
+`ifndef SYNTHESIS
+  // The checks start once the reset has been seen: from power-up the
+  // registers hold any value until the first reset reaches them.
+  logic checks_on = 1'b0;
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(claim_now && write_valid));
     end
   end
+`endif
 
 endmodule
