@@ -789,13 +789,13 @@ def corrupt_top(netlists, top, chain_list, path):
     edits = [((begin, end), "{" + ",".join(entries) + "}")]
     edits.append((pin_span(text, list_members(chain_list)[9][99], "SI"), "1'b0"))
 
-    lockups = sorted(re.findall(r"^\s*DLLx\w+\s+(scan_lockup_tile_\d+)\s", text, flags=re.M))
+    lockups = sorted(re.findall(r"^\s*DLLx\w+\s+\\?(scan_lockup_tile\S*)\s", text, flags=re.M))
     if lockups:
         match = instance_span(text, lockups[len(lockups) // 2])
         body = re.sub(r"\.CLK\([^()]*\),?", "", match.group(1))
         body = body.replace(".D(", ".A(").replace(".Q(", ".Y(")
         start = text.rindex("DLLx", 0, match.start())
-        edits.append(((start, match.end()), f"BUFx2_ASAP7_75t_R {lockups[len(lockups) // 2]} ({body});"))
+        edits.append(((start, match.end()), f"BUFx2_ASAP7_75t_R \\{lockups[len(lockups) // 2]} ({body});"))
     apply_edits(text, edits, path)
     return bool(lockups)
 
