@@ -40,8 +40,10 @@ top-final: $(TOP_WORK)/final.odb
 
 # Clock tree, with the SRAMs hung on the register tree and repair after it
 $(TOP_STAMPS)/cts.sha256: $(TOP_WORK)/placed.odb $(TOP_WORK)/settings/cts.mk flow/sct_top/pre_clock.tcl \
-                          flow/sct_top/clock.tcl flow/sct_top/flow.sdc constraints/sct_top.func.sdc \
-                          flow/sct_top/setup.tcl tile_backend_force
+                          flow/sct_top/clock.tcl flow/sct_top/clock_balance.tcl flow/sct_top/port_balance.tcl \
+                          flow/sct_top/flow.sdc constraints/sct_top.func.sdc flow/sct_top/setup.tcl \
+                          $(TILE_VIEWS)/sct_tile_ss.lib $(TILE_VIEWS)/sct_tile_ff.lib $(TILE_VIEWS)/sct_tile_tt.lib \
+                          tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/cts.odb: $(TOP_STAMPS)/cts.sha256

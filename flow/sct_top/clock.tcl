@@ -81,6 +81,16 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+source $::env(SCT_BLOCK_DIR)/clock_balance.tcl
+source $::env(SCT_BLOCK_DIR)/port_balance.tcl
+
+buffer_tile_clock_pins
+buffer_far_sinks
+balance_tiles clk clk $::env(SCT_TILE_VIEWS)/sct_tile_ss.lib
+balance_tiles ring_clk ring_clk $::env(SCT_TILE_VIEWS)/sct_tile_ss.lib
+balance_port_registers clk
+balance_port_registers ring_clk
+
 # Ring clock brought to the core clock's arrival
 # In shift both clocks come from one tester clock and the paths between the
 # two domains keep their hold checks. Buffers at the ring clock's root move

@@ -32,9 +32,12 @@ export ADDITIONAL_LIBS = $(SRAM_LIB) $(SCT_TILE_VIEWS)/sct_tile_ss.lib
 # Libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
-export CORNERS = slow fast
+# The typical corner is there for hold: paths between two tiles take both
+# ends from the tiles' views, and at TT they missed hold where SS and FF met.
+export CORNERS = slow fast typical
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(SCT_TILE_VIEWS)/sct_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(SCT_TILE_VIEWS)/sct_tile_ff.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(SCT_TILE_VIEWS)/sct_tile_tt.lib
 export LAYER_PARASITICS_FILE = $(SCT_BLOCK_DIR)/setup.tcl
 
 # Synthesis
@@ -75,16 +78,25 @@ export SKIP_REPORT_METRICS ?= 1
 # tree builder balances the tiles, by the insertion delay that their views
 # give, against the top's own registers alone. clock.tcl hangs the SRAMs on
 # the register tree after it is built.
+# The tree builder puts up to four macros on one leaf; clock.tcl then gives
+# each tile's clock pins a buffer of their own beside them, so that the slew
+# at a tile's clock pin stays near the one its view was written for and the
+# view's insertion delay holds (DR-11). With -macro_clustering_size 1 the
+# builder left the tiles' tree empty (CTS-0019: no sinks after clustering).
 export PRE_CTS_TCL = $(SCT_BLOCK_DIR)/pre_clock.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCT_BLOCK_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN = 5
+# Hold at the routed top came out up to 34 ps below the global-route
+# estimate on the long nets into the tiles.
+export HOLD_SLACK_MARGIN = 15
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(SCT_BLOCK_DIR)/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SCT_BLOCK_DIR)/route.tcl
 export SLEW_MARGIN = 20
+# Setup lost 48 ps from global to detailed route on route-1.
+export SETUP_SLACK_MARGIN = 30
 
 # Detailed route
 export DETAILED_ROUTE_END_ITERATION = 64

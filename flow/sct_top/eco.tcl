@@ -14,7 +14,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/eco_input.spef
 write_spef $spef
-foreach corner {slow fast} {
+foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
@@ -72,11 +72,35 @@ foreach net [$block getNets] {
 }
 
 # Repair
+# Cells that were there before keep their places: they are locked around
+# the legaliser, so that only new and resized cells move and only their
+# nets lose their wires.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set locked {}
+set moving 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr moving
+  }
+}
+utl::info FLW 978 "ECO: $moving new or resized cells to legalise, [llength $locked] held in place"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 set touched 0

@@ -17,11 +17,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 crosses the tiles' M6 straps, and M8 and M9 stay within 20 um of every
-# point of a tile
+# M7 crosses the tiles' M6 straps. M8 and M9 carry each rail every 10 um:
+# at 20 um the top alone dropped 2.91% on VSS against its 2.5% share
+# (route-1), and a 16 um bump pad covered at most one strap of its rail.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
 
 # The default via arrays from M6 to M7 and from M8 to M9 break the cut
 # spacing rules of the kit's deck, so their cut pitch is set by hand.
