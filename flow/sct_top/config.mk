@@ -87,9 +87,11 @@ export PRE_CTS_TCL = $(SCT_BLOCK_DIR)/pre_clock.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCT_BLOCK_DIR)/clock.tcl
-# Hold at the routed top came out up to 34 ps below the global-route
-# estimate on the long nets into the tiles.
-export HOLD_SLACK_MARGIN = 15
+# Most hold repair at the top is on scan paths between flip-flops of
+# different leaves. A 15 ps margin took 9,237 buffers at the tree (6,670 at
+# 5 ps) and global routing then did not converge in 22 rounds; the routed
+# top's misses go to the ECO stage, on extracted wires.
+export HOLD_SLACK_MARGIN = 5
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(SCT_BLOCK_DIR)/pre_route.tcl

@@ -43,11 +43,10 @@ if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $caps == 0} {
   exit
 }
 
-# The repair below has not been run on a routed top yet. Until it has, the
-# stage reports the routed figures and passes the database on unchanged, and
-# the misses stand in the sign-off as they are.
-if {![info exists ::env(SCT_TOP_ECO_REPAIR)] || $::env(SCT_TOP_ECO_REPAIR) != 1} {
-  utl::warn FLW 984 "ECO: repair of the routed top is switched off (SCT_TOP_ECO_REPAIR); database passed on unchanged"
+# SCT_TOP_ECO_REPAIR=0 passes the routed database on unchanged, to read the
+# routed figures alone.
+if {[info exists ::env(SCT_TOP_ECO_REPAIR)] && $::env(SCT_TOP_ECO_REPAIR) == 0} {
+  utl::warn FLW 984 "ECO: repair of the routed top is switched off (SCT_TOP_ECO_REPAIR=0); database passed on unchanged"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   exit
 }
@@ -80,6 +79,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
+# Routing layers and reserves as in the route stage (the platform's
+# fastroute.tcl, then pre_route.tcl's horizontal reserve)
+source $::env(FASTROUTE_TCL)
+foreach layer {M2 M4 M6} {
+  set_global_routing_layer_adjustment $layer 0.05
+}
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -112,7 +117,10 @@ foreach net [$block getNets] {
   incr touched
 }
 utl::info FLW 982 "ECO: wires of $touched touched nets removed"
-global_route -end_incremental
+# The spine's centre keeps a few hundred edges over capacity from the route
+# stage, which the detailed router resolves; rip-up rounds here would spend
+# an hour on them.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1

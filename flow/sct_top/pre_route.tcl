@@ -30,8 +30,11 @@ set_false_path -hold -from [get_cells scan_lockup_*]
 # the top, the overflow that stayed was in the spine's centre, where the
 # sixteen tiles' partial sums meet the adder tree (3,910 after ten rounds of
 # rip-up, 271 after 25, then rising again). A region adjustment there only
-# takes tracks away, so the horizontal layers keep 15% of their tracks in
-# reserve, not the platform's 25%; the vertical layers keep 25%.
+# takes tracks away, so the horizontal layers keep less of their tracks in
+# reserve than the platform's 25%; the vertical layers keep 25%. At 15% the
+# second top (place-9, whose tile views carry their pins' wire, so that its
+# ld_ broadcast has more buffers) still had 1,247 congested edges after 20
+# rounds; at 5% it had 383 after 10 (grt-6).
 foreach layer {M2 M4 M6} {
-  set_global_routing_layer_adjustment $layer 0.15
+  set_global_routing_layer_adjustment $layer 0.05
 }
