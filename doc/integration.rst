@@ -26,7 +26,13 @@ Views
        on M1 to M7 for the top and M1 to M6 for the tile
    * - Liberty
      - ``sct_top`` at SS, TT and FF, each with the clock insertion delay of
-       ``clk`` and ``ring_clk`` to the block's registers
+       ``clk`` and ``ring_clk`` to the block's registers; ``sct_tile`` at
+       SS, TT and FF, whose input pins carry the capacitance of their routed
+       net inside the tile as well as their first gate, and a 320 ps slew
+       limit (``scripts/view_pins.py``; the timing model alone gave 0.51 fF
+       and no limit). Their setup and hold figures are scalars taken at a
+       sharp edge, so a driver should keep the slew at a tile pin well
+       below the limit.
    * - netlists
      - scan-inserted netlists of ``sct_top`` and ``sct_tile``
    * - SPEF

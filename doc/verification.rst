@@ -459,6 +459,19 @@ reset alone and both together at the minimum length, in mid-frame, in each
 cycle of a ring register transfer and followed by an access in the first
 cycle after it, with the outcome that the interface gives for each case.
 
+The RTL's own assertions (operand pairing, hazards, the challenge and
+round-sum latencies) hold once their module has seen its reset: each module
+with assertions keeps a simulation-only flag, ``checks_on``, that starts at 0
+and is set on the first clock edge with its reset asserted. In the sign-off's
+gate-level runs every register starts at a random value, and the tiles'
+resets come from registers of the top, so until the top's reset reaches
+them the tiles hold arbitrary state with their reset released; the top's
+first whole sign-off stopped all 24 gate-level runs there. The flag and the
+checks sit outside synthesis (``SYNTHESIS`` is defined there), and the
+assertion runs (``make check-assertions``) pass, and their self-test still
+sees the round-sum latency assertion fire on a copy whose expected latency is
+one edge off.
+
 Mutants that survive
 --------------------
 
