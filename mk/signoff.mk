@@ -17,8 +17,8 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-levels signoff-scripts
 
 signoff-levels:
-	signoff run signoff/sct_tile.toml -j $(SIGNOFF_RUN_CORES)
-	signoff run signoff/sct_top.toml -j $(SIGNOFF_RUN_CORES)
+	signoff run signoff/sct_tile.toml -j $(SIGNOFF_RUN_CORES) --record
+	signoff run signoff/sct_top.toml -j $(SIGNOFF_RUN_CORES) --record
 
 signoff-scripts: physical-tile physical-top physical-selftest check-ir-sum check-ir-sum-selftest \
                  flat-timing flat-timing-selftest scan-final-tile scan-final-top scan-final-selftest check-xprop

@@ -34,7 +34,23 @@ set_false_path -hold -from [get_cells scan_lockup_*]
 # reserve than the platform's 25%; the vertical layers keep 25%. At 15% the
 # second top (place-9, whose tile views carry their pins' wire, so that its
 # ld_ broadcast has more buffers) still had 1,247 congested edges after 20
-# rounds; at 5% it had 383 after 10 (grt-6).
+# rounds; at 5% it had 383 after 10 (grt-7).
 foreach layer {M2 M4 M6} {
   set_global_routing_layer_adjustment $layer 0.05
 }
+
+# Clock nets without non-default rules
+# The tree builder gives the clock nets double spacing. With the spine's
+# centre near capacity, the global router drops that rule from one clock
+# net at the end of its rip-up rounds and starts the rounds again, once for
+# each such net (grt-7 and grt-8). The clock nets are
+# routed at the default width and spacing from the start instead.
+set ndr_count 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_count
+  }
+}
+utl::info FLW 989 "Non-default rules taken off $ndr_count nets"
+
