@@ -135,7 +135,14 @@ Plan review
      - Flat timing of the whole block in both modes at SS and FF, and its
        skew report (``make flat-timing``). On route-1 of the top the tiles'
        flip-flops are 92 ps later than the top's on average at SS (means 658
-       and 566 ps), so this case is still open.
+       and 566 ps): one leaf drove four tiles over long wires, so the slew at
+       a tile's clock pin reached 156 ps and the tile's own tree ran slower
+       than its view says. The second top gives each tile clock pin a buffer
+       of its own and, after the tree, adds delay at the root of the early
+       side until the tiles' flip-flops (pin arrival plus the view's
+       insertion) and the top's registers agree within 12 ps at SS
+       (``flow/sct_top/clock_balance.tcl``; cts-5: -6.5 ps on clk). It has
+       not been measured flat yet, so this case is still open.
    * - DR-12
      - With point feeds at the bumps the top's drop reached about 1.7 to
        2.2%, above a 2% share, while the tile used about 0.2% of its 1%. The
@@ -152,7 +159,9 @@ Plan review
        fed at the via stacks of its worst placement, drops 0.219% (VDD) and
        0.231% (VSS) (run signoff-1 of the tile); the top, fed at the bumps'
        strap points, 2.26% and 2.91%. The sum on VSS, 3.14%, misses the 3%
-       limit, so this case is still open.
+       limit. The second top carries each rail on M8 and M9 every 10 um
+       instead of 20; its drop has not been measured yet, so this case is
+       still open.
    * - DR-13
      - The top's 12 scan ports put about 6,900 flip-flops on each
        tile-threaded chain and about 1,000 on each of the top's own four,

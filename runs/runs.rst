@@ -362,3 +362,124 @@ the runs that decided something are beside this table.
      - 46,429
      - 6,317
      - :doc:`top_signoff`
+   * - signoff-2
+     - sct_tile
+     - sign-off of route-2 with the RTL checks waiting for reset, PASS (recorded)
+     - +17.5
+     - 0
+     - +3.7
+     - 0 (route)
+     - 0
+     - 33,385
+     - 4,053
+     - :doc:`tile_signoff`
+   * - place-9
+     - sct_top
+     - placement and repair, tile views with pin wire and slew limit, lockups in RTL
+     - +28.3
+     - 0
+     - -79.4
+     - -
+     - -
+     - 37,379
+     - 6,125
+     - :doc:`top_route`
+   * - cts-2
+     - sct_top
+     - clock tree (stopped: -macro_clustering_size 1 left the tiles' tree empty)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - cts-3
+     - sct_top
+     - clock tree (stopped in the port-register hook)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - cts-4
+     - sct_top
+     - clock tree and repair, hold margin 15 ps (9,237 hold buffers)
+     - +22.2
+     - 0
+     - +8.2
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - cts-5
+     - sct_top
+     - clock tree and repair, hold margin 5 ps (6,670 hold buffers)
+     - +22.2
+     - 0
+     - -0.9
+     - -
+     - -
+     - 46,632
+     - 6,898
+     - :doc:`top_route`
+   * - grt-5
+     - sct_top
+     - global route of cts-4, 15% reserve (stopped at round 22)
+     - -
+     - -
+     - -
+     - not converging
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - grt-6
+     - sct_top
+     - global route of cts-5, 15% reserve (stopped at round 24)
+     - -
+     - -
+     - -
+     - 1,247 edges at round 20
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - grt-7
+     - sct_top
+     - global route of cts-5, 5% reserve (stopped: the router dropped a clock rule and began its rounds again)
+     - -
+     - -
+     - -
+     - 141 edges at round 25
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - grt-8
+     - sct_top
+     - as grt-7, overflow allowed after 20 rounds (stopped: rounds begun again twice)
+     - -
+     - -
+     - -
+     - 357 edges at round 15
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - grt-9
+     - sct_top
+     - global route of cts-5, 5% reserve, no clock rules, overflow allowed after 30 rounds; the flow's repair on global-route parasitics stopped at 22,000 of 48,000 nets after 50 minutes
+     - -
+     - -
+     - -
+     - 4,090 (M6 3,997), 107 edges at round 25
+     - -
+     - -
+     - -
+     - :doc:`top_route`

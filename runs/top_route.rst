@@ -154,3 +154,113 @@ RVT and 2.0% SLVT, and all 12 scan chains of the final netlist flush
 from the final database, one corner a session with the tile view of the
 same corner, and ``make handoff`` collected both levels' views under
 ``build/handoff/``.
+
+Second top: place-9 to route-2
+------------------------------
+
+Route-1 and its sign-off (see :doc:`top_signoff`) sent these changes into a
+second top, all committed before its runs:
+
+- the tile's views complete their input pins (``scripts/view_pins.py``):
+  each pin's capacitance includes its routed net inside the tile
+  (``ld_data[143]`` 0.51 to 4.17 fF, ``clk`` 1.65 to 5.39 fF) and each
+  input gets the cells' 320 ps slew limit, so the top's repair sees the
+  ``ld_`` broadcast's real load and slew;
+- the lockup latches between the tiles on chain 7 are in the RTL, and the
+  flow's scan hook checks the 15 hops instead of adding them;
+- the flow times and repairs at TT as well as SS and FF;
+- M8 and M9 carry each rail every 10 um instead of 20;
+- after the tree, ``flow/sct_top/clock_balance.tcl`` and
+  ``flow/sct_top/port_balance.tcl`` buffer the tiles' clock pins and the
+  isolated clock sinks, balance the tiles' flip-flops with the top's
+  registers (DR-11), and move far-off port flip-flops to better leaves.
+
+Synthesis gave the same netlist as before apart from the 15 latches
+(``DLLx1``), and place-9 (the floorplan again, for the new grid) ended at
++28.3 ps setup with ideal clocks, 37,379 cells and 6,125 um2.
+
+Clock tree
+~~~~~~~~~~
+
+cts-2 asked the tree builder for one tile a leaf
+(``-macro_clustering_size 1``); it then clustered the tiles' clock net
+into no sinks at all (CTS-0019) and built a one-buffer tree, so the run was
+stopped and the tiles get a buffer of their own after the tree instead.
+cts-3 stopped in the new hook on a variable that the flow's procedure
+scope hid. cts-4 and cts-5 read, at SS on placement parasitics::
+
+   [INFO FLW-0988] A buffer beside each of the 32 tile clock pins
+   [INFO FLW-0992] Local buffers for 13 isolated clock sinks
+   [INFO FLW-0999] clk: tiles' flip-flops -6.5 ps after the top's registers at SS, 0 delay steps
+   [INFO FLW-0999] ring_clk: tiles' flip-flops 11.7 ps after the top's registers at SS, 1 delay steps
+   [INFO FLW-0972] clk: 642 port registers, mean 635.7 ps, worst 82.1 ps from it at SS
+   [INFO FLW-0973] clk: 30 port registers moved to other leaves; mean 636.8 ps, worst 40.0 ps from it at SS
+   [INFO FLW-0972] ring_clk: 88 port registers, mean 621.0 ps, worst 28.1 ps from it at SS
+
+The 13 isolated sinks, each 70 to 150 um from its leaf buffer, are reset
+registers that sit beside the tiles (seven ``tile_rst_n`` copies, four
+``tile_ring_rst_n`` copies and one ``core_rst_n`` copy) and one lockup latch
+between two tiles. The
+port-register step was tried first on route-1's tree, where it moved a
+clock gate along with the flip-flops and shifted the whole group by 70 ps;
+it now moves flip-flops only, onto leaves whose every sink is a flip-flop
+behind the same root, and undoes its moves if the worst register does not
+improve.
+
+With a 15 ps hold margin (cts-4) the repair after the tree inserted 9,237
+hold buffers, and its global route (grt-5) had not converged after 22
+rounds. Most of them sit on scan paths between flip-flops of different
+leaves (952 chains from ``link_out`` to ``link_out`` alone), so the margin
+went back to 5 ps: cts-5 inserted 6,670 and read::
+
+   [INFO FLW-0966] Before repair: setup -15.6 ps (slow), hold -97.0 ps (fast)
+   [INFO FLW-0967] After repair: setup 30.4 ps (slow), hold 2.8 ps (fast)
+
+Its stage report, with the sign-off SDC read afresh: setup +22.2 ps and
+hold -0.9 ps in ``func``, register skew of clk 123.9 ps at SS (route-1:
+176 ps), 46,632 cells and 6,898 um2.
+
+Global route
+~~~~~~~~~~~~
+
+The second top is harder to route than the first: the tile views' real pin
+loads gave the ``ld_`` broadcast more buffers, and the overflow that is left
+sits in the spine's centre (x 180 to 215 um, y 185 to 215 um), where the
+tiles' partial sums meet the adder tree. Congested edges by round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - change
+     - after 5 / 10 / 15 / 20 / 25 rounds
+     - end
+   * - grt-6
+     - 15% reserve on M2, M4 and M6 (as grt-4)
+     - 11,742 / 2,977 / 2,164 / 1,247 / -
+     - stopped at round 24, 4 minutes a round
+   * - grt-7
+     - 5% reserve
+     - 10,101 / 383 / 357 / 352 / 141
+     - at round 29 the router dropped the double-spacing rule of a clock
+       net (GRT-0273) and began its 30 rounds again; stopped
+   * - grt-8
+     - 5%, overflow allowed after 20 rounds
+     - as grt-7
+     - began its rounds again twice; stopped
+   * - grt-9
+     - 5%, no non-default rules on the 50 clock nets, overflow allowed
+       after 30 rounds
+     - 10,088 / 339 / 309 / 321 / 107
+     - 4,090 tracks over capacity (M6 3,997, M4 76), handed to repair and
+       detailed routing
+
+grt-9's 30 rounds took 26 minutes. The flow's repair that follows them,
+on global-route parasitics, had reached 22,000 of the 48,000 nets of its
+first pass (repair_design) after 50 minutes, and each of its steps ends in
+an incremental route that allows no overflow, so grt-9 was stopped. The
+repair now runs in the stage's own hook (``flow/sct_top/route.tcl``, with
+``SKIP_INCREMENTAL_REPAIR = 1``): repair_design on placement parasitics,
+repair_timing on global-route parasitics, each followed by an incremental
+route of five rounds that leaves what is over capacity to the detailed
+router (grt-10).

@@ -134,3 +134,25 @@ of the 55,392 tile flip-flops with a clock (the gated ones sit behind clock
 gates whose test enable is held at 1), so the shift rows leave those
 registers untimed; the inside-tile hold misses of -122 ps in ``shift`` are
 on paths of that partly clocked view and were not traced further.
+
+After this run
+--------------
+
+Two of the misses above were answered in the RTL (commit ``fef1a89``; see
+the README's note on the RTL freeze), and one in the tile's views:
+
+- The lockup latches of chain 7 between the tiles are in the RTL, so the
+  15 tile inputs that the flow rewired no longer differ from it; the
+  ``equiv`` and ``rtl`` rows stay in ``signoff/pending`` until a top built
+  from that RTL is signed off.
+- Every RTL assertion waits for its module's first reset. ``signoff run
+  signoff/sct_top.toml --only lock,design,bench,coverage,mutants,gatesim``
+  then passed all 24 gate-level runs, on the new synthesised netlist and on
+  route-1's final netlist, and the ``gatesim`` rows were removed from
+  ``signoff/pending``. The tile's whole sign-off passed again on its
+  unchanged layout (signoff-2, recorded).
+- The tile's views now give each input pin its routed net's capacitance
+  and a 320 ps slew limit, which is what the top's repair lacked on the
+  ``ld_`` broadcast.
+
+The other misses wait for the second top (see :doc:`top_route`).

@@ -24,22 +24,26 @@ M3 to M7 and the M9 straps): 16 tiles in four rows, the spine between the
 second and third rows, the SRAM column in the south-west slot, and the
 north-east corner left for the keep-out and the ring node.
 
-**Status.** The tile is signed off: `signoff run signoff/sct_tile.toml` ends
-`SIGNOFF PASS` on the routed tile (run signoff-1, from commit `d44422e`'s
-layout). The top is routed to GDS with no routing violation and has had its
-first whole sign-off run: DRC, LVS, routing, IR, power, crossings and
-levels pass, and it fails on timing, slew, clock skew, equivalence of the
-flow-added lockup latches, a bench assertion in gate-level simulation and
-its missing record row; every miss stands in `signoff/pending` with its
-figure (`runs/top_signoff.rst`).
-The flat timing run across the hierarchy shows the top 629 ps short of the
-1.0 ns period at SS on the `ld_` broadcast into the tiles.
+**Status.** The tile is signed off: `signoff run signoff/sct_tile.toml`
+ends `SIGNOFF PASS` on the routed tile (run signoff-2, the layout of commit
+`d44422e` with the RTL of commit `fef1a89`, recorded in
+`runs/signoff.csv`). The top's last whole sign-off run is still the first
+one, on route-1 (`runs/top_signoff.rst`): DRC, LVS, routing, IR, power,
+crossings and levels pass, and every miss stands in `signoff/pending` with
+its figure. Its flat timing showed the top 629 ps short on the `ld_`
+broadcast, because the tile's views gave each input pin only its gate. A
+second top is being built on corrected views and clock steps (place-9 to
+route-2, `runs/top_route.rst`); it has passed the clock tree and is in
+global routing, which the spine's centre makes hard. Its sign-off has not
+run yet, so none of the top's misses is closed by a sign-off run.
 
 ## Targets and measured figures
 
 Tile figures come from the routed tile of commit `d44422e` and its sign-off
-run signoff-1; top figures from route-1 of the top and its first sign-off
-run, made with the flow scripts as committed at `defda90` (records in `runs/`). Placement figures use estimated parasitics and ideal clocks, with the
+run signoff-2 (RTL of `fef1a89`); top figures from route-1 of the top and its
+first sign-off run, made with the flow scripts as committed at `defda90`,
+unless the row names a run of the second top (place-9, cts-5), made with
+the scripts as committed at `cef0db0` (records in `runs/`). Placement figures use estimated parasitics and ideal clocks, with the
 functional SDC.
 
 | target | required | measured | run |
@@ -50,20 +54,20 @@ functional SDC.
 | register-file read, address to operand register | 1 cycle | 1, asserted in RTL and checked by the tile bench's `ps_` timing | tile bench |
 | tile size | about 26,000 cells | 26,400 at synthesis, 33,385 routed with scan, tree and repair (`ENTRIES` = 32) | tile synth-1, signoff-1 |
 | top's own logic | about 13,000 cells | 31,107 at synthesis, 46,429 routed with scan, tree and repair | top synth-1, route-1 |
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -98.0 ps with the tile views, -629 ps flat | tile signoff-1, top signoff-1, flat run |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top -30.7 ps, -56.3 ps flat | tile signoff-1, top signoff-1, flat run |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -98.0 ps with the tile views, -629 ps flat; second top +22.2 ps after its tree (placement parasitics, sign-off SDC) | tile signoff-2, top signoff-1, flat run, top cts-5 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top -30.7 ps, -56.3 ps flat; second top -0.9 ps after its tree | tile signoff-2, top signoff-1, flat run, top cts-5 |
 | tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat run, missed | tile route-2, flat run |
-| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 92 ps later than the top's on average at SS, missed | flat run |
-| port register skew, top | 50 ps | 108 ps at SS, missed | top signoff-1 |
-| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.0% | tile signoff-1, `make physical-top` |
+| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 92 ps later than the top's on average at SS, missed; second top -6.5 ps (clk) and within 12 ps (ring_clk) after its tree, from the views' insertion on placement parasitics, not yet measured flat | flat run, top cts-5 |
+| port register skew, top | 50 ps | 108 ps at SS, missed; second top 40 ps worst at SS after its tree (placement parasitics) | top signoff-1, top cts-5 |
+| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.0% | tile signoff-2, `make physical-top` |
 | tile utilisation, shape | 58%, near square | 65.4% routed (58% placed), 80.9 x 80.9 um die | tile route-2 |
 | top outline, channels | about 1.2:1, channels at most 12 um | 454.6 x 388.7 um (1.17:1), 10 um channels | top place-8 |
-| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.219% / 0.231%, top 2.26% / 2.91% (VDD / VSS); sum 2.48% / 3.14%, VSS missed | tile and top signoff-1, `make check-ir-sum` |
+| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.219% / 0.231%, top 2.26% / 2.91% (VDD / VSS); sum 2.48% / 3.14%, VSS missed; the second top has M8 and M9 straps every 10 um instead of 20, not yet measured | tile signoff-2, top signoff-1, `make check-ir-sum` |
 | coverage, lines and branches | 90% | tile 99.1% / 99.2%, top 99.5% / 99.1% | signoff coverage |
 | mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 18 | signoff mutants |
 | scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists | `make scan-final-tile`, `scan-final-top` |
-| routing, DRC, LVS | clean | clean at both levels | tile and top signoff-1 |
-| power | | tile 3.50 mW, top 97.45 mW with its 16 tiles, functional workload at TT | tile and top signoff-1 |
+| routing, DRC, LVS | clean | clean at both levels | tile signoff-2, top signoff-1 |
+| power | | tile 3.50 mW, top 97.45 mW with its 16 tiles, functional workload at TT | tile signoff-2, top signoff-1 |
 | keep-out | no cells, no wiring below M6 | empty | `make physical-top` |
 
 ## What is closed and what is open
@@ -76,15 +80,26 @@ Closed:
 - RTL of both levels, and self-checking testbenches for both levels written
   from the specification, passing every run bit-exactly; coverage and mutants
   above their bars; latency assertions checked in every bench run.
-- **RTL freeze at commit `d11fe0c`**, the last change to `rtl/`. From there
-  on, an RTL change needs a reason from a report, a review or a failing test,
-  named in its commit message. Coverage and mutants run in CI at both levels.
+- **RTL freeze at commit `d11fe0c`**. From there on, an RTL change needs a
+  reason from a report, a review or a failing test, named in its commit
+  message. Coverage and mutants run in CI at both levels. One change since:
+  `fef1a89` puts the lockup latches of chain 7 between the tiles into the
+  RTL (equiv and rtl of the top's first sign-off failed on the 15 tile
+  inputs that the flow had rewired) and makes every RTL assertion wait for
+  its module's first reset (gate-level simulation of the top stopped on a
+  tile assertion from a random power-up state). Tile synthesis defines
+  `SYNTHESIS`, which hides the second change, and the top's synthesised
+  netlist differs from before only by the 15 latches.
 - Constraints for the `func` and `shift` modes at both levels, with the tile's
   port budgets derived from the top's paths; `signoff --early` passes at both
   levels.
 - The tile, routed to GDS with its views (LEF, and Liberty at SS, TT and FF,
   each written in a session of its own from the SDC without driving cells),
-  signed off with `SIGNOFF PASS`.
+  signed off with `SIGNOFF PASS` and recorded (signoff-2). Its views'
+  input pins carry their routed net's capacitance and a 320 ps slew limit
+  (`scripts/view_pins.py`), which the timing model leaves out.
+- Gate-level simulation of the top: all 24 runs pass on the synthesised
+  netlist and on route-1's final netlist since the checks wait for reset.
 - The top on the routed tile's views, routed to GDS with no routing
   violation (75 minutes of detailed routing), its keep-out empty and its
   twelve scan chains flushing in the final netlist; its first whole
@@ -99,29 +114,34 @@ Closed:
 
 Open:
 
-- Top timing. With the tile views the routed top misses setup by 98 ps and
-  hold by 31 ps, has 96 slew violations, and its port registers are 108 ps
-  apart; the repair on the routed top (`flow/sct_top/eco.tcl`) is written
-  but has not been run. Flat timing shows the real miss is 629 ps on the
-  `ld_` broadcast: the tile's view gives each input pin only its gate
-  capacitance, while inside the tile the pin meets a hold buffer and a port
-  buffer about 7 fF of wire away, so the top built too little tree. The
-  tile's inputs need their first cell at the pin, and the `ld_` distribution
-  needs a tree for its real load.
-- DR-11: the tiles' flip-flops are 92 ps later than the top's on average in
-  the flat run.
-- IR sum on VSS: 3.14% against 3% (top 2.91%); VSS has 63 bumps against
-  VDD's 72.
-- The flow adds the lockup latches between the tiles, so `equiv` and `rtl`
-  see 15 tile inputs that differ from the RTL; the latches belong in the
-  RTL or under an `[[inserted]]` entry that names the tile pins.
-- Gate-level simulation at the top stops on the tile RTL's own assertion,
-  which fires from a random start before reset reaches the tiles.
-- The top's sign-off run was made without `--record`, so it has no row in
-  `runs/signoff.csv`.
+- Top timing. Route-1 with the tile views misses setup by 98 ps and hold
+  by 31 ps, has 96 slew violations, and its port registers are 108 ps
+  apart; flat timing shows the real miss as 629 ps on the `ld_` broadcast,
+  whose drivers were sized for the tile pins' gates alone. The second top
+  is built on the completed views (their pins' wire and slew limit), times
+  and repairs at TT too, buffers each tile clock pin and the isolated clock
+  sinks, balances the tiles' flip-flops with its registers and moves
+  far-off port flip-flops to better leaves; after its tree it reads +22.2 ps
+  setup, -0.9 ps hold and 40 ps port skew on placement parasitics. Its
+  global route leaves about 4,000 tracks over capacity in the spine's
+  centre for the detailed router (grt-9, grt-10); it has not been routed
+  or signed off yet.
+- The repair of a routed top (`flow/sct_top/eco.tcl`, on by default) has
+  only been tried on route-1, where its incremental global route had not
+  finished after an hour; it now takes five rounds and allows overflow, and
+  has not run since.
+- DR-11: the tiles' flip-flops are 92 ps later than the top's in route-1's
+  flat run; the second top's balance is not measured flat yet.
+- IR sum on VSS: 3.14% against 3% on route-1 (top 2.91%); the second top
+  doubles the M8 and M9 straps, not yet measured.
+- equiv and rtl of the top: the lockup latches are in the RTL now; the
+  rows in `signoff/pending` stay until a final netlist built from it is
+  signed off.
+- The top's sign-off run has no row in `runs/signoff.csv`: route-1's run was
+  made without `--record`, and the second top's has not run.
 - The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
-- `make signoff` is written and its stages have run one by one; it has not
-  been run from a clean checkout.
+- `make signoff` is written (it now records both runs) and its stages have
+  run one by one; it has not been run from a clean checkout.
 - Known weaknesses: hierarchical synthesis leaves four constant nets of 877
   loads in the tile's read multiplexers (about 3,500 gates of constant logic
   that flat synthesis would sweep; the back end gives each load its own tie
@@ -129,7 +149,12 @@ Open:
   survive that no test keeping to the interface reaches (listed in
   `doc/verification.rst`). In shift mode OpenSTA passes no clock through a
   clock gate whose test enable is held at 1, so the flat run's shift figures
-  leave the gated registers untimed (sign-off times them).
+  leave the gated registers untimed (sign-off times them). The tile views'
+  setup and hold figures are scalars taken at a sharp edge. Most of the
+  top's hold buffers (6,670 after the second top's tree) sit on scan paths
+  between flip-flops of different leaves; the chains are stitched by
+  placement, not by clock leaf. The spine's centre, where the tiles'
+  partial sums meet the adder tree, is the top's routing limit.
 
 ## Layout of the repository
 
@@ -144,7 +169,7 @@ Open:
 | `flow/` | Tcl flow library (`flow/lib/`) and per-block settings, floorplan, clock, route and ECO scripts |
 | `mk/` | make stages: landing checks, each level's back end, the project's checks of final databases, `make signoff` |
 | `designs/`, `signoff/` | sign-off descriptions and configurations; the `*.limits.toml` files are the specification's limits and are not edited here |
-| `scripts/` | the project's own checks (floorplan and scan targets, Vt mix, scan shift, four-state, assertions, flat timing, SPEF stitching, keep-out and utilisation, supply feed points, IR sum) |
+| `scripts/` | the project's own checks (floorplan and scan targets, Vt mix, scan shift, four-state, assertions, flat timing, SPEF stitching, keep-out and utilisation, supply feed points, IR sum) and the tile views' pin completion (`view_pins.py`) |
 | `runs/` | table of runs, the records of runs that decided something, and `signoff.csv` |
 | `doc/` | specification, interface, review, verification plan, integration notes, pictures |
 
