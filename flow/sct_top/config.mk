@@ -95,13 +95,18 @@ export HOLD_SLACK_MARGIN = 5
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(SCT_BLOCK_DIR)/pre_route.tcl
-# About 300 edges in the spine's centre stayed one track over capacity
-# through 30 rip-up rounds (grt-9, with the platform's estimate of 95% of
-# the horizontal tracks); the detailed router takes them on.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Edges in the spine's centre stayed over capacity through 30 rip-up rounds
+# (grt-9: 339 after 10 rounds, 309 after 15, 107 after 25, about 4,000
+# tracks at the end, with the platform's estimate of 95% of the horizontal
+# tracks); the detailed router takes them on after 10 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(SCT_BLOCK_DIR)/route.tcl
-# The repair after global routing runs in route.tcl (see there).
+# No repair after global routing (see route.tcl). The kit has no antenna
+# rules, and the flow's antenna repair, which finds nothing, dropped the
+# global routes of a top left over capacity (grt-11 and grt-12: EST-0005
+# after it).
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
 export SLEW_MARGIN = 20
 # Setup lost 48 ps from global to detailed route on route-1.
 export SETUP_SLACK_MARGIN = 30

@@ -1,27 +1,13 @@
-# Repair after global routing
-# The flow's own repair at this stage ends each step with an incremental
-# global route that allows no overflow and takes up to 50 rip-up rounds. On
-# the second top the spine's centre keeps about 4,000 tracks over capacity
-# whatever the router does (grt-9), and the flow's repair_design on
-# global-route parasitics had not finished its first pass after half an
-# hour. So the flow's repair is skipped (SKIP_INCREMENTAL_REPAIR = 1) and
-# runs here: repair_design on placement parasitics (slew and capacitance,
-# which the tree stage has already met once), repair_timing on global-route
-# parasitics, each followed by an incremental route that takes five rip-up
-# rounds and leaves the rest to the detailed router.
-if {$::env(SKIP_INCREMENTAL_REPAIR)} {
-  estimate_parasitics -placement
-  global_route -start_incremental
-  repair_design_helper
-  detailed_placement
-  global_route -end_incremental -congestion_iterations 5 -allow_congestion
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_timing_helper
-  detailed_placement
-  global_route -end_incremental -congestion_iterations 5 -allow_congestion
-  global_connect
-  estimate_parasitics -global_routing
+# No repair after global routing
+# The flow's repair at this stage ends each step with an incremental global
+# route that allows no overflow, and on the second top the spine's centre
+# keeps about 4,000 tracks over capacity whatever the router does (grt-9);
+# the flow's repair_design on global-route parasitics had not finished its
+# first pass after 50 minutes there. The repair after the tree (placement
+# parasitics, with the tiles' completed views) stands, and the ECO stage
+# repairs on the extracted wires. SKIP_INCREMENTAL_REPAIR = 1 in config.mk.
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  utl::error FLW 979 "The top's global-route stage expects SKIP_INCREMENTAL_REPAIR = 1"
 }
 
 # Global route figures
