@@ -483,3 +483,47 @@ the runs that decided something are beside this table.
      - -
      - -
      - :doc:`top_route`
+   * - grt-10
+     - sct_top
+     - as grt-9, repair moved into the stage hook (stopped: the flow's closing incremental route allows no overflow, GRT-0116)
+     - -
+     - -
+     - -
+     - as grt-9
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - grt-11
+     - sct_top
+     - as grt-10, 20 rounds, every route of the stage allowing overflow (stopped: EST-0005 after the antenna pass)
+     - -
+     - -
+     - -
+     - as grt-9
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - grt-12
+     - sct_top
+     - as grt-11, no repair and no incremental route (stopped: EST-0005 after the antenna pass)
+     - -
+     - -
+     - -
+     - as grt-9
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - grt-13
+     - sct_top
+     - one route of 10 rounds, overflow allowed, no repair, no antenna pass; detailed-routed as route-2
+     - -318.3
+     - -
+     - -96.7
+     - 339 edges at round 10
+     - -
+     - 46,632
+     - 6,898
+     - :doc:`top_route`

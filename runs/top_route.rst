@@ -259,8 +259,27 @@ grt-9's 30 rounds took 26 minutes. The flow's repair that follows them,
 on global-route parasitics, had reached 22,000 of the 48,000 nets of its
 first pass (repair_design) after 50 minutes, and each of its steps ends in
 an incremental route that allows no overflow, so grt-9 was stopped. The
-repair now runs in the stage's own hook (``flow/sct_top/route.tcl``, with
-``SKIP_INCREMENTAL_REPAIR = 1``): repair_design on placement parasitics,
-repair_timing on global-route parasitics, each followed by an incremental
-route of five rounds that leaves what is over capacity to the detailed
-router (grt-10).
+repair was then moved into the stage's own hook (grt-10), but the flow's
+script closes the stage with an incremental route that allows no overflow,
+and that stopped it (GRT-0116). With every route of the stage allowing
+overflow (grt-11), and then with no repair and no incremental route at all
+(grt-12), the flow's antenna pass, which finds nothing in this kit, left
+no routes behind it for the parasitics estimate (EST-0005). grt-13 is the
+stage as committed: one route of ten rounds (339 congested edges after ten
+rounds against 309 after fifteen in grt-9) that allows overflow, the flow's
+incremental calls skipped in ``pre_route.tcl``, no antenna pass and no
+repair. It took 7 minutes and read::
+
+   [INFO FLW-0970] Global route: setup WNS -318.3 ps (slow), hold WNS -96.7 ps (fast), -96.7 ps with the checks between the clocks
+   [WARNING FLW-0971] Timing is far from closure at global route
+
+against +30.4 ps and +2.8 ps on placement parasitics after the tree. The
+routes that the spine's centre forces onto detours and onto the lower
+layers move both data and clock arrivals that far, so the repair belongs
+after global routing; on this top it could not run there in the time that
+the session had (the flow's own repair was too slow on global-route
+parasitics, and any repair needs an incremental route that the congestion
+makes fail). Detailed routing of grt-13 started as route-2, against the
+rule of starting it only with timing nearly met, so that the second top's
+layout, IR drop, balance and sign-off could be measured at all; its timing
+is expected to miss by hundreds of picoseconds until a repair runs on it.

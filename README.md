@@ -33,9 +33,13 @@ crossings and levels pass, and every miss stands in `signoff/pending` with
 its figure. Its flat timing showed the top 629 ps short on the `ld_`
 broadcast, because the tile's views gave each input pin only its gate. A
 second top is being built on corrected views and clock steps (place-9 to
-route-2, `runs/top_route.rst`); it has passed the clock tree and is in
-global routing, which the spine's centre makes hard. Its sign-off has not
-run yet, so none of the top's misses is closed by a sign-off run.
+route-2, `runs/top_route.rst`). It met timing after its tree on placement
+parasitics, but the spine's centre stays over capacity in global routing,
+and on global-route parasitics it reads -318 ps of setup and -97 ps of hold
+with no repair possible at that stage in this session; its detailed route
+(route-2) was started anyway, to measure its layout, IR drop and balance.
+Its sign-off has not run yet, so none of the top's misses is closed by a
+sign-off run.
 
 ## Targets and measured figures
 
@@ -123,9 +127,14 @@ Open:
   sinks, balances the tiles' flip-flops with its registers and moves
   far-off port flip-flops to better leaves; after its tree it reads +22.2 ps
   setup, -0.9 ps hold and 40 ps port skew on placement parasitics. Its
-  global route leaves about 4,000 tracks over capacity in the spine's
-  centre for the detailed router (grt-9, grt-10); it has not been routed
-  or signed off yet.
+  global route leaves the spine's centre over capacity for the detailed
+  router (grt-9 to grt-13), and on global-route parasitics it reads
+  -318.3 ps setup and -96.7 ps hold: the detours there move data and clock
+  arrivals alike. No repair ran after global routing (the flow's own was
+  too slow there, and each repair needs an incremental route that the
+  overflow makes fail). The spine's centre, where the sixteen tiles'
+  partial sums meet the adder tree, needs room (a wider spine or the tree
+  spread along it) before the top can close.
 - The repair of a routed top (`flow/sct_top/eco.tcl`, on by default) has
   only been tried on route-1, where its incremental global route had not
   finished after an hour; it now takes five rounds and allows overflow, and
