@@ -279,7 +279,24 @@ layers move both data and clock arrivals that far, so the repair belongs
 after global routing; on this top it could not run there in the time that
 the session had (the flow's own repair was too slow on global-route
 parasitics, and any repair needs an incremental route that the congestion
-makes fail). Detailed routing of grt-13 started as route-2, against the
+makes fail). The worst paths, read again in a session of their own that repeats the
+route (func SDC with the flow's hold checks, SS for setup, FF for hold)::
+
+   -318.3 ps  challenge/port_data[7] -> challenge/errors[0]
+   -299.2 ps  challenge/port_tag[1]  -> sequencer/timer[3]
+    -96.7 ps  chl_data[26] (input)   -> challenge/port_data[26] (hold)
+    -95.8 ps  scan_en (input)        -> challenge/port_tag[1]   (hold)
+
+The challenge's port registers sit at the south edge beside the ``chl_``
+ports (y = 6 um), and their leaf buffer hangs from a level-6 buffer in the
+spine (y = 192 um) over a 186 um wire with one repair buffer on it: they
+are clocked at 894 ps against 627 ps for the registers that take their
+data, which itself crosses 100 um (one wire buffer 310 ps, an ``OR4``
+behind it 202 ps). The same late clock costs the hold of their inputs,
+whose budgets count from the mean arrival. The tree gave the south band
+no branch of its own. The port-register step moved 30 flip-flops between
+leaves on placement parasitics, and it does not list which, so whether
+these ten were among them is not known from this run. Detailed routing of grt-13 started as route-2, against the
 rule of starting it only with timing nearly met, so that the second top's
 layout, IR drop, balance and sign-off could be measured at all; its timing
 is expected to miss by hundreds of picoseconds until a repair runs on it.

@@ -162,6 +162,8 @@ proc balance_port_registers {clock} {
       if {$best eq ""} continue
       lassign $best net
       lappend undo [list $pin $here]
+      utl::info FLW 969 [format "Port register %s: %s (%.1f ps) -> %s (%.1f ps), mean %.1f ps" \
+        [$inst getName] [$here getName] $arrival [$net getName] [lindex $best 4] $mean]
       $pin disconnect
       $pin connect $net
       # one new sink a leaf a round, so that no leaf slows down under them

@@ -132,9 +132,13 @@ Open:
   -318.3 ps setup and -96.7 ps hold: the detours there move data and clock
   arrivals alike. No repair ran after global routing (the flow's own was
   too slow there, and each repair needs an incremental route that the
-  overflow makes fail). The spine's centre, where the sixteen tiles'
-  partial sums meet the adder tree, needs room (a wider spine or the tree
-  spread along it) before the top can close.
+  overflow makes fail). The worst paths start at the challenge's port
+  registers at the south edge, whose leaf hangs from the spine over a
+  186 um wire: they are clocked 267 ps after the registers that take their
+  data. The spine's centre, where the sixteen tiles' partial sums meet the
+  adder tree, needs room (a wider spine or the tree spread along it), and
+  the south band needs a branch of the clock tree of its own, before the
+  top can close.
 - The repair of a routed top (`flow/sct_top/eco.tcl`, on by default) has
   only been tried on route-1, where its incremental global route had not
   finished after an hour; it now takes five rounds and allows overflow, and
