@@ -527,3 +527,14 @@ the runs that decided something are beside this table.
      - 46,632
      - 6,898
      - :doc:`top_route`
+   * - route-2
+     - sct_top
+     - detailed route of grt-13 (stopped at pass 7, not converging)
+     - -
+     - -
+     - -
+     - -
+     - 8,984 markers
+     - 46,632
+     - 6,898
+     - :doc:`top_route`

@@ -299,4 +299,15 @@ leaves on placement parasitics, and it does not list which, so whether
 these ten were among them is not known from this run. Detailed routing of grt-13 started as route-2, against the
 rule of starting it only with timing nearly met, so that the second top's
 layout, IR drop, balance and sign-off could be measured at all; its timing
-is expected to miss by hundreds of picoseconds until a repair runs on it.
+was expected to miss by hundreds of picoseconds until a repair ran on it.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+route-2 (12 threads) ended its first pass with 34,352 markers, against
+21,803 on route-1, and then came down only slowly: 16,606, 15,561, 11,000,
+9,762, 9,227 and 8,984 after the next six passes (route-1 had about 100
+after its sixth). It was stopped after 86 minutes, so the second top has no
+routed database, no final views and no sign-off run. The congestion that
+global routing left in the spine's centre is what the detailed router
+could not absorb.

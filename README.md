@@ -36,10 +36,10 @@ second top is being built on corrected views and clock steps (place-9 to
 route-2, `runs/top_route.rst`). It met timing after its tree on placement
 parasitics, but the spine's centre stays over capacity in global routing,
 and on global-route parasitics it reads -318 ps of setup and -97 ps of hold
-with no repair possible at that stage in this session; its detailed route
-(route-2) was started anyway, to measure its layout, IR drop and balance.
-Its sign-off has not run yet, so none of the top's misses is closed by a
-sign-off run.
+with no repair possible at that stage in this session. Its detailed route
+(route-2), started anyway to measure its layout, IR drop and balance, was
+stopped after 86 minutes with 8,984 markers left and falling slowly. It has
+no sign-off run, so none of the top's misses is closed by a sign-off run.
 
 ## Targets and measured figures
 
@@ -128,7 +128,8 @@ Open:
   far-off port flip-flops to better leaves; after its tree it reads +22.2 ps
   setup, -0.9 ps hold and 40 ps port skew on placement parasitics. Its
   global route leaves the spine's centre over capacity for the detailed
-  router (grt-9 to grt-13), and on global-route parasitics it reads
+  router (grt-9 to grt-13), which did not absorb it (route-2 stopped at
+  8,984 markers after seven passes), and on global-route parasitics it reads
   -318.3 ps setup and -96.7 ps hold: the detours there move data and clock
   arrivals alike. No repair ran after global routing (the flow's own was
   too slow there, and each repair needs an incremental route that the
