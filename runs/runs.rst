@@ -538,3 +538,14 @@ the runs that decided something are beside this table.
      - 46,632
      - 6,898
      - :doc:`top_route`
+   * - exp-spine35
+     - sct_top
+     - trial: spine 35 um high, floorplan to global route (not kept)
+     - -508.7
+     - -
+     - -240.7
+     - 1,168 edges at round 10, 4,434 tracks
+     - -
+     - -
+     - -
+     - :doc:`top_route`

@@ -311,3 +311,20 @@ after its sixth). It was stopped after 86 minutes, so the second top has no
 routed database, no final views and no sign-off run. The congestion that
 global routing left in the spine's centre is what the detailed router
 could not absorb.
+
+Trial: a wider spine
+~~~~~~~~~~~~~~~~~~~~
+
+To see whether the spine's height is what limits the second top, a copy of
+the flow with the spine 35 um high instead of 25 (die 454.6 x 398.7 um) was
+taken from the same synthesised netlist through floorplan, placement, tree
+and global route (exp-spine35, 4 threads, not kept). After its tree it read
++30.2 ps setup and -0.3 ps hold on placement parasitics, with 5,953 hold
+buffers and the tiles' flip-flops 11.9 ps before the top's registers; its
+global route of ten rounds left 1,168 congested edges (339 in grt-13) and
+4,434 tracks over capacity, and read -508.7 ps setup and -240.7 ps hold on
+global-route parasitics. The overflow moved from the spine's centre to
+x 240 to 270 um, y 90 to 110 um: the crossing of the channel between the
+two lower rows with the trunk that carries the south band's ports up to the
+spine. A taller spine alone does not make room; the ports' way from the
+south band to the spine does.

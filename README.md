@@ -137,9 +137,11 @@ Open:
   registers at the south edge, whose leaf hangs from the spine over a
   186 um wire: they are clocked 267 ps after the registers that take their
   data. The spine's centre, where the sixteen tiles' partial sums meet the
-  adder tree, needs room (a wider spine or the tree spread along it), and
-  the south band needs a branch of the clock tree of its own, before the
-  top can close.
+  adder tree, is over capacity; a trial with the spine 35 um high instead
+  of 25 (exp-spine35) only moved the overflow to where the south band's
+  trunk crosses the channel between the lower rows, and was worse on
+  timing. The way of the south band's ports to the spine, and a branch of
+  the clock tree for the south band, are what the next floorplan needs.
 - The repair of a routed top (`flow/sct_top/eco.tcl`, on by default) has
   only been tried on route-1, where its incremental global route had not
   finished after an hour; it now takes five rounds and allows overflow, and
