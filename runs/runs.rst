@@ -549,3 +549,14 @@ the runs that decided something are beside this table.
      - -
      - -
      - :doc:`top_route`
+   * - exp-ch12
+     - sct_top
+     - trial: channels 11.9 um, floorplan to global route (not kept)
+     - -279.7
+     - -
+     - -90.6
+     - 0
+     - -
+     - -
+     - -
+     - :doc:`top_route`

@@ -328,3 +328,22 @@ x 240 to 270 um, y 90 to 110 um: the crossing of the channel between the
 two lower rows with the trunk that carries the south band's ports up to the
 spine. A taller spine alone does not make room; the ports' way from the
 south band to the spine does.
+
+Trial: channels of 11.9 um
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second copy widened every channel between the tiles from 10.0 to 11.9 um
+(the floorplan allows 12), with the spine at 25 um: die 463.975 x 394.3 um
+(1.18:1), the same synthesised netlist, floorplan to global route
+(exp-ch12, 8 threads, not kept). After its tree it read +29.8 ps setup and
++2.4 ps hold on placement parasitics (6,018 hold buffers), the tiles'
+flip-flops 0.2 ps before the top's registers on clk and 8.0 ps before on
+ring_clk, and port registers within 42.2 ps of their mean. Its global route
+ended with no track over capacity on any layer after 154 seconds, against
+about 4,000 tracks on the floorplan of route-2 and on the 35 um spine. On
+global-route parasitics it read -279.7 ps setup and -90.6 ps hold, so the
+repair after global routing, which the overflow had kept out of route-2,
+can run on it. The wider channels are the floorplan that the next top
+should start from; they are not committed, because the feed points of both
+levels' IR sign-off, and so the tile's signed-off run, follow the tiles'
+places and would have to be made again with it.

@@ -140,8 +140,13 @@ Open:
   adder tree, is over capacity; a trial with the spine 35 um high instead
   of 25 (exp-spine35) only moved the overflow to where the south band's
   trunk crosses the channel between the lower rows, and was worse on
-  timing. The way of the south band's ports to the spine, and a branch of
-  the clock tree for the south band, are what the next floorplan needs.
+  timing. A trial with every channel 11.9 um wide instead of 10 (die
+  463.975 x 394.3 um, exp-ch12) routed globally with no overflow at all
+  and read -279.7 ps setup and -90.6 ps hold there, so the repair after
+  global routing can run on it; that floorplan, and a branch of the clock
+  tree for the south band, are where the next top starts. It is not
+  committed yet, because both levels' IR feed points follow the tiles'
+  places and the tile's signed-off run would have to be made again.
 - The repair of a routed top (`flow/sct_top/eco.tcl`, on by default) has
   only been tried on route-1, where its incremental global route had not
   finished after an hour; it now takes five rounds and allows overflow, and
