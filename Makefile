@@ -17,10 +17,12 @@ TILE_REPORTS := $(TILE_WORK)/reports/asap7/sct_tile/base
 TILE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/sct_tile/config.mk WORK_HOME=$(TILE_WORK)
 
 # Each stage reruns when its inputs, its own scripts or its own section of
-# the block's config.mk change. A section's text is kept under build/ and
-# rewritten only when it differs, so its date marks the last real change.
+# the block's config.mk change. A section runs from one of the headers below
+# to the next, comments and all. Its text is kept under build/ and rewritten
+# only when it differs, so its date marks the last real change.
+CONFIG_SECTIONS := sct_[a-z]+ on OpenROAD-flow-scripts, asap7|Sources|Libraries and corners|Synthesis|Floorplan|Placement|Timing repair|Clock tree|Global route|Detailed route|Finishing
 define stage_settings
-$(shell mkdir -p $(2) && awk '/^# /{keep = ($$0 ~ /$(3)/)} keep' $(1) > $(2)/$(4).new && \
+$(shell mkdir -p $(2) && awk '/^# ($(CONFIG_SECTIONS))$$/ {keep = ($$0 ~ /$(3)/)} keep' $(1) > $(2)/$(4).new && \
   (cmp -s $(2)/$(4).new $(2)/$(4) || mv $(2)/$(4).new $(2)/$(4)); rm -f $(2)/$(4).new)
 endef
 

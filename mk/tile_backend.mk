@@ -13,7 +13,7 @@ TILE_STAMPS := $(TILE_WORK)/stamps
 # so comments inside a section stay part of it.
 define tile_section
 $(shell mkdir -p $(TILE_WORK)/settings && \
-  awk 'BEGIN {blank = 1} blank && /^# / {keep = ($$0 ~ /^# ($(1))$$/)} {blank = ($$0 == "")} keep' \
+  awk '/^# ($(CONFIG_SECTIONS))$$/ {keep = ($$0 ~ /^# ($(1))$$/)} keep' \
     $(TILE_CONFIG) > $(TILE_WORK)/settings/$(2).new && \
   (cmp -s $(TILE_WORK)/settings/$(2).new $(TILE_WORK)/settings/$(2) || \
    mv $(TILE_WORK)/settings/$(2).new $(TILE_WORK)/settings/$(2)); \

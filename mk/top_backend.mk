@@ -11,7 +11,7 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 
 define top_section
 $(shell mkdir -p $(TOP_WORK)/settings && \
-  awk 'BEGIN {blank = 1} blank && /^# / {keep = ($$0 ~ /^# ($(1))$$/)} {blank = ($$0 == "")} keep' \
+  awk '/^# ($(CONFIG_SECTIONS))$$/ {keep = ($$0 ~ /^# ($(1))$$/)} keep' \
     $(TOP_CONFIG) > $(TOP_WORK)/settings/$(2).new && \
   (cmp -s $(TOP_WORK)/settings/$(2).new $(TOP_WORK)/settings/$(2) || \
    mv $(TOP_WORK)/settings/$(2).new $(TOP_WORK)/settings/$(2)); \
