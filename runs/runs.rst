@@ -560,3 +560,36 @@ the runs that decided something are beside this table.
      - -
      - -
      - :doc:`top_route`
+   * - signoff-3
+     - sct_tile
+     - sign-off of route-2 with the feed points of the top's 11.9 um channels, PASS (recorded)
+     - +17.5
+     - 0
+     - +3.7
+     - 0 (route)
+     - 0
+     - 33,385
+     - 4,053
+     - :doc:`tile_signoff`
+   * - place-10
+     - sct_top
+     - placement and repair, channels 11.9 um (die 463.975 x 394.3 um)
+     - +9.8
+     - 0
+     - -69.7
+     - < 0.1
+     - -
+     - 37,491
+     - 6,154
+     - :doc:`top_route`
+   * - cts-6
+     - sct_top
+     - clock tree and repair of place-10, hold margin 5 ps
+     - +29.8
+     - 0
+     - +2.4
+     - -
+     - -
+     - 46,100
+     - 6,885
+     - :doc:`top_route`

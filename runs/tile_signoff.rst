@@ -70,3 +70,18 @@ The whole run with those sources (``signoff run signoff/sct_tile.toml -j 4``,
 Not judged by this run: the flip-flop skew against the plan's 30 ps (the
 routed tile's is 42.7 ps at SS, see :doc:`tile_route`), and timing of the
 tile inside the top, which only the flat run sees.
+
+With the top's 11.9 um channels
+-------------------------------
+
+The top's channels between tiles went from 10.0 to 11.9 um (see
+:doc:`top_route`), which moves every tile and so the top's via stacks in
+the tile's frame. ``make ir-sources`` on the new floorplan chose
+``g_tile[0]`` (MX) as the worst of the 16 placements, and its 60 points a
+rail replaced the old ones in the tile's configuration. The whole record
+run (``signoff run signoff/sct_tile.toml -j 3 --record``, signoff-3,
+15 minutes) passed again with the same layout, timing and power figures;
+IR drop is 0.231% on VSS and 0.223% on VDD, as before::
+
+   PASS  ir           2 of 2 items passed, 475 s
+   SIGNOFF PASS sct_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

@@ -49,10 +49,10 @@ export ADDER_MAP_FILE =
 export POST_SYNTH_TCL = $(SCT_BLOCK_DIR)/post_synth.tcl
 
 # Floorplan
-# Five slots of a tile plus a 10 um channel across, and four rows with the
+# Five slots of a tile plus an 11.9 um channel across, and four rows with the
 # 10 um south band and the 25 um spine (see the floorplan script).
-export DIE_AREA = 0 0 454.625 388.7
-export CORE_AREA = 1.0 1.08 453.6 387.6
+export DIE_AREA = 0 0 463.975 394.3
+export CORE_AREA = 1.0 1.08 462.95 393.2
 export FOOTPRINT_TCL = $(SCT_BLOCK_DIR)/floorplan.tcl
 export PDN_TCL = $(SCT_BLOCK_DIR)/pdn.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -101,11 +101,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(SCT_BLOCK_DIR)/pre_route.tcl
 # tracks); the detailed router takes them on after 10 rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL = $(SCT_BLOCK_DIR)/route.tcl
-# No repair after global routing (see route.tcl). The kit has no antenna
-# rules, and the flow's antenna repair, which finds nothing, dropped the
-# global routes of a top left over capacity (grt-11 and grt-12: EST-0005
+# The flow repairs on global-route parasitics (see route.tcl). The kit has no
+# antenna rules, and the flow's antenna repair, which finds nothing, dropped
+# the global routes of a top left over capacity (grt-11 and grt-12: EST-0005
 # after it).
-export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export SLEW_MARGIN = 20
 # Setup lost 48 ps from global to detailed route on route-1.

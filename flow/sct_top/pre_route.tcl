@@ -54,20 +54,19 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 989 "Non-default rules taken off $ndr_count nets"
 
-# One global route, with its overflow left to the detailed router
-# The spine's centre stays over capacity after the rip-up rounds (grt-9:
-# about 4,000 tracks, nearly all M6). GLOBAL_ROUTE_ARGS allows that in the
-# stage's main route, but the flow's script closes the stage with an
-# incremental route of its own that allows none (grt-10 stopped there with
-# GRT-0116). The stage makes no change after its main route (no repair, no
-# power recovery, no antenna repair: see route.tcl and config.mk), so the
-# flow's incremental calls are skipped here.
+# Incremental routes that may end over capacity
+# After the main route the flow repairs on global-route parasitics and ends
+# each repair with an incremental route, which stops the stage (GRT-0116) if
+# an edge is left over capacity. On the second top's first floorplan the
+# spine's centre kept about 4,000 tracks over capacity (grt-9 to grt-13),
+# and with 11.9 um channels the main route ends with none (exp-ch12). Any
+# overflow that a repair brings back is left to the detailed router, as the
+# main route's is (GLOBAL_ROUTE_ARGS), and the stage's log shows it.
 if {[info commands ::sct_global_route] eq ""} {
   rename ::global_route ::sct_global_route
   proc ::global_route {args} {
-    if {"-start_incremental" in $args || "-end_incremental" in $args} {
-      utl::info FLW 977 "Incremental global route skipped: the stage changes nothing after its route"
-      return
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
     }
     ::sct_global_route {*}$args
   }

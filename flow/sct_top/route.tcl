@@ -1,19 +1,15 @@
-# No repair after global routing
-# The flow's repair at this stage ends each step with an incremental global
-# route that allows no overflow, and on the second top the spine's centre
-# keeps about 4,000 tracks over capacity whatever the router does (grt-9);
-# the flow's repair_design on global-route parasitics had not finished its
-# first pass after 50 minutes there. The repair after the tree (placement
-# parasitics, with the tiles' completed views) stands, and the ECO stage
-# repairs on the extracted wires. SKIP_INCREMENTAL_REPAIR = 1 in config.mk.
-if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
-  utl::error FLW 979 "The top's global-route stage expects SKIP_INCREMENTAL_REPAIR = 1"
-}
+# Repair after global routing
+# The flow repairs slew, capacitance, setup and hold on global-route
+# parasitics before this script runs (SKIP_INCREMENTAL_REPAIR is left at 0).
+# On the first floorplan of the second top that repair could not run: the
+# spine's centre stayed over capacity, and repair_design there had not ended
+# its first pass after 50 minutes (grt-13). With 11.9 um channels the main
+# route ends with no overflow (exp-ch12), where the unrepaired top read
+# -279.7 ps of setup and -90.6 ps of hold.
 
 # Global route figures
-# The first routed top read -57 ps of setup here after hold repair, and a
-# stop at this point loses the whole stage, so the figures are reported and
-# the database is written; the ECO stage repairs on extracted wires. They
+# A stop at this point loses the whole stage, so the figures are reported
+# and the database is written; the ECO stage repairs on extracted wires. They
 # are for the functional mode. The hold checks between the clocks
 # that pre_route.tcl put back for the repair are reported, not judged, since
 # shift mode's sign-off judges them on the routed top.
