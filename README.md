@@ -65,7 +65,7 @@ functional SDC.
 | port register skew, top | 50 ps | 108 ps at SS, missed; second top 40 ps worst at SS after its tree (placement parasitics) | top signoff-1, top cts-5 |
 | SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.0% | tile signoff-2, `make physical-top` |
 | tile utilisation, shape | 58%, near square | 65.4% routed (58% placed), 80.9 x 80.9 um die | tile route-2 |
-| top outline, channels | about 1.2:1, channels at most 12 um | 454.6 x 388.7 um (1.17:1), 10 um channels | top place-8 |
+| top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
 | static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.219% / 0.231%, top 2.26% / 2.91% (VDD / VSS); sum 2.48% / 3.14%, VSS missed; the second top has M8 and M9 straps every 10 um instead of 20, not yet measured | tile signoff-2, top signoff-1, `make check-ir-sum` |
 | coverage, lines and branches | 90% | tile 99.1% / 99.2%, top 99.5% / 99.1% | signoff coverage |
 | mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 18 | signoff mutants |
