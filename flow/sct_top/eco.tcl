@@ -86,6 +86,8 @@ foreach layer {M2 M4 M6} {
   set_global_routing_layer_adjustment $layer 0.05
 }
 global_route -start_incremental
+source $::env(SCT_BLOCK_DIR)/tie_spread.tcl
+spread_ties 50.0
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set locked {}
