@@ -593,3 +593,25 @@ the runs that decided something are beside this table.
      - 46,100
      - 6,885
      - :doc:`top_route`
+   * - grt-14
+     - sct_top
+     - global route of cts-6 with the flow's repair on global-route parasitics (repair_timing 70 min, 1,696 hold buffers)
+     - -31.1
+     - -96.1
+     - -23.1
+     - 0 at the main route; the incremental routes after repair left some (GRT-0115)
+     - -
+     - 48,926
+     - 7,178
+     - :doc:`top_route`
+   * - route-3
+     - sct_top
+     - detailed route of grt-14 (12 threads, 90 minutes, clean at pass 22; before the ECO: setup -87.0 ps, hold -42.8 ps, 97 slew misses on extracted wires)
+     - -87.0
+     - -
+     - -42.8
+     - -
+     - 0
+     - 48,926
+     - 7,178
+     - :doc:`top_route`

@@ -347,3 +347,125 @@ can run on it. The wider channels are the floorplan that the next top
 should start from; they are not committed, because the feed points of both
 levels' IR sign-off, and so the tile's signed-off run, follow the tiles'
 places and would have to be made again with it.
+
+Third top: channels of 11.9 um
+------------------------------
+
+The floorplan of exp-ch12 became the design's (die 463.975 x 394.3 um,
+every channel 11.9 um), and the top was built again from its synthesised
+netlist with the flow as committed; the feed points of both levels' IR
+sign-off were regenerated for it, and the tile's sign-off passed again
+with them (signoff-3, :doc:`tile_signoff`).
+
+Placement and tree
+~~~~~~~~~~~~~~~~~~
+
+place-10 (8 threads) read +9.8 ps setup after its repair on placement
+parasitics, -69.7 ps hold before the tree, 37,491 cells. cts-6 (12
+threads) repeated exp-ch12's figures exactly: +29.8 ps setup and +2.4 ps
+hold after the repair, 46,100 cells, mean register arrival of clk 633.5 ps
+at SS and 394.6 ps at FF, ring_clk 11.4 ps after clk at SS.
+
+Why exp-ch12 read -280 ps at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+exp-ch12's global-route database was read again in a session of its own
+(func SDC, global-route parasitics, SS for setup, FF for hold). Of its 152
+setup misses, 66 end on the round-sum ports and 80 on registers of the
+adder tree (60 of them from the sequencer); of its 763 hold misses, 256 are ``lki_data`` inputs into the link
+registers, 201 the SRAM buffer's write data, 31 ``chl_data`` inputs::
+
+   -279.7 ps  tree/rsum_e0[0] -> rsum_e0[0] (output)
+   -183.7 ps  sequencer/timer[4] -> tree/rsum_e2[1]
+    -90.6 ps  g_tile[6].tile/scan_out[7] -> scan_lockup_tile[6] (hold)
+    -77.1 ps  chl_tag[0] (input) -> challenge/port_tag[0] (hold)
+
+- The round-sum registers are in the spine, not in the south band. The
+  floorplan puts in the band the cells wired straight to the south ports,
+  and an output port is driven by the inverter after the register's QN, so
+  only the inverters went there (``tree/_1449_`` at y = 9 um, its register
+  at y = 192 um). The 550 ps output budget leaves 420 ps, and the path
+  crosses 180 um of wire after the register; on placement parasitics it
+  met, on global-route parasitics its unrepaired buffers were too small.
+- The challenge's port registers at the south edge are clocked from one
+  repair buffer on the clock net (``wire7410``, BUFx16f, five leaves). Its
+  net grew from 30.6 fF on placement parasitics to 44.1 fF on the global
+  route, and its leaf's delay from 58.6 to 103.6 ps at FF: the port
+  registers are clocked 177 ps after the budgets' reference register at FF,
+  which is the hold miss on their inputs.
+- Wires on the global route carry about twice the capacitance that the
+  placement estimate gave the same repair chains (13 to 16 fF a segment
+  against 30 to 36 fF), so the repair after the tree does not carry over.
+
+Global route with repair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+grt-14 (12 threads) routed cts-6 with no track over capacity after ten
+rounds (155 s), as exp-ch12 did, and then ran the flow's repair on
+global-route parasitics, which the overflow had kept out of grt-13:
+repair_design in 217 s (381 buffers on 287 nets with slew misses), then
+repair_timing in 70 minutes. Setup went from -279.7 ps to -24.0 ps (1,379
+cells resized, 53 buffers), and hold from -90.6 ps over 1,088 endpoints to
+-26.8 ps with 1,696 hold buffers, most of them on the link inputs
+(``lki_data`` into ``link_in``), the challenge inputs and the SRAM write
+data. The incremental routes after the repair ended with some congestion
+(GRT-0115; the flow writes no figure for them). The stage's own report,
+reading the functional SDC afresh (SS setup, FF hold), gives::
+
+   setup  -31.1 ps, TNS -96.1 ps: tree/rsum_tag[4] -> rsum_tag[4] and four
+                                  more round-sum outputs
+   hold   -23.1 ps, TNS -648.7 ps: chl_tag[5] -> challenge/port_tag[5] and
+                                  other challenge inputs
+   shift mode: hold -2.4 ps, setup +928.7 ps
+
+The round-sum outputs miss because their registers are in the spine (see
+above): 180 um of wire lie between the register and its inverter in the
+south band. The lockup latches' hold, -90.6 ps on exp-ch12, was met by
+buffers (+5.9 ps and more).
+
+One constant net spans the die: ``cmd_op[1]``, constant 0 since the
+sequencer sends only EVAL and MERGE, reaches the 16 tiles from one tie cell
+and one BUFx2, and read 1.85 to 3.9 ns of slew at the tiles' pins against
+their views' 320 ps. No repair step buffers a constant net. The ECO stage
+now gives each load of such a net a tie cell of its own
+(``flow/sct_top/tie_spread.tcl``; tried on grt-14's database: 16 ties
+within 3 um of their pins, and no slew miss left on the net).
+
+Detailed route
+~~~~~~~~~~~~~~
+
+route-3 (12 threads) detailed-routed grt-14 in 90 minutes (5,429 s, 22 GB
+at its peak). Its markers fell 25,355, 7,806, 6,910, 1,728, then under
+700 from the fifth pass, and the last few in the spine's centre (x 170 to
+200 um, y 189 to 216 um) took until pass 22 to clear; it ended with none.
+Wire: 1,026,490 um (M2 222,165, M3 277,095, M4 227,493, M5 155,674, M6
+123,542, M7 20,519). The ECO stage read it on extracted wires at setup
+-87.0 ps, hold -42.8 ps, with 97 slew misses.
+
+ECO
+~~~
+
+The ECO stage (``flow/sct_top/eco.tcl``, eco-3, 12 threads) read route-3 on
+extracted wires (setup -87.0 ps, hold -42.8 ps, 97 slew misses), gave the 16
+loads of ``cmd_op[1]`` their own tie cells, and repaired: repair_design
+inserted 61 buffers on 154 nets with slew misses, repair_timing met setup
+(+5.3 ps against its 5 ps margin, 180 cells resized) and left hold at
+-11.7 ps against its margin after 310 hold buffers (RSZ-0064, on the
+challenge's port registers). 515 new or resized cells were legalised with
+the rest locked, and the wires of the 516 nets they touched were removed.
+The detailed route that follows then counted 2,670,048 markers at the end
+of its first pass, where route-3's own first pass had 25,355, so it was
+stopped. Its first ECO run on route-1 had stopped earlier, in its
+incremental global route. A detailed route of route-3's database loaded
+afresh, with the same incremental global route around it and no change,
+counted no marker at 10% of its first pass; the ECO session differed in
+having extracted the wires first, which orders every net's wire in the
+database. The extraction now runs in a session of its own
+(``flow/sct_top/eco_extract.tcl``) that writes only the SPEF, and eco.tcl
+reads it (eco-4, from the same routed database: the same repair to the
+last figure, then 619 markers at 10% of the first pass).
+
+So that the third top had a sign-off run while eco-4 ran, the stage was
+also run with SCT_TOP_ECO_REPAIR=0, which passes route-3 to the final stage
+unchanged: final-3 and its sign-off (signoff-3 of the top) are route-3's
+layout with none of the repairs above.

@@ -8,14 +8,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # Parasitics
-# The routed wires are extracted and the SPEF read for each corner, as the
-# final report does.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/eco_input.spef
-write_spef $spef
+# The routed wires are extracted in a session of their own
+# (eco_extract.tcl, see there why), and the SPEF is read for each corner,
+# as the final report does.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 # Port budgets against the routed tree, as clock.tcl sets them
