@@ -615,3 +615,47 @@ the runs that decided something are beside this table.
      - 48,926
      - 7,178
      - :doc:`top_route`
+   * - eco-3
+     - sct_top
+     - ECO of route-3: tie cells for cmd_op[1], repair met setup (+5.3 ps at its margin), hold -11.7 ps at its margin; its detailed route stopped (2,670,048 markers after its first pass, extraction in the same session)
+     - +5.3
+     - 0
+     - -11.7
+     - -
+     - stopped
+     - -
+     - -
+     - :doc:`top_route`
+   * - final-3
+     - sct_top
+     - route-3 passed on with SCT_TOP_ECO_REPAIR=0, final database, GDS and SPEF
+     - -87.0
+     - -
+     - -42.8
+     - -
+     - 0
+     - 48,926
+     - 7,178
+     - :doc:`top_signoff`
+   * - signoff-3 (top)
+     - sct_top
+     - whole sign-off of final-3, FAIL (recorded): setup, output setup, hold, slew, port skew, clock slew open; IR 1.41% / 1.91%
+     - -87.0
+     - -
+     - -42.8
+     - 0 (route)
+     - 0
+     - 48,926
+     - 7,178
+     - :doc:`top_signoff`
+   * - eco-4
+     - sct_top
+     - ECO of route-3 with extraction in its own session: the same repair as eco-3, its detailed route at pass 4 (797 markers after pass 3) when this table was written
+     - +5.3
+     - 0
+     - -11.7
+     - -
+     - in progress
+     - -
+     - -
+     - :doc:`top_route`

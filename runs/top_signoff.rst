@@ -156,3 +156,60 @@ the README's note on the RTL freeze), and one in the tile's views:
   ``ld_`` broadcast.
 
 The other misses wait for the second top (see :doc:`top_route`).
+
+Sign-off of the third top (final-3)
+-----------------------------------
+
+``signoff run signoff/sct_top.toml -j 6 --record`` on final-3: route-3 of
+the third top (11.9 um channels, :doc:`top_route`) passed to the final
+stage with ``SCT_TOP_ECO_REPAIR=0``, so with none of the ECO's repairs.
+It ran beside the ECO's detailed route and the flat run, on 15 cores.
+
+Passed, among others: ``equiv`` and ``rtl`` (the 15 lockup latches are in
+the RTL, and both pending rows had nothing left to hold), ``gatesim`` (24
+of 24), ``crossings``, ``grid``, ``parasitics``, ``corners``, ``lvs``,
+``ir`` (216 feed points a rail), ``routing``, ``mutants`` and the SDC
+checks. Misses, each a row in ``signoff/pending`` with its figure::
+
+   setup/func/SS         -87.0 ps, 65 endpoints   g_tile[5].tile/ps_e2[18] -> tree/level_e2[86]
+   output_setup/func/SS  -21.1 ps, 2 endpoints    tree/rsum_e0[15] -> rsum_e0[15]
+   hold/func/TT           -0.6 ps, 1 endpoint     resets/ring_root_n -> resets/tile_ring_rst_n[13]
+   hold/func/FF          -18.0 ps, 65 endpoints   resets/tile_ring_rst_n[14] -> resets/tile_ring_rst_n[13]/SI
+   hold/shift/TT         -13.4 ps, 22 endpoints   ring_node/write_crossing/held_data[2] -> dst_data[2]
+   hold/shift/FF         -42.8 ps, 111 endpoints  resets/tile_ring_rst_n[10] -> g_tile[10].tile/ring_rst_n
+   slew (every mode)     97 pins at SS, worst g_tile[4].tile/cmd_op[1] 3.418 ns
+   port_skew/clk         124 ps at SS (110.8 TT, 103.2 FF), 39 of 649 port registers
+   clock slew, TT        90.4 ps at scan_lockup_tile[11]/CLK, 2 pins
+
+Hold at SS, which route-1 missed by 16.6 ps, now passes in both modes.
+DRC passed with no marker on the 376 of the die's 1,880 windows that the
+run drew (215,246 markers in 18 rules that stock blocks break too are not
+judged). IR drop: VDD 1.41%, VSS 1.91% (route-1: 2.26% and 2.91%, with
+straps every 20 um); with the tile's 0.223% and 0.231% the sum is 1.63% and
+2.14% (``make check-ir-sum``, IR SUM PASS). Power 98.31 mW on the
+throughput workload at TT. The run took 82 minutes (DRC alone 4,931 s).
+``equiv``, ``rtl`` and ``record`` are listed as failed only because their
+pending rows had nothing left to hold, and those rows are gone; the
+verdict was ``SIGNOFF FAIL sct_top (not signed off): 24 passed; failed:
+equiv, rtl, slack, record; open: clocks, electrical``.
+
+Flat timing of final-3
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/flat_timing.py`` on final-3's netlist and SPEF with route-2 of
+the tile in all 16 instances (the commands of ``make flat-timing``, run by
+hand because the ECO stage's scripts changed after final-3 was made)::
+
+    mode  corner  setup WNS  setup TNS  hold WNS  hold TNS  setup viol.  hold viol.
+    func      ss    -176.36  -16795.67      6.84      0.00          327           0
+    func      ff     108.08       0.00    -17.98   -114.73            0          29
+   shift      ss     956.31       0.00   -120.37  -1138.86            0          16
+   shift      ff     974.06       0.00   -117.04  -2235.78            0          96
+
+Setup misses only on paths across a tile boundary (-176.4 ps, inside a
+tile +55.1 ps); in shift, hold misses inside the tiles (-120.4 ps at SS).
+Early clock arrival at SS on clk: the tiles' flip-flops 679.5 ps on
+average, the top's 636.8 ps, so the tiles are clocked 42.7 ps after the
+top's registers (DR-11 not met; route-1 had 92 ps). Within one tile the
+flip-flops spread over 40.3 ps. The top's own flip-flops spread over
+198.9 ps, and the 15 lockup latches on ring_clk over 290 ps.

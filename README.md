@@ -19,36 +19,42 @@ pin edge, supply straps on M6.
 
 ![routed top](doc/pictures/sct_top_routed.png)
 
-The routed top (route-1 of the top, from its GDS with the tiles merged in,
-M3 to M7 and the M9 straps): 16 tiles in four rows, the spine between the
-second and third rows, the SRAM column in the south-west slot, and the
-north-east corner left for the keep-out and the ring node.
+The routed top (route-3 of the top, final-3, from its GDS with the tiles
+merged in, M3 to M7 and the M9 straps; `make top-picture`): 16 tiles in
+four rows with 11.9 um channels, the spine between the second and third
+rows, the SRAM column in the south-west slot, and the north-east corner
+left for the keep-out and the ring node.
 
 **Status.** The tile is signed off: `signoff run signoff/sct_tile.toml`
-ends `SIGNOFF PASS` on the routed tile (run signoff-2, the layout of commit
-`d44422e` with the RTL of commit `fef1a89`, recorded in
-`runs/signoff.csv`). The top's last whole sign-off run is still the first
-one, on route-1 (`runs/top_signoff.rst`): DRC, LVS, routing, IR, power,
-crossings and levels pass, and every miss stands in `signoff/pending` with
-its figure. Its flat timing showed the top 629 ps short on the `ld_`
-broadcast, because the tile's views gave each input pin only its gate. A
-second top is being built on corrected views and clock steps (place-9 to
-route-2, `runs/top_route.rst`). It met timing after its tree on placement
-parasitics, but the spine's centre stays over capacity in global routing,
-and on global-route parasitics it reads -318 ps of setup and -97 ps of hold
-with no repair possible at that stage in this session. Its detailed route
-(route-2), started anyway to measure its layout, IR drop and balance, was
-stopped after 86 minutes with 8,984 markers left and falling slowly. It has
-no sign-off run, so none of the top's misses is closed by a sign-off run.
+ends `SIGNOFF PASS` on the routed tile (run signoff-3, the layout of commit
+`d44422e` with the RTL of commit `fef1a89` and the feed points of the top's
+11.9 um channels, recorded in `runs/signoff.csv`). The top is not signed
+off. Its third build (channels of 11.9 um instead of 10; place-10, cts-6,
+grt-14 with the flow's repair after global routing, route-3,
+`runs/top_route.rst`) routes with no violation, and its whole sign-off run
+on route-3 without the ECO repair (signoff-3 of the top, recorded) ends
+`SIGNOFF FAIL`: equivalence with the RTL and the synthesised netlist, LVS,
+routing, IR, crossings, gate-level simulation and the SDC checks pass,
+while setup (-87.0 ps), round-sum output setup (-21.1 ps), hold at FF
+(-18.0 ps functional, -42.8 ps shift), slew (97 pins, a constant net at
+3.4 ns), port-register skew (124 ps against 50) and clock slew at two
+lockup latches (90 ps against 60) miss, each listed in `signoff/pending`.
+DRC passes on the windows that signoff draws, IR drop is 1.41% / 1.91%
+(VDD / VSS, 2.14% at most with the tile's), power 98.31 mW.
+The ECO repair of route-3 (eco-4), which met setup on extracted wires and
+gives the constant net a tie cell at each load, was still in its detailed
+route when these figures were written; it has no final database or
+sign-off run yet.
 
 ## Targets and measured figures
 
 Tile figures come from the routed tile of commit `d44422e` and its sign-off
-run signoff-2 (RTL of `fef1a89`); top figures from route-1 of the top and its
-first sign-off run, made with the flow scripts as committed at `defda90`,
-unless the row names a run of the second top (place-9, cts-5), made with
-the scripts as committed at `cef0db0` (records in `runs/`). Placement figures use estimated parasitics and ideal clocks, with the
-functional SDC.
+run signoff-3 (RTL of `fef1a89`); top figures from route-3 of the top and
+its sign-off run on final-3 (route-3 with no ECO), made with the flow
+scripts as committed at `5fe6933` to the route and at `835bae4` for the
+stages after it, unless the row names an older run (route-1 and its
+sign-off at `defda90`; records in `runs/`). Placement figures use estimated
+parasitics and ideal clocks, with the functional SDC.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -57,22 +63,22 @@ functional SDC.
 | last tile accumulate to `rsum_` port | at most 7 cycles | 7, asserted in RTL | `make check-assertions` |
 | register-file read, address to operand register | 1 cycle | 1, asserted in RTL and checked by the tile bench's `ps_` timing | tile bench |
 | tile size | about 26,000 cells | 26,400 at synthesis, 33,385 routed with scan, tree and repair (`ENTRIES` = 32) | tile synth-1, signoff-1 |
-| top's own logic | about 13,000 cells | 31,107 at synthesis, 46,429 routed with scan, tree and repair | top synth-1, route-1 |
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -98.0 ps with the tile views, -629 ps flat; second top +22.2 ps after its tree (placement parasitics, sign-off SDC) | tile signoff-2, top signoff-1, flat run, top cts-5 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top -30.7 ps, -56.3 ps flat; second top -0.9 ps after its tree | tile signoff-2, top signoff-1, flat run, top cts-5 |
-| tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat run, missed | tile route-2, flat run |
-| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 92 ps later than the top's on average at SS, missed; second top -6.5 ps (clk) and within 12 ps (ring_clk) after its tree, from the views' insertion on placement parasitics, not yet measured flat | flat run, top cts-5 |
-| port register skew, top | 50 ps | 108 ps at SS, missed; second top 40 ps worst at SS after its tree (placement parasitics) | top signoff-1, top cts-5 |
-| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.0% | tile signoff-2, `make physical-top` |
+| top's own logic | about 13,000 cells | 31,107 at synthesis, 48,926 routed with scan, tree and repair | top synth-1, route-3 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -87.0 ps with the tile views (no ECO), -176.4 ps flat, missed | tile signoff-3, top sign-off of final-3, flat run of final-3 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top -18.0 ps functional, -42.8 ps shift (no ECO), flat -18.0 ps functional and -120.4 ps in shift inside the tiles, missed | tile signoff-3, top sign-off of final-3, flat run of final-3 |
+| tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat run of final-3, missed | tile route-2, flat run of final-3 |
+| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 42.7 ps later than the top's on average at SS (early arrival), missed; 0.2 ps after the tree on placement parasitics | flat run of final-3, top cts-6 |
+| port register skew, top | 50 ps | 124 ps at SS, missed (42.2 ps after the tree on placement parasitics) | top sign-off of final-3, top cts-6 |
+| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.0% (route-1; not run on route-3) | tile signoff-2, `make physical-top` |
 | tile utilisation, shape | 58%, near square | 65.4% routed (58% placed), 80.9 x 80.9 um die | tile route-2 |
 | top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
-| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.219% / 0.231%, top 2.26% / 2.91% (VDD / VSS); sum 2.48% / 3.14%, VSS missed; the second top has M8 and M9 straps every 10 um instead of 20, not yet measured | tile signoff-2, top signoff-1, `make check-ir-sum` |
+| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-3, top sign-off of final-3, `make check-ir-sum` |
 | coverage, lines and branches | 90% | tile 99.1% / 99.2%, top 99.5% / 99.1% | signoff coverage |
 | mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 18 | signoff mutants |
-| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists | `make scan-final-tile`, `scan-final-top` |
-| routing, DRC, LVS | clean | clean at both levels | tile signoff-2, top signoff-1 |
-| power | | tile 3.50 mW, top 97.45 mW with its 16 tiles, functional workload at TT | tile signoff-2, top signoff-1 |
-| keep-out | no cells, no wiring below M6 | empty | `make physical-top` |
+| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in route-1's final netlists (not run on route-3) | `make scan-final-tile`, `scan-final-top` |
+| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-3, top sign-off of final-3 |
+| power | | tile 3.50 mW, top 98.31 mW with its 16 tiles, functional workload at TT | tile signoff-3, top sign-off of final-3 |
+| keep-out | no cells, no wiring below M6 | empty on route-1; not run on route-3 | `make physical-top` |
 
 ## What is closed and what is open
 
@@ -99,15 +105,20 @@ Closed:
   levels.
 - The tile, routed to GDS with its views (LEF, and Liberty at SS, TT and FF,
   each written in a session of its own from the SDC without driving cells),
-  signed off with `SIGNOFF PASS` and recorded (signoff-2). Its views'
+  signed off with `SIGNOFF PASS` and recorded (signoff-2, and signoff-3
+  with the feed points of the top's 11.9 um channels). Its views'
   input pins carry their routed net's capacitance and a 320 ps slew limit
   (`scripts/view_pins.py`), which the timing model leaves out.
 - Gate-level simulation of the top: all 24 runs pass on the synthesised
   netlist and on route-1's final netlist since the checks wait for reset.
 - The top on the routed tile's views, routed to GDS with no routing
-  violation (75 minutes of detailed routing), its keep-out empty and its
-  twelve scan chains flushing in the final netlist; its first whole
-  sign-off run is recorded.
+  violation: route-1 (10 um channels) and route-3 (11.9 um channels, 90
+  minutes of detailed routing). Route-1's keep-out is empty and its twelve
+  scan chains flush in its final netlist (not yet run on route-3). The
+  third top's whole sign-off run (final-3) is recorded, a `SIGNOFF FAIL`
+  with every miss in `signoff/pending`; its equivalence with the RTL and
+  with the synthesised netlist now passes, with the lockup latches in the
+  RTL.
 - Hand-off views of both levels under `build/handoff/` (`make handoff`):
   GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
   mode; the top's Liberty written from its routed database one corner a
@@ -118,51 +129,52 @@ Closed:
 
 Open:
 
-- Top timing. Route-1 with the tile views misses setup by 98 ps and hold
-  by 31 ps, has 96 slew violations, and its port registers are 108 ps
-  apart; flat timing shows the real miss as 629 ps on the `ld_` broadcast,
-  whose drivers were sized for the tile pins' gates alone. The second top
-  is built on the completed views (their pins' wire and slew limit), times
-  and repairs at TT too, buffers each tile clock pin and the isolated clock
-  sinks, balances the tiles' flip-flops with its registers and moves
-  far-off port flip-flops to better leaves; after its tree it reads +22.2 ps
-  setup, -0.9 ps hold and 40 ps port skew on placement parasitics. Its
-  global route leaves the spine's centre over capacity for the detailed
-  router (grt-9 to grt-13), which did not absorb it (route-2 stopped at
-  8,984 markers after seven passes), and on global-route parasitics it reads
-  -318.3 ps setup and -96.7 ps hold: the detours there move data and clock
-  arrivals alike. No repair ran after global routing (the flow's own was
-  too slow there, and each repair needs an incremental route that the
-  overflow makes fail). The worst paths start at the challenge's port
-  registers at the south edge, whose leaf hangs from the spine over a
-  186 um wire: they are clocked 267 ps after the registers that take their
-  data. The spine's centre, where the sixteen tiles' partial sums meet the
-  adder tree, is over capacity; a trial with the spine 35 um high instead
-  of 25 (exp-spine35) only moved the overflow to where the south band's
-  trunk crosses the channel between the lower rows, and was worse on
-  timing. A trial with every channel 11.9 um wide instead of 10 (die
-  463.975 x 394.3 um, exp-ch12) routed globally with no overflow at all
-  and read -279.7 ps setup and -90.6 ps hold there, so the repair after
-  global routing can run on it; that floorplan, and a branch of the clock
-  tree for the south band, are where the next top starts. It is not
-  committed yet, because both levels' IR feed points follow the tiles'
-  places and the tile's signed-off run would have to be made again.
-- The repair of a routed top (`flow/sct_top/eco.tcl`, on by default) has
-  only been tried on route-1, where its incremental global route had not
-  finished after an hour; it now takes five rounds and allows overflow, and
-  has not run since.
-- DR-11: the tiles' flip-flops are 92 ps later than the top's in route-1's
-  flat run; the second top's balance is not measured flat yet.
-- IR sum on VSS: 3.14% against 3% on route-1 (top 2.91%); the second top
-  doubles the M8 and M9 straps, not yet measured.
-- equiv and rtl of the top: the lockup latches are in the RTL now; the
-  rows in `signoff/pending` stay until a final netlist built from it is
-  signed off.
-- The top's sign-off run has no row in `runs/signoff.csv`: route-1's run was
-  made without `--record`, and the second top's has not run.
+- Top timing on final-3, the third top's route-3 with no ECO repair
+  (signoff-3 of the top): setup -87.0 ps over 65 endpoints, where the
+  tiles' partial sums enter the adder tree's level registers; the
+  round-sum outputs -21.1 ps (their registers sit in the spine, 180 um from
+  the south band, since the floorplan takes only the inverter after each
+  register's QN into the band); hold -18.0 ps at FF in the functional mode
+  and -42.8 ps in shift, on the reset copies beside the tiles and the
+  challenge inputs. The global route read -31.1 ps and -23.1 ps after the
+  flow's repair there (grt-14); detailed routing lost the rest.
+- The ECO repair of route-3 (eco-4): on extracted wires it met setup (+5.3
+  ps at its 5 ps margin) and left hold at -11.7 ps at its margin on the
+  challenge's port registers; its detailed route was at its second pass
+  (13,295 markers after the first) when these figures were written, so it
+  has no final database or sign-off run. A first try (eco-3) extracted in
+  the same session and its route counted 2.67 million markers; extraction
+  now runs in a session of its own.
+- Slew: 97 pins over 320 ps on final-3, the worst on `cmd_op[1]`, a
+  constant net from one tie cell to all 16 tiles (3.4 ns); the ECO gives
+  each of its loads a tie of its own (`flow/sct_top/tie_spread.tcl`), so it
+  stays open until a final database with the ECO is signed off.
+- Port-register skew: 124 ps at SS against 50 (39 of 649 port registers):
+  the challenge's port registers at the south edge hang from one far leaf
+  (`clkbuf_leaf_455`, behind the repair buffer `wire7410`), clocked 198 ps
+  after the budgets' reference register at FF on route-3. The tree gives
+  the south band no branch of its own; that branch is not built.
+- Clock slew at TT: 90 ps against 60 at two lockup latches of chain 7
+  (`scan_lockup_tile[11]`), clocked by a local buffer from the register
+  tree over a long wire. Clocking each latch from its sending tile's ring
+  clock pin was tried on grt-14's database (hold into the latches +190 to
+  +408 ps) and not kept, since hold buffers had met it there.
+- DR-11: in the flat run of final-3 the tiles' flip-flops are clocked
+  42.7 ps after the top's registers at SS on average (route-1: 92 ps),
+  where the tree's balance step had them 0.2 ps apart on placement
+  parasitics. Flat setup is -176.4 ps on paths across a tile boundary, and
+  in shift the flat run has hold misses inside the tiles (-120.4 ps at
+  SS), which the tile's own sign-off passes; they are not traced yet
+  (`runs/top_signoff.rst`).
+- Scan flush and keep-out of the third top's final database are not run
+  yet (`make scan-final-top`, `physical-top`). Its IR sum passes: 1.63%
+  on VDD and 2.14% on VSS over both levels (`make check-ir-sum` on final-3).
 - The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
-- `make signoff` is written (it now records both runs) and its stages have
-  run one by one; it has not been run from a clean checkout.
+- `make signoff` is written (it records both runs) and its stages have run
+  one by one; it has not been run from a clean checkout.
+- The build that gave final-3 passed route-3 to the final stage with
+  `SCT_TOP_ECO_REPAIR=0`, and its ECO stage's scripts have changed since:
+  a `make` there reruns the ECO.
 - Known weaknesses: hierarchical synthesis leaves four constant nets of 877
   loads in the tile's read multiplexers (about 3,500 gates of constant logic
   that flat synthesis would sweep; the back end gives each load its own tie
