@@ -110,7 +110,8 @@ Closed:
   input pins carry their routed net's capacitance and a 320 ps slew limit
   (`scripts/view_pins.py`), which the timing model leaves out.
 - Gate-level simulation of the top: all 24 runs pass on the synthesised
-  netlist and on route-1's final netlist since the checks wait for reset.
+  netlist and on the final netlists of route-1 and of final-3 since the
+  checks wait for reset.
 - The top on the routed tile's views, routed to GDS with no routing
   violation: route-1 (10 um channels) and route-3 (11.9 um channels, 90
   minutes of detailed routing). Route-1's keep-out is empty and its twelve
@@ -184,10 +185,16 @@ Open:
   clock gate whose test enable is held at 1, so the flat run's shift figures
   leave the gated registers untimed (sign-off times them). The tile views'
   setup and hold figures are scalars taken at a sharp edge. Most of the
-  top's hold buffers (6,670 after the second top's tree) sit on scan paths
-  between flip-flops of different leaves; the chains are stitched by
-  placement, not by clock leaf. The spine's centre, where the tiles'
-  partial sums meet the adder tree, is the top's routing limit.
+  top's hold buffers (6,018 after the third top's tree, 1,696 more at its
+  global route) sit on scan paths between flip-flops of different leaves
+  and on port inputs; the chains are stitched by placement, not by clock
+  leaf. The spine's centre, where the tiles' partial sums meet the adder
+  tree, is the top's routing limit: with 10 um channels it stayed over
+  capacity, with 11.9 um it routes, and its last detailed-route markers
+  cleared there. The round-sum output registers are in the spine, not in
+  the south band as the plan has them (the floorplan's band takes the
+  cells wired straight to the ports, which for an output is the inverter
+  after QN).
 
 ## Layout of the repository
 
