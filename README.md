@@ -69,7 +69,7 @@ parasitics and ideal clocks, with the functional SDC.
 | tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat run of final-3, missed | tile route-2, flat run of final-3 |
 | top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 42.7 ps later than the top's on average at SS (early arrival), missed; 0.2 ps after the tree on placement parasitics | flat run of final-3, top cts-6 |
 | port register skew, top | 50 ps | 124 ps at SS, missed (42.2 ps after the tree on placement parasitics) | top sign-off of final-3, top cts-6 |
-| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.0% (route-1; not run on route-3) | tile signoff-2, `make physical-top` |
+| SLVT share, each level | at most 35% | tile 0.3% of cells, top 1.7% of cells (2.2% of area) | tile signoff-2, `make physical-top` on final-3 |
 | tile utilisation, shape | 58%, near square | 65.4% routed (58% placed), 80.9 x 80.9 um die | tile route-2 |
 | top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
 | static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-3, top sign-off of final-3, `make check-ir-sum` |
@@ -78,7 +78,7 @@ parasitics and ideal clocks, with the functional SDC.
 | scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in route-1's final netlists (not run on route-3) | `make scan-final-tile`, `scan-final-top` |
 | routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-3, top sign-off of final-3 |
 | power | | tile 3.50 mW, top 98.31 mW with its 16 tiles, functional workload at TT | tile signoff-3, top sign-off of final-3 |
-| keep-out | no cells, no wiring below M6 | empty on route-1; not run on route-3 | `make physical-top` |
+| keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-3 |
 
 ## What is closed and what is open
 
@@ -167,9 +167,10 @@ Open:
   in shift the flat run has hold misses inside the tiles (-120.4 ps at
   SS), which the tile's own sign-off passes; they are not traced yet
   (`runs/top_signoff.rst`).
-- Scan flush and keep-out of the third top's final database are not run
-  yet (`make scan-final-top`, `physical-top`). Its IR sum passes: 1.63%
-  on VDD and 2.14% on VSS over both levels (`make check-ir-sum` on final-3).
+- Scan flush of the third top's final netlist is not run yet (`make
+  scan-final-top`). Its keep-out is empty and 1.7% of its cells are SLVT
+  (`make physical-top` on final-3); its IR sum passes: 1.63% on VDD and
+  2.14% on VSS over both levels (`make check-ir-sum` on final-3).
 - The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
 - `make signoff` is written (it records both runs) and its stages have run
   one by one; it has not been run from a clean checkout.
