@@ -75,7 +75,7 @@ parasitics and ideal clocks, with the functional SDC.
 | static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-3, top sign-off of final-3, `make check-ir-sum` |
 | coverage, lines and branches | 90% | tile 99.1% / 99.2%, top 99.5% / 99.1% | signoff coverage |
 | mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 18 | signoff mutants |
-| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in route-1's final netlists (not run on route-3) | `make scan-final-tile`, `scan-final-top` |
+| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-3, 12 of 12) | `make scan-final-tile`, `scan-final-top` |
 | routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-3, top sign-off of final-3 |
 | power | | tile 3.50 mW, top 98.31 mW with its 16 tiles, functional workload at TT | tile signoff-3, top sign-off of final-3 |
 | keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-3 |
@@ -114,8 +114,8 @@ Closed:
   checks wait for reset.
 - The top on the routed tile's views, routed to GDS with no routing
   violation: route-1 (10 um channels) and route-3 (11.9 um channels, 90
-  minutes of detailed routing). Route-1's keep-out is empty and its twelve
-  scan chains flush in its final netlist (not yet run on route-3). The
+  minutes of detailed routing). The keep-out is empty and the twelve scan
+  chains flush in the final netlists of route-1 and of final-3. The
   third top's whole sign-off run (final-3) is recorded, a `SIGNOFF FAIL`
   with every miss in `signoff/pending`; its equivalence with the RTL and
   with the synthesised netlist now passes, with the lockup latches in the
@@ -167,10 +167,10 @@ Open:
   in shift the flat run has hold misses inside the tiles (-120.4 ps at
   SS), which the tile's own sign-off passes; they are not traced yet
   (`runs/top_signoff.rst`).
-- Scan flush of the third top's final netlist is not run yet (`make
-  scan-final-top`). Its keep-out is empty and 1.7% of its cells are SLVT
-  (`make physical-top` on final-3); its IR sum passes: 1.63% on VDD and
-  2.14% on VSS over both levels (`make check-ir-sum` on final-3).
+- Project scripts on final-3, for the record: every one of the 12 chains
+  flushes (`make scan-final-top`, SCAN PASS), the keep-out is empty and
+  1.7% of the cells are SLVT (`make physical-top`), and the IR sum passes
+  at 1.63% on VDD and 2.14% on VSS over both levels (`make check-ir-sum`).
 - The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
 - `make signoff` is written (it records both runs) and its stages have run
   one by one; it has not been run from a clean checkout.
