@@ -83,6 +83,13 @@ foreach layer {M2 M4 M6} {
   set_global_routing_layer_adjustment $layer 0.05
 }
 global_route -start_incremental
+# Clock mends on the extracted wires: local buffers at clock pins over the
+# slew limit, and a branch of its own for late port registers
+# (clock_eco.tcl)
+source $::env(SCT_BLOCK_DIR)/port_balance.tcl
+source $::env(SCT_BLOCK_DIR)/clock_eco.tcl
+buffer_slow_clock_pins 60.0 typical
+branch_late_port_leaves clk 50.0 BUFx12f_ASAP7_75t_L
 source $::env(SCT_BLOCK_DIR)/tie_spread.tcl
 spread_ties 50.0
 repair_design -slew_margin 10 -cap_margin 10 -verbose
