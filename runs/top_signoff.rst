@@ -213,3 +213,26 @@ average, the top's 636.8 ps, so the tiles are clocked 42.7 ps after the
 top's registers (DR-11 not met; route-1 had 92 ps). Within one tile the
 flip-flops spread over 40.3 ps. The top's own flip-flops spread over
 198.9 ps, and the 15 lockup latches on ring_clk over 290 ps.
+
+The shift-mode hold misses inside the tiles were traced afterwards from
+the same run's reports (``build/flat/shift_*/tile_internal.tsv`` and
+``tile_internal_hold.rpt``). In every one of the 16 tiles the worst is the
+same path: the status crossing's ``acknowledge`` register, clocked by
+ring_clk, into the first stage of its synchroniser on clk
+(``u_status_crossing/u_acknowledge_sync/first_stage``), from -22.7 ps
+(tile 2) to -117.0 ps (tile 9) at FF and down to -120.4 ps (tile 12) at
+SS. The shift SDCs time clk and ring_clk as one synchronous pair (the
+tester drives both from one source), so this crossing has a hold check
+in shift. In tile 12 at SS, ring_clk reaches the tile's pin at 305.0 ps
+and the tile's clk pin at 511.3 ps, and the two trees inside the tile are
+alike (270.5 and 266.7 ps from pin to register), so the ring_clk register
+launches about 200 ps before the clk register captures. The tile's own
+sign-off sees both clocks at its pins at once and passes the path. The
+top does not balance the tiles' ring_clk pins against their clk pins: its
+tree balances each clock to its own registers' mean (ring_clk 11.4 ps
+after clk at cts-6), and the tiles' ring_clk pins hang from a short
+ring_clk tree while their clk pins sit behind the delay buffers that match
+the top's clk tree. The first stage is no scan cell and takes an
+asynchronous input by design, so the miss does not break a scan chain; it
+is listed because the tile's sign-off assumes equal clock arrival at its
+pins in shift, which the top does not give.

@@ -10,7 +10,12 @@ set block [ord::get_db_block]
 # Parasitics
 # The routed wires are extracted in a session of their own
 # (eco_extract.tcl, see there why), and the SPEF is read for each corner,
-# as the final report does.
+# as the final report does. Placement estimates are made first, so that
+# the resizer estimates every net that the repair makes or changes: with
+# the SPEF alone, new nets had no parasitics (EST-0027), and eco-6's
+# repair_design left a BUFx3 driving 109 fF of routed wire (-649.6 ps of
+# setup in its final report).
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -83,13 +88,10 @@ foreach layer {M2 M4 M6} {
   set_global_routing_layer_adjustment $layer 0.05
 }
 global_route -start_incremental
-# Clock mends on the extracted wires: local buffers at clock pins over the
-# slew limit, and a branch of its own for late port registers
-# (clock_eco.tcl)
-source $::env(SCT_BLOCK_DIR)/port_balance.tcl
+# Clock mend on the extracted wires: a local buffer at each clock pin over
+# the slew limit (clock_eco.tcl)
 source $::env(SCT_BLOCK_DIR)/clock_eco.tcl
 buffer_slow_clock_pins 60.0 typical
-branch_late_port_leaves clk 50.0 BUFx12f_ASAP7_75t_L
 source $::env(SCT_BLOCK_DIR)/tie_spread.tcl
 spread_ties 50.0
 repair_design -slew_margin 10 -cap_margin 10 -verbose
