@@ -650,12 +650,56 @@ the runs that decided something are beside this table.
      - :doc:`top_signoff`
    * - eco-4
      - sct_top
-     - ECO of route-3 with extraction in its own session: the same repair as eco-3, its detailed route at pass 4 (797 markers after pass 3) when this table was written
+     - ECO of route-3 with extraction in its own session: the same repair as eco-3; stopped at its detailed route's fourth pass (797 markers after the third) when the session ended
      - +5.3
      - 0
      - -11.7
      - -
-     - in progress
+     - stopped
+     - -
+     - -
+     - :doc:`top_route`
+   * - eco-5
+     - sct_top
+     - eco-4 again (``make top-eco``): the same repair, routed to no marker, but eco.tcl was edited while it ran and its last lines failed to parse, so no database was written
+     - +5.3
+     - 0
+     - -11.7
+     - -
+     - 0 (lost)
+     - -
+     - -
+     - :doc:`top_route`
+   * - eco-6
+     - sct_top
+     - ECO with clock mends: local buffers at two clock pins over 60 ps of slew, a three-buffer clock branch for the south band's port registers; routed to no marker in 53 minutes
+     - +2.5
+     - 0
+     - +5.0
+     - -
+     - 0
+     - 49,316
+     - 7,216
+     - :doc:`top_route`
+   * - final-6
+     - sct_top
+     - final report of eco-6 on its extraction: repair buffers sized on unannotated nets, and the branch later than the tree it replaced
+     - -649.6
+     - -53,258.5
+     - -92.4
+     - -
+     - 0
+     - 49,316
+     - 7,216
+     - :doc:`top_route`
+   * - eco-7
+     - sct_top
+     - ECO with placement estimates under the SPEF and no clock branch: repair_timing stopped with GRT-0703 in its setup pass
+     - -49.1
+     - -
+     - -
+     - -
+     - -
      - -
      - -
      - :doc:`top_route`

@@ -469,3 +469,87 @@ So that the third top had a sign-off run while eco-4 ran, the stage was
 also run with SCT_TOP_ECO_REPAIR=0, which passes route-3 to the final stage
 unchanged: final-3 and its sign-off (signoff-3 of the top) are route-3's
 layout with none of the repairs above.
+
+ECO with clock mends (eco-5 to eco-7)
+-------------------------------------
+
+eco-5 was eco-4 run again by ``make top-eco`` from route-3 (12 threads): the
+same repair to the last figure (setup +5.3 ps and hold -11.7 ps at their
+5 ps margins, 61 slew buffers, 310 hold buffers, 516 nets rerouted), and a
+detailed route that ended with no marker. The script was edited while the
+run read it, its last lines then failed to parse, and the database was not
+written; nothing of eco-5 is kept.
+
+Clock mends (eco-6)
+~~~~~~~~~~~~~~~~~~~
+
+Two sign-off misses of final-3 are in the clock tree, and the tree stage
+can't see them on its estimated parasitics. Both were read on route-3's
+extraction, which gives the same figures as sign-off (clock slew 90.39 ps
+at ``scan_lockup_tile[11]/CLK`` at TT, mean arrival of clk's registers
+678.7 ps at SS):
+
+- Clock slew: ``scan_lockup_tile[11]`` (90.4 ps at TT) and
+  ``resets/tile_ring_rst_n[6]`` (63.6 ps) hang from ring_clk nets that a
+  repair buffer drives over long wires (``wire7417`` at x 182, y 171 um
+  reaches loads 70 and 90 um away). ``flow/sct_top/clock_eco.tcl`` gives
+  each clock pin over 60 ps at TT a BUFx4 beside it. A first version took
+  the slew at the worst loaded corner and picked 31 flip-flops with 45 ps
+  at TT (over 60 at SS); it now reads the TT corner alone.
+- Port skew: the 39 port registers of the challenge at the south edge
+  (y = 9 um) hang from four leaves that one repair buffer (``wire7410`` at
+  y = 106 um) drives over 96 um of wire; that buffer hangs from
+  ``clkbuf_6_42__f`` at y = 146 um. The wire and the leaf's slow input
+  (221 ps of slew at SS) put the registers 124 ps after the mean at SS and
+  162 ps after the budgets' reference register at FF, which is also the
+  hold miss on their inputs. eco-6 gave those four leaves a branch of
+  three BUFx12f tapped three stages up (``clknet_4_10_0_clk_regs``), laid
+  straight from the tap's driver to the leaves. Trials on final-3 with
+  placement estimates read the registers 15 ps after the mean at SS and
+  14 ps at FF with that branch.
+
+eco-6 (12 threads) then ran the repair as before: 61 slew buffers, setup
++2.5 ps against the 5 ps margin (919 cells resized, 660 of them by Vt),
+hold met at its margin with 309 hold buffers, 1,073 new or resized cells
+legalised, 683 nets rerouted. Its detailed route went 12,790, 693, 257,
+112, 17 markers and ended with none after 53 minutes.
+
+Its final report (final-6, the stage's own extraction) read setup
+-649.6 ps, hold -92.4 ps at FF, 186 slew and 4 capacitance misses:
+
+- ``resets/core_root_n`` to ``resets/tile_rst_n[3]``: the repair buffer
+  ``wire16336`` (BUFx3) drives 108.9 fF with 355 ps of slew, and the next
+  buffer's delay is 973 ps. repair_design had inserted it on a net that
+  had no parasitics in the ECO session (EST-0027): the SPEF covers only
+  the nets that existed when it was extracted, so every net the repair
+  made looked like a wire of no length.
+- ``chl_tag[5]`` into ``challenge/port_tag[5]``: the branch's segments
+  were 90 and 94 um long (the legaliser moved its last buffer from y = 29
+  to y = 12 um), and carried 96.0 and 66.7 ps of wire delay at FF with
+  288 ps of slew; the port registers were clocked at 616 ps at FF against
+  the reference register's 412 ps, later than on route-3 (568 ps). The
+  placement estimates had given these wires a fraction of that. From the
+  branch's tap (369 ps at FF) to the mean (433 ps) there are 64 ps, and the
+  south band is 190 um away: no chain of buffers from that tap can be on
+  time, so a branch needs a tap nearer the root, where the arrival leaves
+  room for the distance.
+
+eco-7 and eco-8
+~~~~~~~~~~~~~~~
+
+eco-7 made placement estimates before reading the SPEF, so that the
+resizer would estimate each net that the repair makes or changes instead
+of leaving it unannotated, and left the clock branch out. Its
+repair_design inserted 64 buffers, and repair_timing stopped at its 54th
+setup iteration with GRT-0703 (no route segment reaches a pin), which the
+resizer's parasitic update raised inside the incremental global route;
+setup read -49.1 ps there, on ``link_out/output_gate/u_icg/ENA``.
+
+eco-8 (12 threads) reads the SPEF alone as eco-6 did, and leaves
+repair_design out, since its long-wire buffers are the ones sized for
+wires of no length; the slew misses that it would mend stay open. The
+local buffers at the two slow clock pins and the tie cells stay, and
+repair_timing met setup at its margin (+5.3 ps, 211 cells resized, one
+cloned, 48 pin swaps) and left hold at -11.7 ps against its margin on
+the challenge's port registers (310 hold buffers, RSZ-0064), as eco-4
+did; 474 new or resized cells were legalised and 470 nets rerouted.

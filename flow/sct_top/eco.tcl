@@ -10,12 +10,10 @@ set block [ord::get_db_block]
 # Parasitics
 # The routed wires are extracted in a session of their own
 # (eco_extract.tcl, see there why), and the SPEF is read for each corner,
-# as the final report does. Placement estimates are made first, so that
-# the resizer estimates every net that the repair makes or changes: with
-# the SPEF alone, new nets had no parasitics (EST-0027), and eco-6's
-# repair_design left a BUFx3 driving 109 fF of routed wire (-649.6 ps of
-# setup in its final report).
-estimate_parasitics -placement
+# as the final report does. Nets that the repair makes have no parasitics
+# in this session (EST-0027): placement estimates made before the SPEF
+# was read stopped repair_timing with GRT-0703 inside the incremental
+# global route (eco-7).
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -94,7 +92,10 @@ source $::env(SCT_BLOCK_DIR)/clock_eco.tcl
 buffer_slow_clock_pins 60.0 typical
 source $::env(SCT_BLOCK_DIR)/tie_spread.tcl
 spread_ties 50.0
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# No repair_design here: on nets without parasitics it sizes its long-wire
+# buffers for wires of no length, and eco-6's final read -649.6 ps of setup
+# behind one of them (a BUFx3 driving 109 fF). The slew misses it would
+# mend stay for the flow's earlier stages.
 repair_timing -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set locked {}
 set moving 0
