@@ -703,3 +703,25 @@ the runs that decided something are beside this table.
      - -
      - -
      - :doc:`top_route`
+   * - eco-8
+     - sct_top
+     - ECO on the SPEF alone, without repair_design: ties, local buffers at two slow clock pins, repair_timing; routed to no marker in 72 minutes
+     - +5.3
+     - 0
+     - -11.7
+     - -
+     - 0
+     - 49,253
+     - 7,206
+     - :doc:`top_route`
+   * - final-8
+     - sct_top
+     - final report of eco-8 on its extraction (func: SS setup, FF hold): worse than route-3 without ECO
+     - -232.4
+     - -8,786.2
+     - -47.5
+     - -
+     - 0
+     - 49,253
+     - 7,206
+     - :doc:`top_route`

@@ -552,4 +552,35 @@ local buffers at the two slow clock pins and the tie cells stay, and
 repair_timing met setup at its margin (+5.3 ps, 211 cells resized, one
 cloned, 48 pin swaps) and left hold at -11.7 ps against its margin on
 the challenge's port registers (310 hold buffers, RSZ-0064), as eco-4
-did; 474 new or resized cells were legalised and 470 nets rerouted.
+did; 474 new or resized cells were legalised and 470 nets rerouted. Its
+detailed route went 8,595, 1,150, 810 markers after its first three
+passes and ended with none after 72 minutes (24 GB at its peak).
+
+final-8, the final stage on eco-8 (its own extraction; functional mode,
+SS setup, FF hold), reads::
+
+   setup  -232.4 ps, TNS -8,786.2 ps: sequencer/timer[4] -> tree/rsum_e0[15]
+   hold   -47.5 ps at FF
+   shift mode: hold -10.2 ps, setup +955.6 ps
+   130 slew misses, no capacitance miss; 49,253 cells
+
+That is worse than route-3 without any repair (final-3: setup -87.0 ps,
+hold -46.9 ps at FF in the same report), so the repair made on the
+extracted wires did not survive its own legalisation and routing. The
+worst path runs from the sequencer in the spine down to
+``tree/_3641_`` in the south band (y = 9.4 um) and back up through the
+repair buffers ``wire1794`` and ``wire1793`` to the round-sum register,
+whose D pin sees 637 ps of slew behind 212 ps of wire; the same cells
+stand where route-3 had them, and which of the rerouted nets lost the
+time was not traced. The recorded sign-off of the top stays final-3's.
+
+A trial of a third arrangement on route-3 (not kept, stopped before its
+detailed route, 3 threads): placement estimates under the SPEF, the
+repairs run before ``global_route -start_incremental`` (so no GRT-0703),
+and each rerouted net's pin disconnected and connected again after it,
+so that the incremental global route takes it. repair_design inserted 64
+buffers, setup came to +5.8 ps and hold to -11.9 ps at their margins
+(281 hold buffers), but 114 nets, the ones the repair made, were left
+with neither wire nor guide after the incremental route, since only nets
+that had a wire before were marked; that step would have to mark new
+nets too.

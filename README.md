@@ -41,10 +41,15 @@ while setup (-87.0 ps), round-sum output setup (-21.1 ps), hold at FF
 lockup latches (90 ps against 60) miss, each listed in `signoff/pending`.
 DRC passes on the windows that signoff draws, IR drop is 1.41% / 1.91%
 (VDD / VSS, 2.14% at most with the tile's), power 98.31 mW.
-The ECO repair of route-3 (eco-4), which met setup on extracted wires and
-gives the constant net a tie cell at each load, was still in its detailed
-route when these figures were written; it has no final database or
-sign-off run yet.
+The ECO stage on route-3 has since been run three times to a routed
+database (eco-6, eco-8; eco-5 was lost, eco-7 stopped): each routes with
+no violation, but the repair it makes on extracted wires does not survive
+its own routing. final-8, from the ECO as committed (tie cells for the
+constant net, local buffers at the two slow clock pins, repair_timing
+without repair_design), reads setup -232.4 ps and hold -47.5 ps at FF in
+the flow's final report, worse than final-3; its whole sign-off was not
+run (`runs/top_route.rst`). The recorded sign-off of the top stays
+final-3's.
 
 ## Targets and measured figures
 
@@ -139,33 +144,54 @@ Open:
   and -42.8 ps in shift, on the reset copies beside the tiles and the
   challenge inputs. The global route read -31.1 ps and -23.1 ps after the
   flow's repair there (grt-14); detailed routing lost the rest.
-- The ECO repair of route-3 (eco-4): on extracted wires it met setup (+5.3
-  ps at its 5 ps margin) and left hold at -11.7 ps at its margin on the
-  challenge's port registers; its detailed route was at its second pass
-  (13,295 markers after the first) when these figures were written, so it
-  has no final database or sign-off run. A first try (eco-3) extracted in
-  the same session and its route counted 2.67 million markers; extraction
-  now runs in a session of its own.
+- The ECO stage (`flow/sct_top/eco.tcl`) does not yet improve the top.
+  Its repair reads the extracted SPEF, in which the nets it makes have no
+  parasitics: eco-6's repair_design sized a long-wire buffer for a wire of
+  no length (a BUFx3 driving 109 fF; final-6 read setup -649.6 ps);
+  placement estimates under the SPEF stopped repair_timing with GRT-0703
+  inside the incremental global route (eco-7); and eco-8, with
+  repair_timing alone, met setup at its margin in the session (+5.3 ps)
+  but read -232.4 ps in final-8's report, on ``tree/rsum_e0[15]``, a path
+  that runs from the spine to the south band and back (not traced
+  further). A trial with the repairs ahead of the incremental global route
+  avoided GRT-0703 but left 114 new nets without route guides. The ECO's
+  figures are therefore not a sign-off figure; final-3 (no ECO) stays the
+  signed-off layout of record.
 - Slew: 97 pins over 320 ps on final-3, the worst on `cmd_op[1]`, a
   constant net from one tie cell to all 16 tiles (3.4 ns); the ECO gives
-  each of its loads a tie of its own (`flow/sct_top/tie_spread.tcl`), so it
-  stays open until a final database with the ECO is signed off.
+  each of its loads a tie of its own (`flow/sct_top/tie_spread.tcl`). The
+  other 80 pins (up to 0.52 ns) are long nets that only repair_design
+  mends, which the ECO no longer runs (see above). final-8's own report
+  counts 130 slew misses.
 - Port-register skew: 124 ps at SS against 50 (39 of 649 port registers):
   the challenge's port registers at the south edge hang from one far leaf
   (`clkbuf_leaf_455`, behind the repair buffer `wire7410`), clocked 198 ps
   after the budgets' reference register at FF on route-3. The tree gives
-  the south band no branch of its own; that branch is not built.
+  the south band no branch of its own. eco-6 built one in the ECO (three
+  BUFx12f from three stages up, `clknet_4_10_0_clk_regs`): its two 90 um
+  segments took 96 and 67 ps of wire at FF, and the registers came out at
+  616 ps at FF against the reference's 412 ps, later than before. From
+  that tap to the mean there are 64 ps at FF for 190 um; a branch needs a
+  tap nearer the root. It was taken out.
 - Clock slew at TT: 90 ps against 60 at two lockup latches of chain 7
   (`scan_lockup_tile[11]`), clocked by a local buffer from the register
-  tree over a long wire. Clocking each latch from its sending tile's ring
-  clock pin was tried on grt-14's database (hold into the latches +190 to
-  +408 ps) and not kept, since hold buffers had met it there.
+  tree over a long wire, and 63.6 ps at `resets/tile_ring_rst_n[6]`. The
+  ECO gives each clock pin over 60 ps at TT a buffer of its own
+  (`flow/sct_top/clock_eco.tcl`); final-8 has them, and its clock slew is
+  in the partial sign-off run below. Clocking each latch from its sending
+  tile's ring clock pin was tried on grt-14's database (hold into the
+  latches +190 to +408 ps) and not kept.
 - DR-11: in the flat run of final-3 the tiles' flip-flops are clocked
   42.7 ps after the top's registers at SS on average (route-1: 92 ps),
   where the tree's balance step had them 0.2 ps apart on placement
   parasitics. Flat setup is -176.4 ps on paths across a tile boundary, and
   in shift the flat run has hold misses inside the tiles (-120.4 ps at
-  SS), which the tile's own sign-off passes; they are not traced yet
+  SS), which the tile's own sign-off passes. They are all the status
+  crossing's synchroniser (`acknowledge` on ring_clk into
+  `u_acknowledge_sync/first_stage` on clk) in each of the 16 tiles: the
+  shift SDCs time the two clocks as one synchronous pair, and the top
+  clocks the tiles' ring_clk pins up to about 200 ps before their clk
+  pins, where the tile's sign-off assumes both at once
   (`runs/top_signoff.rst`).
 - Project scripts on final-3, for the record: every one of the 12 chains
   flushes (`make scan-final-top`, SCAN PASS), the keep-out is empty and
@@ -174,9 +200,9 @@ Open:
 - The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
 - `make signoff` is written (it records both runs) and its stages have run
   one by one; it has not been run from a clean checkout.
-- The build that gave final-3 passed route-3 to the final stage with
-  `SCT_TOP_ECO_REPAIR=0`, and its ECO stage's scripts have changed since:
-  a `make` there reruns the ECO.
+- The build folder now holds eco-8 and final-8 (the ECO as committed);
+  final-3, the recorded sign-off's layout, came from the same route-3 with
+  `SCT_TOP_ECO_REPAIR=0`.
 - Known weaknesses: hierarchical synthesis leaves four constant nets of 877
   loads in the tile's read multiplexers (about 3,500 gates of constant logic
   that flat synthesis would sweep; the back end gives each load its own tie
