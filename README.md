@@ -47,9 +47,15 @@ no violation, but the repair it makes on extracted wires does not survive
 its own routing. final-8, from the ECO as committed (tie cells for the
 constant net, local buffers at the two slow clock pins, repair_timing
 without repair_design), reads setup -232.4 ps and hold -47.5 ps at FF in
-the flow's final report, worse than final-3; its whole sign-off was not
-run (`runs/top_route.rst`). The recorded sign-off of the top stays
-final-3's.
+the flow's final report, worse than final-3. A partial sign-off run of
+final-8 (`signoff run --only slack,clocks,electrical`, not a sign-off)
+gives setup -232.4 ps at SS and -67.9 ps at TT, round-sum output setup
+-3.1 ps, hold -13.9 ps at FF in both modes (the challenge's inputs), 129
+slew misses at SS (worst 645 ps; the constant net's 3.4 ns is gone), port
+skew 128.1 ps, and clock slew within 60 ps at every pin; its whole
+sign-off was not run (`runs/top_route.rst`). The recorded sign-off of the
+top stays final-3's; `signoff/pending` lists final-8's misses, since
+final-8 is what the committed flow builds.
 
 ## Targets and measured figures
 
@@ -57,7 +63,9 @@ Tile figures come from the routed tile of commit `d44422e` and its sign-off
 run signoff-3 (RTL of `fef1a89`); top figures from route-3 of the top and
 its sign-off run on final-3 (route-3 with no ECO), made with the flow
 scripts as committed at `5fe6933` to the route and at `835bae4` for the
-stages after it, unless the row names an older run (route-1 and its
+stages after it; final-8 figures from the ECO as committed at `1f130a8`
+and a partial sign-off run (slack, clocks, electrical) of its final
+database, unless the row names an older run (route-1 and its
 sign-off at `defda90`; records in `runs/`). Placement figures use estimated
 parasitics and ideal clocks, with the functional SDC.
 
@@ -69,11 +77,12 @@ parasitics and ideal clocks, with the functional SDC.
 | register-file read, address to operand register | 1 cycle | 1, asserted in RTL and checked by the tile bench's `ps_` timing | tile bench |
 | tile size | about 26,000 cells | 26,400 at synthesis, 33,385 routed with scan, tree and repair (`ENTRIES` = 32) | tile synth-1, signoff-1 |
 | top's own logic | about 13,000 cells | 31,107 at synthesis, 48,926 routed with scan, tree and repair | top synth-1, route-3 |
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -87.0 ps with the tile views (no ECO), -176.4 ps flat, missed | tile signoff-3, top sign-off of final-3, flat run of final-3 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top -18.0 ps functional, -42.8 ps shift (no ECO), flat -18.0 ps functional and -120.4 ps in shift inside the tiles, missed | tile signoff-3, top sign-off of final-3, flat run of final-3 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -87.0 ps with the tile views (no ECO), -176.4 ps flat, missed; -232.4 ps with the ECO (final-8) | tile signoff-3, top sign-off of final-3, flat run of final-3, partial run of final-8 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top -18.0 ps functional, -42.8 ps shift (no ECO), flat -18.0 ps functional and -120.4 ps in shift inside the tiles, missed; -13.9 ps in both modes with the ECO (final-8) | tile signoff-3, top sign-off of final-3, flat run of final-3, partial run of final-8 |
 | tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat run of final-3, missed | tile route-2, flat run of final-3 |
 | top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 42.7 ps later than the top's on average at SS (early arrival), missed; 0.2 ps after the tree on placement parasitics | flat run of final-3, top cts-6 |
-| port register skew, top | 50 ps | 124 ps at SS, missed (42.2 ps after the tree on placement parasitics) | top sign-off of final-3, top cts-6 |
+| port register skew, top | 50 ps | 124 ps at SS, missed (42.2 ps after the tree on placement parasitics); 128.1 ps on final-8 | top sign-off of final-3, top cts-6, partial run of final-8 |
+| clock-pin slew at TT | 60 ps | 90.4 ps on final-3 (two ring_clk pins), missed; every pin within 60 ps on final-8 (local buffers in the ECO) | top sign-off of final-3, partial run of final-8 |
 | SLVT share, each level | at most 35% | tile 0.3% of cells, top 1.7% of cells (2.2% of area) | tile signoff-2, `make physical-top` on final-3 |
 | tile utilisation, shape | 58%, near square | 65.4% routed (58% placed), 80.9 x 80.9 um die | tile route-2 |
 | top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
@@ -177,8 +186,8 @@ Open:
   (`scan_lockup_tile[11]`), clocked by a local buffer from the register
   tree over a long wire, and 63.6 ps at `resets/tile_ring_rst_n[6]`. The
   ECO gives each clock pin over 60 ps at TT a buffer of its own
-  (`flow/sct_top/clock_eco.tcl`); final-8 has them, and its clock slew is
-  in the partial sign-off run below. Clocking each latch from its sending
+  (`flow/sct_top/clock_eco.tcl`); on final-8 the partial sign-off run
+  finds no clock pin over 60 ps. Clocking each latch from its sending
   tile's ring clock pin was tried on grt-14's database (hold into the
   latches +190 to +408 ps) and not kept.
 - DR-11: in the flat run of final-3 the tiles' flip-flops are clocked
