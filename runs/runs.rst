@@ -725,3 +725,14 @@ the runs that decided something are beside this table.
      - 49,253
      - 7,206
      - :doc:`top_route`
+   * - partial sign-off of final-8
+     - sct_top
+     - signoff run --only slack,clocks,electrical (not a sign-off): setup -232.4 ps SS, -67.9 ps TT; hold -13.9 ps FF; 129 slew pins; port skew 128.1 ps; clock slew met
+     - -232.4
+     - -
+     - -13.9
+     - -
+     - -
+     - 49,253
+     - 7,206
+     - :doc:`top_route`

@@ -574,6 +574,25 @@ whose D pin sees 637 ps of slew behind 212 ps of wire; the same cells
 stand where route-3 had them, and which of the rerouted nets lost the
 time was not traced. The recorded sign-off of the top stays final-3's.
 
+A signoff run of final-8 restricted to three checks (``signoff run
+signoff/sct_top.toml --only slack,clocks,electrical``, 12 cores, 8
+minutes; not a sign-off, not recorded) gives, against final-3's whole
+run::
+
+                          final-3 (no ECO)        final-8 (ECO)
+   setup func SS          -87.0 ps, 65 ep.        -232.4 ps, 109 ep.
+   setup func TT          met                     -67.9 ps, 1 ep.
+   output setup SS        -21.1 ps                -3.1 ps
+   hold func FF           -18.0 ps                -13.9 ps (challenge inputs)
+   hold shift FF          -42.8 ps                -13.9 ps
+   hold TT, both modes    -0.6 / -13.4 ps         met
+   slew SS                97 pins, 3.418 ns       129 pins, 0.645 ns
+   port skew SS           124 ps                  128.1 ps
+   clock-pin slew TT      90.4 ps                 within 60 ps
+
+The ECO's tie cells and clock-pin buffers did what they were for; its
+timing repair did not.
+
 A trial of a third arrangement on route-3 (not kept, stopped before its
 detailed route, 3 threads): placement estimates under the SPEF, the
 repairs run before ``global_route -start_incremental`` (so no GRT-0703),
