@@ -736,3 +736,14 @@ the runs that decided something are beside this table.
      - 49,253
      - 7,206
      - :doc:`top_route`
+   * - signoff of final-8
+     - sct_top
+     - whole sign-off of final-8, SIGNOFF OPEN (recorded): 26 checks pass; slack, clocks, electrical open as in signoff/pending; IR 1.41% / 1.91%, power 98.31 mW
+     - -232.4
+     - -
+     - -13.9
+     - 0 (route)
+     - 0
+     - 49,253
+     - 7,206
+     - :doc:`top_signoff`

@@ -193,6 +193,31 @@ pending rows had nothing left to hold, and those rows are gone; the
 verdict was ``SIGNOFF FAIL sct_top (not signed off): 24 passed; failed:
 equiv, rtl, slack, record; open: clocks, electrical``.
 
+Sign-off of final-8
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sct_top.toml -j 6 --record`` on final-8, the top
+that the flow built at commit ``1f130a8`` (route-3, then the ECO stage
+eco-8 and the final stage; :doc:`top_route`), with ``signoff/pending``
+holding final-8's rows from its partial run. It ran beside eco-9 (its
+last hour beside eco-9's detailed route, on 15 cores) and took 88
+minutes, DRC alone 5,294 s and mutants 3,071 s. It ended::
+
+   figures: bench_pair_cycles=1 synth_cells=31161 die_area_um2=1.8295e+05 core_area_um2=1.8109e+05 cell_area_um2=7205.7 wire_length_um=1.0293e+06 power_mw=98.31 period_ns=1 setup_slack_ns=-0.23236 hold_slack_ns=-0.013858 timed_endpoints=33940 exceptions=10 excepted_endpoints=282 max_delays_ns=1
+   SIGNOFF OPEN sct_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but slack, clocks and electrical passed: lock, design, bench,
+coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, power (98.31 mW), IR (VDD
+1.41%, VSS 1.91%), DRC (no marker on the 376 windows drawn; 217,261
+markers in the 18 rules that stock blocks break too, not judged), LVS,
+corners, parasitics, sdc, constrained, exceptions, levels and goals. The
+open items are the 14 rows of ``signoff/pending``, with the figures of the
+partial run (setup -232.4 ps at SS and -67.9 ps at TT, round-sum output
+setup -3.1 ps, hold -13.9 ps at FF in both modes, slew at 129 / 76 / 71
+pins at SS / TT / FF, port skew 128.1 / 114.3 / 106.4 ps). The figures were
+recorded in ``runs/signoff.csv`` (``--record``), in place of final-3's.
+
 Flat timing of final-3
 ~~~~~~~~~~~~~~~~~~~~~~
 

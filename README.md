@@ -53,9 +53,14 @@ gives setup -232.4 ps at SS and -67.9 ps at TT, round-sum output setup
 -3.1 ps, hold -13.9 ps at FF in both modes (the challenge's inputs), 129
 slew misses at SS (worst 645 ps; the constant net's 3.4 ns is gone), port
 skew 128.1 ps, and clock slew within 60 ps at every pin; its whole
-sign-off was not run (`runs/top_route.rst`). The recorded sign-off of the
-top stays final-3's; `signoff/pending` lists final-8's misses, since
-final-8 is what the committed flow builds.
+whole sign-off run (`signoff run signoff/sct_top.toml -j 6 --record`, 88
+minutes) then ended `SIGNOFF OPEN`: 26 checks pass (equivalence, LVS,
+DRC on the windows that signoff draws, routing, IR 1.41% / 1.91%,
+gate-level simulation 24 of 24, crossings, the SDC checks and the rest),
+and slack, clocks and electrical are open with exactly the 14 rows of
+`signoff/pending`. That run is recorded in `runs/signoff.csv` and
+`runs/top_signoff.rst`; it is the top's sign-off run of record, while
+final-3's setup figure (-87.0 ps, no ECO) is the better one.
 
 ## Targets and measured figures
 
