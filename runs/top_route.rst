@@ -603,3 +603,46 @@ buffers, setup came to +5.8 ps and hold to -11.9 ps at their margins
 with neither wire nor guide after the incremental route, since only nets
 that had a wire before were marked; that step would have to mark new
 nets too.
+
+What final-8 lost, and eco-9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+final-8's worst path, read again on its own database and SPEF
+(functional mode, SS)::
+
+   sequencer/timer[4] QN -> sequencer/_359_ -> sequencer/_387_
+     -> tree/_3567_ (BUFx10, rsum_fire)                      841.5
+     -> clone13896 (BUFx12f)         142.2 ps wire, 428 ps slew
+     -> tree/_3624_ -> tree/wire2156 -> tree/wire2155 -> tree/wire13506
+     -> tree/_3641_ (OA21x2, y = 9.4 um)  84.2 ps wire
+     -> wire1794 -> wire1793 (BUFx12f, 49.1 fF)
+     -> tree/rsum_e0[15] D           212.2 ps wire, 637 ps slew    1796.8
+   required 1564.5, slack -232.4 ps
+
+The database itself (``openroad`` on ``routed.odb`` and ``final.odb``,
+no timing) shows that ``clone13896`` and ``tree/_3641_`` stand where
+route-3 has them; the round-sum register ``tree/rsum_e0[15]`` is an
+SDFHx3 on route-3 and an SDFHx4 on final-8, resized by eco-8 in place.
+The ECO found the nets it had to route again by their pins, places and
+orientations, not their masters, so a cell resized in place kept the
+wires drawn to its old master's pins, and the register's D net read
+212 ps of wire and 637 ps of slew. eco-8 resized 211 cells, most of
+them in place. LVS of final-8 still passes, so the old wires touch the
+new pins, but not where the extraction can make a short wire of them.
+
+eco-9 mends that and keeps the extracted wires valid for every move the
+session judges:
+
+- a net's signature now holds its cells' masters, so every net of a
+  resized cell is routed again;
+- slew is mended by sizing drivers (``flow/sct_top/slew_size.tcl``): the
+  driver of each net with a load over 320 ps at SS takes the weakest
+  stronger cell of its family and threshold voltage that brings the loads
+  under the limit, or else the strongest; registers, latches, clock gates
+  and the tiles are left;
+- setup is repaired by sizing alone (``repair_timing -setup`` with
+  buffering, cloning, pin swaps and buffer removal switched off), since
+  each of those makes or changes a net that has no parasitics in the
+  session;
+- hold is repaired by buffers as before; a hold buffer's new nets have no
+  wire in the session, which understates the delay it adds.

@@ -51,12 +51,15 @@ if {[info exists ::env(SCT_TOP_ECO_REPAIR)] && $::env(SCT_TOP_ECO_REPAIR) == 0} 
   exit
 }
 
-# Pins, places and orientations on a net, to find the nets a repair touched
+# Pins, places, orientations and masters on a net, to find the nets a
+# repair touched. A cell resized in place keeps its place, but its pins
+# are drawn elsewhere, so its nets are routed again (before eco-9 the
+# master was left out, and the wires of cells resized in place stayed).
 proc net_signature {net} {
   set parts {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend parts "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
+    lappend parts "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient][[$inst getMaster] getName]"
   }
   foreach bterm [$net getBTerms] {
     lappend parts [$bterm getName]
@@ -94,9 +97,21 @@ source $::env(SCT_BLOCK_DIR)/tie_spread.tcl
 spread_ties 50.0
 # No repair_design here: on nets without parasitics it sizes its long-wire
 # buffers for wires of no length, and eco-6's final read -649.6 ps of setup
-# behind one of them (a BUFx3 driving 109 fF). The slew misses it would
-# mend stay for the flow's earlier stages.
-repair_timing -setup_margin 5 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# behind one of them (a BUFx3 driving 109 fF). Slew is mended by sizing
+# drivers instead (slew_size.tcl), which keeps the extracted nets.
+source $::env(SCT_BLOCK_DIR)/slew_size.tcl
+size_slow_nets 320.0 slow
+# Setup by sizing alone, for the same reason: a new net has no parasitics
+# here, and a repair that buffers, clones, swaps pins or removes buffers
+# judges its move on wires of no length (eco-8's repair met setup at its
+# margin in the session and final-8 read -232.4 ps).
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -verbose
+# Hold by buffers: a hold buffer's new nets have no wire here, which
+# understates the delay it adds, so hold comes out no worse after routing.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+utl::info FLW 985 [format "ECO after repair: setup %.1f ps, hold %.1f ps, %d slew violations" \
+  [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
 set locked {}
 set moving 0
 foreach inst [$block getInsts] {
