@@ -747,3 +747,25 @@ the runs that decided something are beside this table.
      - 49,253
      - 7,206
      - :doc:`top_signoff`
+   * - eco-9
+     - sct_top
+     - ECO of route-3: nets of cells resized in place routed again; slew by driver sizing (80 -> 67 pins); setup by sizing alone (-87.0 -> -0.5 ps in the session); 310 hold buffers; 797 nets rerouted
+     - -0.5
+     - -
+     - -11.1
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`top_route`
+   * - final-9
+     - sct_top
+     - final stage on eco-9; partial sign-off run (slack, clocks, electrical; not a sign-off): setup -315.5 ps SS (rerouted net of a sized AND2x6), -100.7 ps TT; hold -10.4 ps FF; 98 slew pins, worst 1.5 ns behind a hold buffer; port skew 115.4 ps
+     - -315.5
+     - -11,682.8
+     - -10.4
+     - -
+     - 0
+     - 49,252
+     - 7,209
+     - :doc:`top_route`

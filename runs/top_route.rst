@@ -646,3 +646,43 @@ session judges:
   session;
 - hold is repaired by buffers as before; a hold buffer's new nets have no
   wire in the session, which understates the delay it adds.
+
+eco-9 (12 threads, on route-3's extraction) sized 37 drivers for slew:
+80 pins over 320 ps at SS came down to 67, since most of these nets are
+wire-bound (a BUFx16f repair buffer driving about 100 um from one
+channel to the next, where a BUFx24 gains 5 ps). repair_timing, by
+threshold-voltage swaps and sizing alone, resized 235 cells (168 by
+threshold voltage) and brought setup from -87.0 to -0.5 ps in the session;
+the hold repair added 310 buffers and left -11.1 ps. 554 cells were
+legalised and the wires of 797 nets removed; the detailed route ended
+with no violation after about an hour. final-9 then read, in the flow's
+final report, setup -315.5 ps and hold -36.8 ps at FF (functional), 101
+slew misses, and a partial sign-off run (``--only
+slack,clocks,electrical``, not a sign-off) gives::
+
+                          final-8 (eco-8)         final-9 (eco-9)
+   setup func SS          -232.4 ps, 109 ep.      -315.5 ps, 66 ep.
+   setup func TT          -67.9 ps, 1 ep.         -100.7 ps, 33 ep.
+   output setup SS        -3.1 ps                 met
+   hold func / shift FF   -13.9 ps, 48 ep.        -10.4 ps, 4 ep. (lockup latch of tile 11)
+   slew SS / TT / FF      129 / 76 / 71 pins      98 / 69 / 70 pins
+   worst slew             0.645 ns                1.499 ns
+   port skew SS           128.1 ps                115.4 ps
+
+Two kinds of damage came from the routing after the session:
+
+- ``g_tile[12].tile/ps_e2[26]`` into ``tree/level_e2[214]``: the slew
+  step made ``tree/_1861_`` an AND2x6 (from AND2x2), its net was routed
+  again, and the XOR2x2 it drives reads 507.5 ps, wire and gate
+  together, with the AND2x6 driving 65.9 fF. A cell sized to another drive strength has its pins
+  elsewhere, so all its nets are routed again, and in the spine's centre,
+  the top's most crowded place, a new route can take a long detour. The
+  session had judged the move on the old wire.
+- ``g_tile[2].tile/ring_in_data[1]`` (1.5 ns of slew): the hold repair
+  put ``hold16483``, a BUFx2, at x = 219 um, near the driving tile 1,
+  and that buffer now drives the whole wire to tile 2's pin at
+  x = 98 um. Its net had no parasitics in the session, so the repair
+  took it for a short one.
+
+The challenge's hold misses are gone on final-9 (its hold buffers stand
+beside the port registers), and the round-sum output now meets setup.
