@@ -82,7 +82,7 @@ $(TOP_WORK)/routed.odb: $(TOP_STAMPS)/route.sha256
 
 # Repair on extracted parasitics, where the routed top needs it
 $(TOP_STAMPS)/eco.sha256: $(TOP_WORK)/routed.odb flow/sct_top/eco.tcl flow/sct_top/eco_extract.tcl flow/sct_top/tie_spread.tcl \
-                          flow/sct_top/clock_eco.tcl flow/sct_top/slew_size.tcl flow/sct_top/flow.sdc \
+                          flow/sct_top/clock_eco.tcl flow/sct_top/hold_place.tcl flow/sct_top/flow.sdc \
                           constraints/sct_top.func.sdc tile_backend_force
 	$(content_stamp)
 

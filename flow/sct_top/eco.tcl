@@ -55,11 +55,19 @@ if {[info exists ::env(SCT_TOP_ECO_REPAIR)] && $::env(SCT_TOP_ECO_REPAIR) == 0} 
 # repair touched. A cell resized in place keeps its place, but its pins
 # are drawn elsewhere, so its nets are routed again (before eco-9 the
 # master was left out, and the wires of cells resized in place stayed).
+# The master is taken without its threshold-voltage suffix: ASAP7's R, L
+# and SL libraries draw every cell alike but for the implant layer (their
+# LEF files differ in nothing else), so a threshold-voltage swap keeps
+# the pins where the wires reach them.
+proc drawn_master {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t} drawn
+  return $drawn
+}
 proc net_signature {net} {
   set parts {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend parts "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient][[$inst getMaster] getName]"
+    lappend parts "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient][drawn_master $inst]"
   }
   foreach bterm [$net getBTerms] {
     lappend parts [$bterm getName]
@@ -76,10 +84,11 @@ foreach net [$block getNets] {
 # Repair
 # Cells that were there before keep their places: they are locked around
 # the legaliser, so that only new and resized cells move and only their
-# nets lose their wires.
+# nets lose their wires. A cell swapped to another threshold voltage is
+# drawn alike and is locked too.
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [drawn_master $inst]
 }
 remove_fillers
 # Routing layers and reserves as in the route stage (the platform's
@@ -97,26 +106,27 @@ source $::env(SCT_BLOCK_DIR)/tie_spread.tcl
 spread_ties 50.0
 # No repair_design here: on nets without parasitics it sizes its long-wire
 # buffers for wires of no length, and eco-6's final read -649.6 ps of setup
-# behind one of them (a BUFx3 driving 109 fF). Slew is mended by sizing
-# drivers instead (slew_size.tcl), which keeps the extracted nets.
-source $::env(SCT_BLOCK_DIR)/slew_size.tcl
-size_slow_nets 320.0 slow
-# Setup by sizing alone, for the same reason: a new net has no parasitics
-# here, and a repair that buffers, clones, swaps pins or removes buffers
-# judges its move on wires of no length (eco-8's repair met setup at its
-# margin in the session and final-8 read -232.4 ps).
-repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap \
-  -skip_buffer_removal -verbose
+# behind one of them (a BUFx3 driving 109 fF). eco-9 sized drivers for
+# slew instead; see below why sizing is left out too.
+# Setup by threshold-voltage swaps alone: a new net has no parasitics
+# here, and a cell of another drive strength has its pins elsewhere, so
+# its nets are routed again, and in the spine's centre the new routes
+# lost what the sizing gained (eco-9 met setup at -0.5 ps in the session;
+# final-9 read -315.5 ps behind an AND2x6, sized for slew, whose rerouted
+# net took 508 ps). A swap keeps every wire of the cell's nets.
+repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -verbose
 # Hold by buffers: a hold buffer's new nets have no wire here, which
-# understates the delay it adds, so hold comes out no worse after routing.
+# understates the delay it adds; the nets it splits are routed again.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source $::env(SCT_BLOCK_DIR)/hold_place.tcl
+place_hold_buffers_at_loads $masters
 utl::info FLW 985 [format "ECO after repair: setup %.1f ps, hold %.1f ps, %d slew violations" \
   [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
 set locked {}
 set moving 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [drawn_master $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
