@@ -769,3 +769,36 @@ the runs that decided something are beside this table.
      - 49,252
      - 7,209
      - :doc:`top_route`
+   * - eco-10
+     - sct_top
+     - ECO of route-3: setup by threshold-voltage swaps alone (193, -87.0 -> -23.3 ps in the session, no net rerouted by them); 313 hold buffers moved to their loads; ties and clock-pin buffers; 303 nets rerouted, no violation
+     - -23.3
+     - -
+     - -10.8
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`top_route`
+   * - final-10
+     - sct_top
+     - final stage on eco-10; partial sign-off run (slack, clocks, electrical; not a sign-off): setup -19.8 ps SS, met TT; output setup -27.1 ps; hold -12.2 ps FF; 82 slew pins, worst 0.532 ns; port skew 126.2 ps; clock slew met
+     - -19.8
+     - -33.2
+     - -12.2
+     - -
+     - 0
+     - 49,255
+     - 7,202
+     - :doc:`top_route`
+   * - signoff of final-10
+     - sct_top
+     - whole sign-off of final-10, SIGNOFF OPEN (recorded): 26 checks pass; slack, clocks, electrical open as in signoff/pending; IR 1.41% / 1.91%, power 98.31 mW; 51 minutes at -j 10
+     - -27.1
+     - -
+     - -12.2
+     - 0 (route)
+     - 0
+     - 49,255
+     - 7,202
+     - :doc:`top_signoff`

@@ -686,3 +686,55 @@ Two kinds of damage came from the routing after the session:
 
 The challenge's hold misses are gone on final-9 (its hold buffers stand
 beside the port registers), and the round-sum output now meets setup.
+
+eco-10: threshold-voltage swaps, hold buffers at their loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ASAP7's R, L and SL libraries draw every cell alike: their LEF files
+differ only in the threshold-voltage implant layer of each macro
+(checked with ``diff`` after renaming the suffix). A swap between them
+therefore keeps every pin where the routed wires reach it, and the
+extracted parasitics stay exact for the cell's nets. eco-10 (12
+threads, on route-3's extraction):
+
+- repairs setup by ``repair_timing -setup -sequence vt_swap`` alone
+  (193 swaps, no sizing, no buffer): -87.0 -> -23.3 ps in the session,
+  at the round-sum output ``rsum_e0[15]``;
+- takes a net's cells without their threshold-voltage suffix in its
+  signature, and locks swapped cells around the legaliser, so that a swap
+  reroutes nothing;
+- leaves out the slew step of eco-9;
+- moves each new hold buffer onto the centre of the loads that its chain
+  of hold buffers ends in (``flow/sct_top/hold_place.tcl``) before the
+  legaliser: 313 hold buffers, 13 of them more than 20 um from their
+  loads as the repair placed them; hold -10.8 ps at the margin in the
+  session.
+
+331 cells were legalised and the wires of 303 nets removed (eco-9: 797).
+The detailed route went 3,104, 694, 501, 132, 67, 50 markers, spent 24
+minutes on its sixth pass at 50, and ended with none after 93
+minutes (24.8 GB at its peak). final-10's own report reads setup
+-83.3 ps on its functional budgets (the round-sum output against the
+flow's reference register), hold -46.1 ps at FF, 82 slew misses,
+49,255 cells and 7,201.9 um2. A partial sign-off run (``--only
+slack,clocks,electrical``, 12 cores, not a sign-off) gives::
+
+                          final-3 (no ECO)   final-8 (eco-8)    final-10 (eco-10)
+   setup func SS          -87.0 ps, 65 ep.   -232.4 ps, 109 ep. -19.8 ps, 5 ep.
+   setup func TT          met                -67.9 ps           met
+   output setup SS        -21.1 ps           -3.1 ps            -27.1 ps, 2 ep.
+   hold func FF           -18.0 ps           -13.9 ps           -12.2 ps, 42 ep.
+   hold shift FF          -42.8 ps           -13.9 ps           -12.2 ps, 42 ep.
+   slew SS                97 pins, 3.418 ns  129 pins, 0.645 ns 82 pins, 0.532 ns
+   port skew SS           124 ps             128.1 ps           126.2 ps
+   clock-pin slew TT      90.4 ps            within 60 ps       within 60 ps
+
+final-10 has the best setup, slew and clock-slew figures of the three;
+the round-sum output is worse than final-8's (the register is 180 um from
+its port, and swaps alone could not make up the wire), port skew is within
+a few ps of both, and hold is about as before (final-9, which lost setup,
+read -10.4 ps of hold and 115.4 ps of port skew). What remains:
+setup -19.8 ps on five level registers of the adder tree in the spine's
+centre, the round-sum output, the challenge's hold (tied to its port
+registers' late clock), the slew of nets that cross a row of tiles, and
+the port skew.

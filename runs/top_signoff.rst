@@ -218,6 +218,32 @@ setup -3.1 ps, hold -13.9 ps at FF in both modes, slew at 129 / 76 / 71
 pins at SS / TT / FF, port skew 128.1 / 114.3 / 106.4 ps). The figures were
 recorded in ``runs/signoff.csv`` (``--record``), in place of final-3's.
 
+Sign-off of final-10
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sct_top.toml -j 10 --record`` on final-10, the top
+that the flow builds at commit ``c506193`` (route-3, the ECO stage eco-10
+and the final stage; :doc:`top_route`), with ``signoff/pending`` holding
+final-10's 13 rows from its partial run. It ran beside the project's
+scripts on final-10 (physical report, scan flush, picture, flat run) and
+took 51 minutes (DRC 3,036 s, mutants 1,556 s). It ended::
+
+   figures: bench_pair_cycles=1 synth_cells=31161 die_area_um2=1.8295e+05 core_area_um2=1.8109e+05 cell_area_um2=7201.9 wire_length_um=1.0271e+06 power_mw=98.306 period_ns=1 setup_slack_ns=-0.027128 hold_slack_ns=-0.012178 timed_endpoints=33940 exceptions=10 excepted_endpoints=282 max_delays_ns=1
+   SIGNOFF OPEN sct_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The same 26 checks pass as on final-8: among them equiv, rtl, gatesim
+(24 of 24), crossings, routing, LVS, DRC (no marker on the 376 windows
+drawn; 216,767 markers in the 18 rules that stock blocks break too, not
+judged), IR (VDD 1.41%, VSS 1.91%; ``make check-ir-sum`` with the tile's
+signoff-3: 1.63% and 2.14%, IR SUM PASS), power (98.31 mW) and the SDC
+checks. Open, each a row of ``signoff/pending``: setup -19.8 ps at SS (5
+endpoints; met at TT), round-sum output setup -27.1 ps (the run's
+``setup_slack_ns`` figure), hold -12.2 ps at FF in both modes (42 of the
+challenge's inputs), slew 82 / 50 / 47 pins at SS / TT / FF (worst
+532 ps), port skew 126.2 / 112.8 / 105.0 ps. Clock slew at TT is met.
+The figures were recorded in ``runs/signoff.csv`` (``--record``), in
+place of final-8's.
+
 Flat timing of final-3
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -261,3 +287,23 @@ the top's clk tree. The first stage is no scan cell and takes an
 asynchronous input by design, so the miss does not break a scan chain; it
 is listed because the tile's sign-off assumes equal clock arrival at its
 pins in shift, which the top does not give.
+
+Flat timing of final-10
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on final-10's netlist and SPEF with route-2 of the
+tile in all 16 instances (it ran beside the sign-off of final-10)::
+
+    mode  corner  setup WNS  setup TNS  hold WNS  hold TNS  setup viol.  hold viol.
+    func      ss    -135.35  -12308.27     15.05      0.00          283           0
+    func      ff     108.08       0.00     -1.55     -1.55            0           1
+   shift      ss     956.31       0.00   -120.37  -1138.86            0          16
+   shift      ff     974.06       0.00   -117.04  -1249.73            0          40
+
+Against final-3, setup across the tile boundary improves from -176.4 to
+-135.4 ps (inside a tile +55.1 ps, as before), and functional hold at FF
+from -18.0 to -1.6 ps (one path across a tile boundary). The shift-mode
+hold misses inside the tiles are the status crossing's synchroniser, as
+traced on final-3 above. Early clock arrival at SS on clk: tiles'
+flip-flops 679.5 ps on average, the top's 636.8 ps, 42.8 ps apart
+(DR-11 not met); within one tile the flip-flops spread over 40.3 ps.

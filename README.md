@@ -19,8 +19,9 @@ pin edge, supply straps on M6.
 
 ![routed top](doc/pictures/sct_top_routed.png)
 
-The routed top (route-3 of the top, final-3, from its GDS with the tiles
-merged in, M3 to M7 and the M9 straps; `make top-picture`): 16 tiles in
+The routed top (final-10: route-3 of the top and the ECO eco-10, drawn
+from its GDS with the tiles merged in, M3 to M7 and the M9 straps, by
+`make top-picture`): 16 tiles in
 four rows with 11.9 um channels, the spine between the second and third
 rows, the SRAM column in the south-west slot, and the north-east corner
 left for the keep-out and the ring node.
@@ -29,49 +30,37 @@ left for the keep-out and the ring node.
 ends `SIGNOFF PASS` on the routed tile (run signoff-3, the layout of commit
 `d44422e` with the RTL of commit `fef1a89` and the feed points of the top's
 11.9 um channels, recorded in `runs/signoff.csv`). The top is not signed
-off. Its third build (channels of 11.9 um instead of 10; place-10, cts-6,
-grt-14 with the flow's repair after global routing, route-3,
-`runs/top_route.rst`) routes with no violation, and its whole sign-off run
-on route-3 without the ECO repair (signoff-3 of the top, recorded) ends
-`SIGNOFF FAIL`: equivalence with the RTL and the synthesised netlist, LVS,
-routing, IR, crossings, gate-level simulation and the SDC checks pass,
-while setup (-87.0 ps), round-sum output setup (-21.1 ps), hold at FF
-(-18.0 ps functional, -42.8 ps shift), slew (97 pins, a constant net at
-3.4 ns), port-register skew (124 ps against 50) and clock slew at two
-lockup latches (90 ps against 60) miss, each listed in `signoff/pending`.
-DRC passes on the windows that signoff draws, IR drop is 1.41% / 1.91%
-(VDD / VSS, 2.14% at most with the tile's), power 98.31 mW.
-The ECO stage on route-3 has since been run three times to a routed
-database (eco-6, eco-8; eco-5 was lost, eco-7 stopped): each routes with
-no violation, but the repair it makes on extracted wires does not survive
-its own routing. final-8, from the ECO as committed (tie cells for the
-constant net, local buffers at the two slow clock pins, repair_timing
-without repair_design), reads setup -232.4 ps and hold -47.5 ps at FF in
-the flow's final report, worse than final-3. A partial sign-off run of
-final-8 (`signoff run --only slack,clocks,electrical`, not a sign-off)
-gives setup -232.4 ps at SS and -67.9 ps at TT, round-sum output setup
--3.1 ps, hold -13.9 ps at FF in both modes (the challenge's inputs), 129
-slew misses at SS (worst 645 ps; the constant net's 3.4 ns is gone), port
-skew 128.1 ps, and clock slew within 60 ps at every pin; its whole
-whole sign-off run (`signoff run signoff/sct_top.toml -j 6 --record`, 88
-minutes) then ended `SIGNOFF OPEN`: 26 checks pass (equivalence, LVS,
-DRC on the windows that signoff draws, routing, IR 1.41% / 1.91%,
-gate-level simulation 24 of 24, crossings, the SDC checks and the rest),
-and slack, clocks and electrical are open with exactly the 14 rows of
-`signoff/pending`. That run is recorded in `runs/signoff.csv` and
-`runs/top_signoff.rst`; it is the top's sign-off run of record, while
-final-3's setup figure (-87.0 ps, no ECO) is the better one.
+off. Its third build (channels of 11.9 um; place-10, cts-6, grt-14 with
+the flow's repair after global routing, route-3, `runs/top_route.rst`)
+routes with no violation, and the ECO stage then mends what the extracted
+wires show. The flow as committed builds final-10 (eco-10: tie cells for
+a constant net, local buffers at two slow clock pins, setup by
+threshold-voltage swaps alone, which keep every routed wire, and hold
+buffers beside their loads). Its whole sign-off run (signoff of final-10,
+`signoff run signoff/sct_top.toml -j 10 --record`, 51 minutes) ends
+`SIGNOFF OPEN`: 26 checks pass, among them equivalence with the RTL and
+the synthesised netlist, gate-level simulation (24 of 24), crossings,
+LVS, routing, DRC on the windows that signoff draws, IR drop (1.41% /
+1.91%; 1.63% / 2.14% with the tile's), power (98.31 mW) and the SDC
+checks, and slack, clocks and electrical are open.
+The open items, each a row of `signoff/pending`: setup -19.8 ps at SS
+on five level registers of the adder tree (met at TT), round-sum output
+setup -27.1 ps, hold -12.2 ps at FF on the challenge's inputs in both
+modes, 82 slew misses at SS (worst 532 ps), and port-register skew
+126.2 ps against 50. Before final-10, final-8 (eco-8) had a whole run
+recorded with `SIGNOFF OPEN` (setup -232.4 ps), and final-3 (no ECO) one
+with `SIGNOFF FAIL` (setup -87.0 ps); the ECO's earlier repairs lost on
+their own reroutes what they gained (`runs/top_route.rst`).
 
 ## Targets and measured figures
 
 Tile figures come from the routed tile of commit `d44422e` and its sign-off
-run signoff-3 (RTL of `fef1a89`); top figures from route-3 of the top and
-its sign-off run on final-3 (route-3 with no ECO), made with the flow
-scripts as committed at `5fe6933` to the route and at `835bae4` for the
-stages after it; final-8 figures from the ECO as committed at `1f130a8`
-and a partial sign-off run (slack, clocks, electrical) of its final
-database, unless the row names an older run (route-1 and its
-sign-off at `defda90`; records in `runs/`). Placement figures use estimated
+run signoff-3 (RTL of `fef1a89`). Top figures come from final-10 and its
+whole sign-off run (the flow scripts as committed at `5fe6933` to the
+route, at `835bae4` for extraction and finishing, and at `c506193` for
+the ECO stage), unless the row names an older run (final-3, route-3 with
+no ECO, and its sign-off and flat runs; route-1 and its sign-off at
+`defda90`; records in `runs/`). Placement figures use estimated
 parasitics and ideal clocks, with the functional SDC.
 
 | target | required | measured | run |
@@ -81,23 +70,24 @@ parasitics and ideal clocks, with the functional SDC.
 | last tile accumulate to `rsum_` port | at most 7 cycles | 7, asserted in RTL | `make check-assertions` |
 | register-file read, address to operand register | 1 cycle | 1, asserted in RTL and checked by the tile bench's `ps_` timing | tile bench |
 | tile size | about 26,000 cells | 26,400 at synthesis, 33,385 routed with scan, tree and repair (`ENTRIES` = 32) | tile synth-1, signoff-1 |
-| top's own logic | about 13,000 cells | 31,107 at synthesis, 48,926 routed with scan, tree and repair | top synth-1, route-3 |
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -87.0 ps with the tile views (no ECO), -176.4 ps flat, missed; -232.4 ps with the ECO (final-8) | tile signoff-3, top sign-off of final-3, flat run of final-3, partial run of final-8 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top -18.0 ps functional, -42.8 ps shift (no ECO), flat -18.0 ps functional and -120.4 ps in shift inside the tiles, missed; -13.9 ps in both modes with the ECO (final-8) | tile signoff-3, top sign-off of final-3, flat run of final-3, partial run of final-8 |
-| tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat run of final-3, missed | tile route-2, flat run of final-3 |
-| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 42.7 ps later than the top's on average at SS (early arrival), missed; 0.2 ps after the tree on placement parasitics | flat run of final-3, top cts-6 |
-| port register skew, top | 50 ps | 124 ps at SS, missed (42.2 ps after the tree on placement parasitics); 128.1 ps on final-8 | top sign-off of final-3, top cts-6, partial run of final-8 |
-| clock-pin slew at TT | 60 ps | 90.4 ps on final-3 (two ring_clk pins), missed; every pin within 60 ps on final-8 (local buffers in the ECO) | top sign-off of final-3, partial run of final-8 |
-| SLVT share, each level | at most 35% | tile 0.3% of cells, top 1.7% of cells (2.2% of area) | tile signoff-2, `make physical-top` on final-3 |
+| top's own logic | about 13,000 cells | 31,107 at synthesis, 49,255 routed with scan, tree, repair and ECO | top synth-1, final-10 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -19.8 ps on five endpoints with the tile views (met at TT), round-sum outputs -27.1 ps, missed; -87.0 ps without the ECO (final-3), -176.4 ps flat on final-3 | tile signoff-3, signoff of final-10, top sign-off and flat run of final-3 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top -12.2 ps in both modes (the challenge's inputs), missed; -18.0 ps functional and -42.8 ps shift without the ECO (final-3); flat on final-3 -18.0 ps functional and -120.4 ps in shift inside the tiles | tile signoff-3, signoff of final-10, top sign-off and flat run of final-3 |
+| tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat runs of final-3 and final-10, missed | tile route-2, flat runs of final-3 and final-10 |
+| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 42.8 ps later than the top's on average at SS (early arrival; 42.7 ps on final-3), missed; 0.2 ps after the tree on placement parasitics | flat run of final-10, flat run of final-3, top cts-6 |
+| port register skew, top | 50 ps | 126.2 ps at SS (112.8 TT, 105.0 FF), missed; 124 ps on final-3; 42.2 ps after the tree on placement parasitics | signoff of final-10, top sign-off of final-3, top cts-6 |
+| clock-pin slew at TT | 60 ps | every pin within 60 ps (local buffers in the ECO), met; 90.4 ps on final-3 (two ring_clk pins) | signoff of final-10, top sign-off of final-3 |
+| slew at every pin, each corner | 320 ps (the views' limit) | top 82 pins over at SS (50 TT, 47 FF), worst 532 ps, missed; tile met | signoff of final-10, tile signoff-3 |
+| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.1% of cells (2.5% of area) | tile signoff-2, `make physical-top` on final-10 |
 | tile utilisation, shape | 58%, near square | 65.4% routed (58% placed), 80.9 x 80.9 um die | tile route-2 |
 | top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
-| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-3, top sign-off of final-3, `make check-ir-sum` |
+| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-3, signoff of final-10, `make check-ir-sum` |
 | coverage, lines and branches | 90% | tile 99.1% / 99.2%, top 99.5% / 99.1% | signoff coverage |
 | mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 18 | signoff mutants |
-| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-3, 12 of 12) | `make scan-final-tile`, `scan-final-top` |
-| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-3, top sign-off of final-3 |
-| power | | tile 3.50 mW, top 98.31 mW with its 16 tiles, functional workload at TT | tile signoff-3, top sign-off of final-3 |
-| keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-3 |
+| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-10, 12 of 12) | `make scan-final-tile`, `scan-final-top` |
+| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-3, signoff of final-10 |
+| power | | tile 3.50 mW, top 98.31 mW with its 16 tiles, functional workload at TT | tile signoff-3, signoff of final-10 |
+| keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-10 |
 
 ## What is closed and what is open
 
@@ -149,54 +139,53 @@ Closed:
 
 Open:
 
-- Top timing on final-3, the third top's route-3 with no ECO repair
-  (signoff-3 of the top): setup -87.0 ps over 65 endpoints, where the
-  tiles' partial sums enter the adder tree's level registers; the
-  round-sum outputs -21.1 ps (their registers sit in the spine, 180 um from
-  the south band, since the floorplan takes only the inverter after each
-  register's QN into the band); hold -18.0 ps at FF in the functional mode
-  and -42.8 ps in shift, on the reset copies beside the tiles and the
-  challenge inputs. The global route read -31.1 ps and -23.1 ps after the
-  flow's repair there (grt-14); detailed routing lost the rest.
-- The ECO stage (`flow/sct_top/eco.tcl`) does not yet improve the top.
-  Its repair reads the extracted SPEF, in which the nets it makes have no
-  parasitics: eco-6's repair_design sized a long-wire buffer for a wire of
-  no length (a BUFx3 driving 109 fF; final-6 read setup -649.6 ps);
-  placement estimates under the SPEF stopped repair_timing with GRT-0703
-  inside the incremental global route (eco-7); and eco-8, with
-  repair_timing alone, met setup at its margin in the session (+5.3 ps)
-  but read -232.4 ps in final-8's report, on ``tree/rsum_e0[15]``, a path
-  that runs from the spine to the south band and back (not traced
-  further). A trial with the repairs ahead of the incremental global route
-  avoided GRT-0703 but left 114 new nets without route guides. The ECO's
-  figures are therefore not a sign-off figure; final-3 (no ECO) stays the
-  signed-off layout of record.
-- Slew: 97 pins over 320 ps on final-3, the worst on `cmd_op[1]`, a
-  constant net from one tie cell to all 16 tiles (3.4 ns); the ECO gives
-  each of its loads a tie of its own (`flow/sct_top/tie_spread.tcl`). The
-  other 80 pins (up to 0.52 ns) are long nets that only repair_design
-  mends, which the ECO no longer runs (see above). final-8's own report
-  counts 130 slew misses.
-- Port-register skew: 124 ps at SS against 50 (39 of 649 port registers):
-  the challenge's port registers at the south edge hang from one far leaf
-  (`clkbuf_leaf_455`, behind the repair buffer `wire7410`), clocked 198 ps
-  after the budgets' reference register at FF on route-3. The tree gives
-  the south band no branch of its own. eco-6 built one in the ECO (three
-  BUFx12f from three stages up, `clknet_4_10_0_clk_regs`): its two 90 um
-  segments took 96 and 67 ps of wire at FF, and the registers came out at
-  616 ps at FF against the reference's 412 ps, later than before. From
-  that tap to the mean there are 64 ps at FF for 190 um; a branch needs a
-  tap nearer the root. It was taken out.
-- Clock slew at TT: 90 ps against 60 at two lockup latches of chain 7
-  (`scan_lockup_tile[11]`), clocked by a local buffer from the register
-  tree over a long wire, and 63.6 ps at `resets/tile_ring_rst_n[6]`. The
-  ECO gives each clock pin over 60 ps at TT a buffer of its own
-  (`flow/sct_top/clock_eco.tcl`); on final-8 the partial sign-off run
-  finds no clock pin over 60 ps. Clocking each latch from its sending
-  tile's ring clock pin was tried on grt-14's database (hold into the
-  latches +190 to +408 ps) and not kept.
+- Top setup on final-10: -19.8 ps at SS on five level registers of the
+  adder tree in the spine's centre (the tiles' partial sums,
+  `g_tile[12].tile/ps_e2[26]` to `tree/level_e2[214]`), met at TT; the
+  round-sum output `rsum_e0[15]` -27.1 ps, since the round-sum registers
+  sit in the spine, 180 um from the south band, which takes only the
+  inverter after each register's QN. The ECO repairs setup by
+  threshold-voltage swaps alone (-87.0 to -23.3 ps in its session),
+  because a swap keeps every routed wire. Sizing and buffering were tried
+  on the extracted wires three times and each lost more in its own
+  reroutes than it gained: eco-6's repair_design sized a buffer for a wire
+  of no length (final-6 -649.6 ps), eco-8 kept the old wires of cells
+  resized in place (final-8 -232.4 ps), and eco-9's resized cells took
+  detours through the crowded spine when routed again (final-9
+  -315.5 ps). The rest needs the tree and the global route to change, not
+  the ECO.
+- Hold at FF, -12.2 ps in both modes on 42 of the challenge's inputs
+  (`chl_tag[5]` to `challenge/port_tag[5]`): their port registers are
+  clocked about 105 ps after the mean of clk's registers at FF (see the
+  port skew), and the same inputs kept only about 35 ps of setup at SS
+  on final-8, so the hold repair stops short of its margin there.
+- Slew: 82 pins over 320 ps at SS on final-10, worst `_09_/A` at 532 ps.
+  Most are nets from one channel to the next across a row of tiles
+  (about 100 um, driven by BUFx16f repair buffers), where only wire
+  length matters: a stronger driver gains about 5 ps (eco-9), and
+  between two channels, where the tiles stand, there is no site for a
+  buffer. The constant net
+  `cmd_op[1]` (3.4 ns on final-3) is mended by a tie cell at each load
+  (`flow/sct_top/tie_spread.tcl`), and a hold buffer is put beside its
+  loads (`flow/sct_top/hold_place.tcl`) since eco-9 left one at the far
+  end of a long net (1.5 ns).
+- Port-register skew: 126.2 ps at SS against 50 (39 of 649 port
+  registers): the challenge's port registers at the south edge hang from
+  four leaves (`clkbuf_leaf_452` to `455`) that one repair buffer
+  (`wire7410`) drives over 96 um of wire. The tree gives the south band
+  no branch of its own. eco-6 built one in the ECO (three BUFx12f from
+  three stages up, `clknet_4_10_0_clk_regs`): its two 90 um segments took
+  96 and 67 ps of wire at FF, and the registers came out later than
+  before. From that tap to the mean there are 64 ps at FF for 190 um, so a
+  branch needs a tap nearer the root, which means building the tree
+  again.
+- Clock slew at TT is met on final-10: the ECO gives each clock pin over
+  60 ps at TT a buffer of its own (`flow/sct_top/clock_eco.tcl`); final-3
+  had 90 ps at a lockup latch of chain 7 (`scan_lockup_tile[11]`) and
+  63.6 ps at `resets/tile_ring_rst_n[6]`.
 - DR-11: in the flat run of final-3 the tiles' flip-flops are clocked
-  42.7 ps after the top's registers at SS on average (route-1: 92 ps),
+  42.7 ps after the top's registers at SS on average (final-10: 42.8 ps;
+  route-1: 92 ps),
   where the tree's balance step had them 0.2 ps apart on placement
   parasitics. Flat setup is -176.4 ps on paths across a tile boundary, and
   in shift the flat run has hold misses inside the tiles (-120.4 ps at
@@ -207,16 +196,22 @@ Open:
   clocks the tiles' ring_clk pins up to about 200 ps before their clk
   pins, where the tile's sign-off assumes both at once
   (`runs/top_signoff.rst`).
-- Project scripts on final-3, for the record: every one of the 12 chains
-  flushes (`make scan-final-top`, SCAN PASS), the keep-out is empty and
-  1.7% of the cells are SLVT (`make physical-top`), and the IR sum passes
-  at 1.63% on VDD and 2.14% on VSS over both levels (`make check-ir-sum`).
+- Project scripts on final-10, for the record: the keep-out is empty and
+  2.1% of the cells are SLVT (`make physical-top`), and every one of the
+  12 chains flushes (`make scan-final-top`, SCAN PASS). The flat run
+  (`make flat-timing`, FLAT TIMING FAIL) reads setup -135.4 ps at SS on
+  paths across a tile boundary (final-3: -176.4 ps), hold -1.6 ps at FF
+  in the functional mode (final-3: -18.0 ps) on one crossing path, and in
+  shift the same hold misses inside the tiles as final-3 (-120.4 ps at
+  SS, the status crossing's synchroniser); the tiles' flip-flops are
+  clocked 42.8 ps after the top's on average at SS. The IR sum over both
+  levels passes at 1.63% on VDD and 2.14% on VSS (`make check-ir-sum`,
+  on the tile's signoff-3 and the top's signoff of final-10).
 - The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
 - `make signoff` is written (it records both runs) and its stages have run
   one by one; it has not been run from a clean checkout.
-- The build folder now holds eco-8 and final-8 (the ECO as committed);
-  final-3, the recorded sign-off's layout, came from the same route-3 with
-  `SCT_TOP_ECO_REPAIR=0`.
+- The build folder holds eco-10 and final-10, which the committed flow
+  builds; final-3 came from the same route-3 with `SCT_TOP_ECO_REPAIR=0`.
 - Known weaknesses: hierarchical synthesis leaves four constant nets of 877
   loads in the tile's read multiplexers (about 3,500 gates of constant logic
   that flat synthesis would sweep; the back end gives each load its own tie
