@@ -123,16 +123,22 @@ Closed:
   checks wait for reset.
 - The top on the routed tile's views, routed to GDS with no routing
   violation: route-1 (10 um channels) and route-3 (11.9 um channels, 90
-  minutes of detailed routing). The keep-out is empty and the twelve scan
-  chains flush in the final netlists of route-1 and of final-3. The
-  third top's whole sign-off run (final-3) is recorded, a `SIGNOFF FAIL`
-  with every miss in `signoff/pending`; its equivalence with the RTL and
-  with the synthesised netlist now passes, with the lockup latches in the
-  RTL.
+  minutes of detailed routing), then the ECO stage (final-10). The
+  keep-out is empty and the twelve scan chains flush in the final
+  netlists of route-1, final-3 and final-10. The whole sign-off run of
+  final-10 is recorded and ends `SIGNOFF OPEN`, with every miss in
+  `signoff/pending`; equivalence with the RTL and with the synthesised
+  netlist and gate-level simulation (24 of 24) pass in it.
 - Hand-off views of both levels under `build/handoff/` (`make handoff`):
   GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
   mode; the top's Liberty written from its routed database one corner a
-  session, on the tile views of the same corner.
+  session, on the tile views of the same corner (last written from
+  final-10).
+- Clock-pin slew at TT on the top: every pin within 60 ps on final-10;
+  the ECO gives each clock pin over 60 ps at TT a buffer of its own
+  (`flow/sct_top/clock_eco.tcl`), where final-3 had 90 ps at a lockup
+  latch of chain 7 (`scan_lockup_tile[11]`) and 63.6 ps at
+  `resets/tile_ring_rst_n[6]`.
 - The project scripts: flat timing with a stitched SPEF, scan flush of the
   final netlists, keep-out, utilisation and Vt mix, supply feed points, IR
   sum, four-state reset check; each seen to fail on a bad input.
@@ -150,10 +156,11 @@ Open:
   on the extracted wires three times and each lost more in its own
   reroutes than it gained: eco-6's repair_design sized a buffer for a wire
   of no length (final-6 -649.6 ps), eco-8 kept the old wires of cells
-  resized in place (final-8 -232.4 ps), and eco-9's resized cells took
-  detours through the crowded spine when routed again (final-9
-  -315.5 ps). The rest needs the tree and the global route to change, not
-  the ECO.
+  resized in place (final-8 -232.4 ps), and eco-9's resized cells had
+  their nets routed again, one of them in the spine to 508 ps of wire and
+  gate (final-9 -315.5 ps). What remains points at the placement of the
+  round-sum registers and at the stages before the route, which were not
+  built again.
 - Hold at FF, -12.2 ps in both modes on 42 of the challenge's inputs
   (`chl_tag[5]` to `challenge/port_tag[5]`): their port registers are
   clocked about 105 ps after the mean of clk's registers at FF (see the
@@ -179,10 +186,6 @@ Open:
   before. From that tap to the mean there are 64 ps at FF for 190 um, so a
   branch needs a tap nearer the root, which means building the tree
   again.
-- Clock slew at TT is met on final-10: the ECO gives each clock pin over
-  60 ps at TT a buffer of its own (`flow/sct_top/clock_eco.tcl`); final-3
-  had 90 ps at a lockup latch of chain 7 (`scan_lockup_tile[11]`) and
-  63.6 ps at `resets/tile_ring_rst_n[6]`.
 - DR-11: in the flat run of final-3 the tiles' flip-flops are clocked
   42.7 ps after the top's registers at SS on average (final-10: 42.8 ps;
   route-1: 92 ps),
