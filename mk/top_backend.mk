@@ -31,11 +31,12 @@ define top_stage_report
 	done
 endef
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-views top-picture
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-final top-views top-picture
 top-cts: $(TOP_WORK)/cts.odb
 top-grt: $(TOP_WORK)/grt.odb
 top-route: $(TOP_WORK)/routed.odb
 top-eco: $(TOP_WORK)/eco.odb
+top-eco2: $(TOP_WORK)/eco2.odb
 top-final: $(TOP_WORK)/final.odb
 
 # Clock tree, with the SRAMs hung on the register tree and repair after it
@@ -94,13 +95,39 @@ $(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco.sha256
 	mv $@.new $@
 	touch $@
 
+# Second repair round on the first one's extracted wires (eco2.tcl): a
+# clock branch of its own for the challenge's port registers, the hold
+# buffers that it makes needless taken off their inputs, repeaters on long
+# nets. Its settings are written to settings/eco2.args, so that a change
+# to them runs the round again.
+TOP_ECO2_ARGS := ECO2_CLOCK_TAP=clkbuf_0_clk_regs ECO2_CLOCK_TAP_PIN=A ECO2_CLOCK_STEP=45 \
+  ECO2_CLOCK_CELL=BUFx12_ASAP7_75t_L ECO2_CLOCK_DELAY_CELL=BUFx8_ASAP7_75t_L ECO2_CLOCK_EARLY=12 \
+  ECO2_CLOCK_MAX_DELAY=12 ECO2_CLOCK_WIRE_ALLOWANCE=25 ECO2_HOLD_KEEP=20 ECO2_SETUP_WANT=40 \
+  ECO2_REPEATER_CELL=BUFx12f_ASAP7_75t_R
+$(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO2_ARGS)' > $(TOP_WORK)/settings/eco2.args.new && \
+  (cmp -s $(TOP_WORK)/settings/eco2.args.new $(TOP_WORK)/settings/eco2.args || \
+   mv $(TOP_WORK)/settings/eco2.args.new $(TOP_WORK)/settings/eco2.args); \
+  rm -f $(TOP_WORK)/settings/eco2.args.new)
+
+$(TOP_STAMPS)/eco2.sha256: $(TOP_WORK)/eco.odb flow/sct_top/eco2.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
+                           flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco2.args tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco2.odb: $(TOP_STAMPS)/eco2.sha256
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \
+	  ECO_INPUT=$(TOP_WORK)/eco.odb ECO_SPEF=$(TOP_WORK)/eco2_input.spef
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
+	  ECO_INPUT=$(TOP_WORK)/eco.odb ECO_SPEF=$(TOP_WORK)/eco2_input.spef ECO_OUTPUT=$@.new $(TOP_ECO2_ARGS)
+	mv $@.new $@
+	touch $@
+
 # Final database, netlist, SPEF and GDS, with the tiles' GDS merged in
-$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
+$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco2.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
                             $(TILE_WORK)/final.gds tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sha256
-	cp $(TOP_WORK)/eco.odb $(TOP_BACKEND_RESULTS)/5_route.odb
+	cp $(TOP_WORK)/eco2.odb $(TOP_BACKEND_RESULTS)/5_route.odb
 	cp $(TOP_WORK)/routed.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
 	$(TOP_BACKEND_ORFS) do-finish
 	$(TOP_BACKEND_ORFS) do-gds

@@ -738,3 +738,91 @@ setup -19.8 ps on five level registers of the adder tree in the spine's
 centre, the round-sum output, the challenge's hold (tied to its port
 registers' late clock), the slew of nets that cross a row of tiles, and
 the port skew.
+
+eco2: a second round on eco-10's extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off of final-10 left three causes that threshold-voltage swaps
+cannot reach, each traced in its reports and on the database:
+
+- The challenge's 42 port registers hang from four clock leaves
+  (``clkbuf_leaf_452`` to ``455``) in the south band, which one repair
+  buffer (``wire7410``, at the edge of row 0) drives over 214 um of M4 and
+  M5 around tile 13: at SS the leaves' outputs come 137 ps after that
+  buffer's, and the registers 123.5 ps after the mean of clk's registers.
+  That is the port skew, and since the inputs are budgeted from the mean,
+  the hold repair had strung 13 or 14 BUFx2 on each challenge input; with
+  them, setup at SS kept about 35 ps, and hold at FF stayed 12 ps short.
+- The slew misses are nets from the spine into the channels and back,
+  routed around the tiles on up to 236 um of wire, most of it on M2 and
+  M3 (``net6517``: 194 um for 93 um between its pins, 109 um on M3). Two
+  of them are on the worst setup paths: the round-sum output (``tree/net6833``,
+  179 um from ``wire6834`` in row 0's channel to the inverter before
+  ``rsum_e0[15]``, 184 ps with its gate) and the partial sums into the
+  adder tree (``tree/masked_e2[398]``, an AND2x2 driving eight loads over
+  156 um, 420 ps of slew at the XOR that the failing path enters).
+- The channels between the tiles have rows (7.8 um of sites in each
+  11.9 um channel), so a repeater can stand on such a wire.
+
+``flow/sct_top/eco2.tcl`` (``make top-eco2``) works on eco.odb and its own
+extraction. It builds a clock branch for the four leaves, takes off the
+hold buffers that the earlier clock makes needless, puts a repeater at the
+middle of the routed wire of each net over the slew limit, repairs hold,
+legalises the new cells alone and routes the nets that changed. Trials on
+eco-10's database without routing (``ECO2_PLAN_ONLY=1``, 2 threads, about
+five minutes each) settled three points of the script:
+
+- ``remove_buffers`` stops with GRT-0703 inside the incremental global
+  route; each hold buffer is taken out by hand (its loads move to its
+  input net). Placement estimates made after the incremental route starts
+  stop it the same way (as in eco-7), and they read the old branch 75 ps
+  short at SS (47.8 against 123.5 ps after the mean). The branch is
+  therefore matched on the extracted wires of the rest of the tree, with
+  each new net given its wire's capacitance (``set_load``, 0.18 fF/um of
+  pin spread) and 25 ps added for the resistance that a load leaves out.
+- The router's paths meet along each other and at via stacks a few nm
+  apart, not only at their ends: until the wire graph joined such points,
+  7 of 51 nets had no path to their far load.
+
+eco2-2 (12 threads) tapped the branch from ``clknet_2_2_0_clk_regs`` in the
+spine, beside ``clkbuf_2_2_1``: seven BUFx12 repeaters down the channel
+west of tile 13 and along the south band, the leaves at -11.8 ps (SS) and
+-24.1 ps (FF) from the mean on the set loads; 198 hold buffers off the
+challenge inputs, 51 repeaters, 23 hold buffers, 81 cells legalised (none
+moved more than 10 um), 76 nets' wires removed. The detailed route went
+4,931, 273, 165, 37, 34, 34, 7, 7 and 0 markers in 51 minutes (24.9 GB).
+A partial sign-off run of final-11, the top it gave (``--only
+slack,clocks,electrical``, 12 cores, not a sign-off)::
+
+                          final-10 (eco-10)    final-11 (eco2-2)
+   setup func SS          -19.8 ps, 5 ep.      -57.0 ps, 14 ep.
+   output setup SS        -27.1 ps, 2 ep.      -37.7 ps, 12 ep.
+   hold func FF           -12.2 ps, 42 ep.     -25.8 ps, 46 ep.
+   hold func SS / TT      met                  -27.0 / -27.3 ps
+   slew SS                82 pins, 0.532 ns    6 pins, 1.051 ns
+   port skew SS           126.2 ps             met at SS, TT and FF
+
+The branch met the port skew, and the repeaters took the slew misses from
+82 to 6. Two new causes: the tap net, routed again in the spine, grew from
+46.4 um on M4 to 108.6 um on M2 to M7, so that ``clkbuf_2_2_1``'s output
+came 36 ps later at FF (0.3175 to 0.3534 ns) and with it the half of the
+register tree below it; hold then failed on scan paths into that half and
+setup on paths out of it (``challenge/tile_data[5]`` to
+``g_tile[12].tile/chl_data[5]``, the round-sum tags). And two nets split
+by a repeater were routed around the spine's full edges: ``net6517``, from
+the spine into the channel, on 397 um for pins 72 um apart (1.05 ns of
+slew at the repeater), ``net13560`` on 316 um.
+
+eco2-3, as committed, taps the input net of the register tree's root
+buffer (``clk_regs``, 2.2 um, in the channel west of tile 13, where the
+delay buffers of the trunk stand), so that the net routed again is short
+and in a channel, and no node of the tree inside the spine changes: six
+BUFx12 repeaters and seven BUFx8 delay cells at the root bring the leaves
+to -7.7 ps (SS) and -14.1 ps (FF) from the mean on the set loads. The
+incremental global route gets every layer's tracks (no reserve), and the
+round reports each routed net longer than 2.5 times its pins' spread
+(FLW-0956). The repeaters come before the hold repair, and ring_clk's
+repair buffers are among the nets repeated. In its session: 232 hold
+buffers off the challenge inputs (expected at least 42 ps of hold at FF
+and 37 ps of setup at SS on each), 52 repeaters, 23 hold buffers, 88 cells
+legalised, 77 nets' wires removed.

@@ -291,6 +291,6 @@ of each mode), runs `signoff` at both levels and then the project's scripts:
 The back-end stages run one at a time as `make tile-cts`, `tile-grt`,
 `tile-route`, `tile-eco`, `tile-final`, `tile-final-views`, and `top-synth`,
 `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`,
-`top-final`, `top-views`. Each reruns only when the content of its inputs
+`top-eco2`, `top-final`, `top-views`. Each reruns only when the content of its inputs
 changes. `python3 -m model.generate` rewrites the vectors, and
 `python3 -m pytest model` runs the model's tests.
