@@ -802,3 +802,58 @@ the runs that decided something are beside this table.
      - 49,255
      - 7,202
      - :doc:`top_signoff`
+   * - eco2-2
+     - sct_top
+     - second ECO round on eco-10's extraction (trial, superseded by eco2-3): clock branch for the challenge's port registers tapped in the spine (clknet_2_2_0_clk_regs); 198 hold buffers off the challenge inputs; 51 repeaters; 23 hold buffers; 76 nets rerouted, no violation
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`top_route`
+   * - final-11
+     - sct_top
+     - final stage on eco2-2; partial sign-off run (not a sign-off): port skew met at SS, TT and FF; slew 6 pins, worst 1.051 ns; setup -57.0 ps and hold -25.8 ps FF, -27.0 ps SS, from the tap net rerouted in the spine (46 -> 109 um, half the register tree 36 ps later at FF)
+     - -57.0
+     - -192.5
+     - -25.8
+     - -
+     - 0
+     - 49,138
+     - 7,204
+     - :doc:`top_route`
+   * - eco2-3
+     - sct_top
+     - second ECO round as committed: branch tapped at the register tree's root input in the channel (6 repeaters, 7 delay cells); 232 hold buffers off the challenge inputs; 52 repeaters; 23 hold buffers; 77 nets rerouted, no violation after 48 minutes; 3 nets detoured over 2.5 times their pins' spread
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`top_route`
+   * - final-12
+     - sct_top
+     - final stage on eco2-3; partial sign-off run (not a sign-off): hold met in both modes at every corner; port skew met; output setup -3.3 ps (1 ep.); setup -118.5 ps on one path through a detoured net; slew 5 / 3 / 3 pins (SS / TT / FF), worst 0.874 ns
+     - -118.5
+     - -118.5
+     - +1.1
+     - -
+     - 0
+     - 49,111
+     - 7,203
+     - :doc:`top_route`
+   * - signoff of final-12
+     - sct_top
+     - whole sign-off of final-12, SIGNOFF OPEN (recorded): 27 checks pass, clocks among them (port skew met); hold met; slack and electrical open as in signoff/pending (setup -118.5 ps on one endpoint, output setup -3.3 ps, slew 5 / 3 / 3 pins); IR 1.41% / 1.91%, power 98.35 mW; 37 minutes at -j 10
+     - -118.5
+     - -
+     - +1.1
+     - 0 (route)
+     - 0
+     - 49,111
+     - 7,203
+     - :doc:`top_signoff`

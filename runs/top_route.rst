@@ -826,3 +826,35 @@ repair buffers are among the nets repeated. In its session: 232 hold
 buffers off the challenge inputs (expected at least 42 ps of hold at FF
 and 37 ps of setup at SS on each), 52 repeaters, 23 hold buffers, 88 cells
 legalised, 77 nets' wires removed.
+
+The detailed route of eco2-3 went 3,935, 286, 133, 44, 34, 34, 9, 9, 9,
+9, 7, 7 markers, then 2 and 1 for a dozen passes of about a minute each,
+and ended with none after 48 minutes (24.3 GB at its peak; the stage took
+58 minutes with its extraction). The round reported three routed nets
+over 2.5 times their pins' spread (FLW-0956): ``net6517`` on 329.3 um for
+74.0 um, the repeater ``sct_rep_816658``'s net into
+``tree/rsum_e0[28]`` on 310.6 um for 73.5 um, and ``net6463`` on 293.9 um
+for 85.8 um. final-12, the top it gives, has 49,111 cells and 7,202.9 um2.
+A partial sign-off run (``--only slack,clocks,electrical``, 12 cores, not a
+sign-off)::
+
+                          final-10 (eco-10)    final-11 (eco2-2)    final-12 (eco2-3)
+   setup func SS          -19.8 ps, 5 ep.      -57.0 ps, 14 ep.     -118.5 ps, 1 ep.
+   output setup SS        -27.1 ps, 2 ep.      -37.7 ps, 12 ep.     -3.3 ps, 1 ep.
+   hold func FF           -12.2 ps, 42 ep.     -25.8 ps, 46 ep.     met (+1.1 ps worst)
+   hold shift FF          -12.2 ps, 42 ep.     -25.8 ps, 46 ep.     met
+   slew SS / TT / FF      82 / 50 / 47 pins    6 / 6 / 6 pins       5 / 3 / 3 pins
+   worst slew             0.532 ns             1.051 ns             0.874 ns
+   port skew SS           126.2 ps             met                  met (TT and FF too)
+
+On final-12 hold and port skew are met at every corner in both modes, and
+the round-sum output misses by 3.3 ps on one tag bit. What is left is the
+three detoured nets: the one setup miss (-118.5 ps, ``sequencer/timer[4]``
+to ``tree/rsum_e0[28]``) runs through the repeater whose output net took
+310.6 um, and three of the five slew pins are on these nets; the other two
+are within 2 ps of the limit (``wire4074/A``, ``tree/rsum_e0[18]`` D). The
+global route of the round, with no track in reserve, still took these
+nets around the spine and down the channels that the round's own
+repeaters stand in: 18 of the 52 in the channel between the second and
+third columns of tiles (x = 180 to 192 um), 14 between the third and
+fourth, 11 between the first and second.

@@ -291,8 +291,15 @@ pins in shift, which the top does not give.
 Flat timing of final-10
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make flat-timing`` on final-10's netlist and SPEF with route-2 of the
-tile in all 16 instances (it ran beside the sign-off of final-10)::
+``make flat-timing`` on final-10's netlist with route-2 of the tile in all
+16 instances (it ran beside the sign-off of final-10). Correction, found
+on final-12: this run did not read final-10's SPEF. It was started with
+``make -o`` on the final files, so make left the stitched SPEF of the
+flat folder as it was (written on 26 December, from an earlier top), and
+the script itself reported 331 top drivers without parasitics and 295
+with partial ones, each a FAIL line of its own, which this record left
+out. The figures below are therefore not final-10's; the flat run of
+final-12 (below) re-stitches the SPEF first::
 
     mode  corner  setup WNS  setup TNS  hold WNS  hold TNS  setup viol.  hold viol.
     func      ss    -135.35  -12308.27     15.05      0.00          283           0
@@ -306,4 +313,52 @@ from -18.0 to -1.6 ps (one path across a tile boundary). The shift-mode
 hold misses inside the tiles are the status crossing's synchroniser, as
 traced on final-3 above. Early clock arrival at SS on clk: tiles'
 flip-flops 679.5 ps on average, the top's 636.8 ps, 42.8 ps apart
+(DR-11 not met); within one tile the flip-flops spread over 40.3 ps.
+
+Sign-off of final-12
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sct_top.toml -j 10 --record`` on final-12, the top
+that the flow builds at commit ``b5c0def`` (route-3, eco-10, the second
+ECO round eco2-3 and the final stage; :doc:`top_route`), with
+``signoff/pending`` holding final-12's eight rows from its partial run.
+It ran beside the project's scripts on final-12 and took 37 minutes (DRC
+2,240 s, mutants 1,222 s). It ended::
+
+   figures: bench_pair_cycles=1 synth_cells=31161 die_area_um2=1.8295e+05 core_area_um2=1.8109e+05 cell_area_um2=7202.9 wire_length_um=1.0287e+06 power_mw=98.353 period_ns=1 setup_slack_ns=-0.11853 hold_slack_ns=0.001137 timed_endpoints=33940 exceptions=10 excepted_endpoints=282 max_delays_ns=1
+   SIGNOFF OPEN sct_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+27 checks pass, one more than on final-10: clocks now passes (port skew
+within 50 ps at SS, TT and FF, clock slew met). Hold is met in both modes
+at every corner (worst +1.1 ps). Among the others: equiv, rtl, gatesim
+(24 of 24), crossings, routing, LVS, DRC (no marker on the 376 windows
+drawn; 217,055 markers in the 18 rules that stock blocks break too, not
+judged), IR (VDD 1.41%, VSS 1.91%; ``make check-ir-sum`` with the tile's
+signoff-3: 1.63% and 2.14%, IR SUM PASS), power (98.35 mW) and the SDC
+checks. Open, each a row of ``signoff/pending``: setup -118.5 ps at SS on
+one endpoint (``tree/rsum_e0[28]``, behind a net that the second round's
+route detoured), round-sum output setup -3.3 ps on one tag bit, and slew
+5 / 3 / 3 pins at SS / TT / FF in both modes (worst 874 ps, on the
+detoured nets). The figures were recorded in ``runs/signoff.csv``
+(``--record``), in place of final-10's.
+
+Flat timing of final-12
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spef_stitch.py`` on final-12's SPEF and the tile's route-2 SPEF
+(50,388 top nets, 4,944 joined at 6,432 tile pins, no tile port left
+unreached), then ``make flat-timing`` on final-12's netlist; no driver is
+left without parasitics::
+
+    mode  corner  setup WNS  setup TNS  hold WNS  hold TNS  setup viol.  hold viol.
+    func      ss    -130.51  -10701.91     12.30      0.00          273           0
+    func      ff     151.86       0.00     -3.86     -3.86            0           1
+   shift      ss     956.46       0.00   -125.02  -1142.45            0          16
+   shift      ff     974.13       0.00   -119.46  -1266.97            0          38
+
+FLAT TIMING FAIL. Setup misses on paths across a tile boundary (-130.5
+ps), functional hold at FF on one crossing path (-3.9 ps), and in shift
+the hold misses inside the tiles that the status crossing's synchroniser
+gives (traced on final-3 above). Early clock arrival at SS on clk: the
+tiles' flip-flops 680.7 ps on average, the top's 635.8 ps, 44.9 ps apart
 (DR-11 not met); within one tile the flip-flops spread over 40.3 ps.

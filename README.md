@@ -19,8 +19,8 @@ pin edge, supply straps on M6.
 
 ![routed top](doc/pictures/sct_top_routed.png)
 
-The routed top (final-10: route-3 of the top and the ECO eco-10, drawn
-from its GDS with the tiles merged in, M3 to M7 and the M9 straps, by
+The routed top (final-12: route-3 of the top and the ECO rounds eco-10
+and eco2-3, drawn from its GDS with the tiles merged in, M3 to M7 and the M9 straps, by
 `make top-picture`): 16 tiles in
 four rows with 11.9 um channels, the spine between the second and third
 rows, the SRAM column in the south-west slot, and the north-east corner
@@ -32,33 +32,37 @@ ends `SIGNOFF PASS` on the routed tile (run signoff-3, the layout of commit
 11.9 um channels, recorded in `runs/signoff.csv`). The top is not signed
 off. Its third build (channels of 11.9 um; place-10, cts-6, grt-14 with
 the flow's repair after global routing, route-3, `runs/top_route.rst`)
-routes with no violation, and the ECO stage then mends what the extracted
-wires show. The flow as committed builds final-10 (eco-10: tie cells for
-a constant net, local buffers at two slow clock pins, setup by
-threshold-voltage swaps alone, which keep every routed wire, and hold
-buffers beside their loads). Its whole sign-off run (signoff of final-10,
-`signoff run signoff/sct_top.toml -j 10 --record`, 51 minutes) ends
-`SIGNOFF OPEN`: 26 checks pass, among them equivalence with the RTL and
-the synthesised netlist, gate-level simulation (24 of 24), crossings,
-LVS, routing, DRC on the windows that signoff draws, IR drop (1.41% /
-1.91%; 1.63% / 2.14% with the tile's), power (98.31 mW) and the SDC
-checks, and slack, clocks and electrical are open.
-The open items, each a row of `signoff/pending`: setup -19.8 ps at SS
-on five level registers of the adder tree (met at TT), round-sum output
-setup -27.1 ps, hold -12.2 ps at FF on the challenge's inputs in both
-modes, 82 slew misses at SS (worst 532 ps), and port-register skew
-126.2 ps against 50. Before final-10, final-8 (eco-8) had a whole run
-recorded with `SIGNOFF OPEN` (setup -232.4 ps), and final-3 (no ECO) one
-with `SIGNOFF FAIL` (setup -87.0 ps); the ECO's earlier repairs lost on
-their own reroutes what they gained (`runs/top_route.rst`).
+routes with no violation, and two ECO rounds then mend what the extracted
+wires show: eco-10 (tie cells for a constant net, local buffers at two
+slow clock pins, setup by threshold-voltage swaps alone, hold buffers
+beside their loads) and eco2-3 (`flow/sct_top/eco2.tcl`: a clock branch of
+its own for the challenge's port registers, the hold buffers that it makes
+needless taken off their inputs, and a repeater at the middle of each long
+net's routed wire). The flow as committed builds final-12. Its whole
+sign-off run (signoff of final-12, `signoff run signoff/sct_top.toml -j 10
+--record`, 37 minutes) ends `SIGNOFF OPEN`: 27 checks pass, among them
+clocks (port skew and clock slew), equivalence with the RTL and the
+synthesised netlist, gate-level simulation (24 of 24), crossings, LVS,
+routing, DRC on the windows that signoff draws, IR drop (1.41% / 1.91%;
+1.63% / 2.14% with the tile's), power (98.35 mW) and the SDC checks; hold
+is met in both modes at every corner. Slack and electrical are open. The
+open items, each a row of `signoff/pending`: setup -118.5 ps at SS on one
+endpoint (`tree/rsum_e0[28]`), round-sum output setup -3.3 ps on one tag
+bit, and slew 5 / 3 / 3 pins at SS / TT / FF (worst 874 ps). The setup miss
+and three of the slew pins are on three nets that the second round's
+incremental route detoured (up to 329 um of wire for pins 74 um apart).
+Before final-12, final-10 (eco-10 alone) had a whole run recorded with
+`SIGNOFF OPEN` on 13 rows (setup -19.8 ps, output setup -27.1 ps, hold
+-12.2 ps, 82 slew pins, port skew 126.2 ps), final-8 one with setup
+-232.4 ps, and final-3 (no ECO) one with `SIGNOFF FAIL` (setup -87.0 ps).
 
 ## Targets and measured figures
 
 Tile figures come from the routed tile of commit `d44422e` and its sign-off
-run signoff-3 (RTL of `fef1a89`). Top figures come from final-10 and its
+run signoff-3 (RTL of `fef1a89`). Top figures come from final-12 and its
 whole sign-off run (the flow scripts as committed at `5fe6933` to the
-route, at `835bae4` for extraction and finishing, and at `c506193` for
-the ECO stage), unless the row names an older run (final-3, route-3 with
+route, at `835bae4` for extraction and finishing, at `c506193` for the
+first ECO round and at `b5c0def` for the second), unless the row names an older run (final-3, route-3 with
 no ECO, and its sign-off and flat runs; route-1 and its sign-off at
 `defda90`; records in `runs/`). Placement figures use estimated
 parasitics and ideal clocks, with the functional SDC.
@@ -70,24 +74,24 @@ parasitics and ideal clocks, with the functional SDC.
 | last tile accumulate to `rsum_` port | at most 7 cycles | 7, asserted in RTL | `make check-assertions` |
 | register-file read, address to operand register | 1 cycle | 1, asserted in RTL and checked by the tile bench's `ps_` timing | tile bench |
 | tile size | about 26,000 cells | 26,400 at synthesis, 33,385 routed with scan, tree and repair (`ENTRIES` = 32) | tile synth-1, signoff-1 |
-| top's own logic | about 13,000 cells | 31,107 at synthesis, 49,255 routed with scan, tree, repair and ECO | top synth-1, final-10 |
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -19.8 ps on five endpoints with the tile views (met at TT), round-sum outputs -27.1 ps, missed; -87.0 ps without the ECO (final-3), -176.4 ps flat on final-3 | tile signoff-3, signoff of final-10, top sign-off and flat run of final-3 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top -12.2 ps in both modes (the challenge's inputs), missed; -18.0 ps functional and -42.8 ps shift without the ECO (final-3); flat on final-3 -18.0 ps functional and -120.4 ps in shift inside the tiles | tile signoff-3, signoff of final-10, top sign-off and flat run of final-3 |
-| tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat runs of final-3 and final-10, missed | tile route-2, flat runs of final-3 and final-10 |
-| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 42.8 ps later than the top's on average at SS (early arrival; 42.7 ps on final-3), missed; 0.2 ps after the tree on placement parasitics | flat run of final-10, flat run of final-3, top cts-6 |
-| port register skew, top | 50 ps | 126.2 ps at SS (112.8 TT, 105.0 FF), missed; 124 ps on final-3; 42.2 ps after the tree on placement parasitics | signoff of final-10, top sign-off of final-3, top cts-6 |
-| clock-pin slew at TT | 60 ps | every pin within 60 ps (local buffers in the ECO), met; 90.4 ps on final-3 (two ring_clk pins) | signoff of final-10, top sign-off of final-3 |
-| slew at every pin, each corner | 320 ps (the views' limit) | top 82 pins over at SS (50 TT, 47 FF), worst 532 ps, missed; tile met | signoff of final-10, tile signoff-3 |
-| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.1% of cells (2.5% of area) | tile signoff-2, `make physical-top` on final-10 |
+| top's own logic | about 13,000 cells | 31,107 at synthesis, 49,111 routed with scan, tree, repair and ECO | top synth-1, final-12 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -118.5 ps on one endpoint with the tile views (behind a detoured net), round-sum output -3.3 ps on one tag bit, missed (final-10: -19.8 ps on five endpoints, output -27.1 ps); -87.0 ps without the ECO (final-3); flat -130.5 ps across tile boundaries | tile signoff-3, signoff of final-12, signoff of final-10, top sign-off of final-3, flat run of final-12 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top met in both modes at every corner (+1.1 ps), where final-10 had -12.2 ps on the challenge's inputs; flat on final-12 -3.9 ps functional at FF on one crossing path and -125.0 ps in shift inside the tiles, missed | tile signoff-3, signoff of final-12, flat run of final-12 |
+| tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat runs of final-3 and final-12, missed | tile route-2, flat runs of final-3 and final-12 |
+| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 44.9 ps later than the top's on average at SS (early arrival; 42.7 ps on final-3), missed; 0.2 ps after the tree on placement parasitics | flat run of final-12, flat run of final-3, top cts-6 |
+| port register skew, top | 50 ps | within 50 ps at SS, TT and FF, met (the challenge's registers on a branch of their own, eco2-3); 126.2 ps at SS on final-10 | signoff of final-12, signoff of final-10 |
+| clock-pin slew at TT | 60 ps | every pin within 60 ps (local buffers in the ECO), met; 90.4 ps on final-3 (two ring_clk pins) | signoff of final-12, top sign-off of final-3 |
+| slew at every pin, each corner | 320 ps (the views' limit) | top 5 pins over at SS (3 TT, 3 FF), worst 874 ps on a detoured net, missed (final-10: 82 pins, worst 532 ps); tile met | signoff of final-12, signoff of final-10, tile signoff-3 |
+| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.1% of cells (2.5% of area) | tile signoff-2, `make physical-top` on final-12 |
 | tile utilisation, shape | 58%, near square | 65.4% routed (58% placed), 80.9 x 80.9 um die | tile route-2 |
 | top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
-| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-3, signoff of final-10, `make check-ir-sum` |
+| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-3, signoff of final-12, `make check-ir-sum` |
 | coverage, lines and branches | 90% | tile 99.1% / 99.2%, top 99.5% / 99.1% | signoff coverage |
 | mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 18 | signoff mutants |
-| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-10, 12 of 12) | `make scan-final-tile`, `scan-final-top` |
-| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-3, signoff of final-10 |
-| power | | tile 3.50 mW, top 98.31 mW with its 16 tiles, functional workload at TT | tile signoff-3, signoff of final-10 |
-| keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-10 |
+| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-12, 12 of 12) | `make scan-final-tile`, `scan-final-top` |
+| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-3, signoff of final-12 |
+| power | | tile 3.50 mW, top 98.35 mW with its 16 tiles, functional workload at TT | tile signoff-3, signoff of final-12 |
+| keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-12 |
 
 ## What is closed and what is open
 
@@ -123,18 +127,31 @@ Closed:
   checks wait for reset.
 - The top on the routed tile's views, routed to GDS with no routing
   violation: route-1 (10 um channels) and route-3 (11.9 um channels, 90
-  minutes of detailed routing), then the ECO stage (final-10). The
+  minutes of detailed routing), then the two ECO rounds (final-12). The
   keep-out is empty and the twelve scan chains flush in the final
-  netlists of route-1, final-3 and final-10. The whole sign-off run of
-  final-10 is recorded and ends `SIGNOFF OPEN`, with every miss in
+  netlists of route-1, final-3, final-10 and final-12. The whole sign-off
+  run of final-12 is recorded and ends `SIGNOFF OPEN`, with every miss in
   `signoff/pending`; equivalence with the RTL and with the synthesised
   netlist and gate-level simulation (24 of 24) pass in it.
 - Hand-off views of both levels under `build/handoff/` (`make handoff`):
   GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
   mode; the top's Liberty written from its routed database one corner a
   session, on the tile views of the same corner (last written from
-  final-10).
-- Clock-pin slew at TT on the top: every pin within 60 ps on final-10;
+  final-12).
+- Hold at FF on the top, in both modes at every corner (signoff of
+  final-12, worst +1.1 ps). The challenge's inputs, -12.2 ps on final-10,
+  were budgeted from the mean while their port registers were clocked
+  105 ps after it at FF; the second ECO round clocks them at the mean and
+  takes 232 of their hold buffers off.
+- Port-register skew on the top: within 50 ps at SS, TT and FF (signoff of
+  final-12; 126.2 ps at SS on final-10). The challenge's four clock leaves
+  in the south band, which one repair buffer drove over 214 um of wire,
+  have a branch of their own from the input of the register tree's root
+  buffer in the channel west of tile 13: six repeaters and seven delay
+  cells, matched to the mean on the extracted wires of the rest of the
+  tree (`flow/sct_top/eco2.tcl`, `runs/top_route.rst`).
+- Clock-pin slew at TT on the top: every pin within 60 ps on final-10 and
+  final-12;
   the ECO gives each clock pin over 60 ps at TT a buffer of its own
   (`flow/sct_top/clock_eco.tcl`), where final-3 had 90 ps at a lockup
   latch of chain 7 (`scan_lockup_tile[11]`) and 63.6 ps at
@@ -145,49 +162,29 @@ Closed:
 
 Open:
 
-- Top setup on final-10: -19.8 ps at SS on five level registers of the
-  adder tree in the spine's centre (the tiles' partial sums,
-  `g_tile[12].tile/ps_e2[26]` to `tree/level_e2[214]`), met at TT; the
-  round-sum output `rsum_e0[15]` -27.1 ps, since the round-sum registers
-  sit in the spine, 180 um from the south band, which takes only the
-  inverter after each register's QN. The ECO repairs setup by
-  threshold-voltage swaps alone (-87.0 to -23.3 ps in its session),
-  because a swap keeps every routed wire. Sizing and buffering were tried
-  on the extracted wires three times and each lost more in its own
-  reroutes than it gained: eco-6's repair_design sized a buffer for a wire
-  of no length (final-6 -649.6 ps), eco-8 kept the old wires of cells
-  resized in place (final-8 -232.4 ps), and eco-9's resized cells had
-  their nets routed again, one of them in the spine to 508 ps of wire and
-  gate (final-9 -315.5 ps). What remains points at the placement of the
-  round-sum registers and at the stages before the route, which were not
-  built again.
-- Hold at FF, -12.2 ps in both modes on 42 of the challenge's inputs
-  (`chl_tag[5]` to `challenge/port_tag[5]`): their port registers are
-  clocked about 105 ps after the mean of clk's registers at FF (see the
-  port skew), and the same inputs kept only about 35 ps of setup at SS
-  on final-8, so the hold repair stops short of its margin there.
-- Slew: 82 pins over 320 ps at SS on final-10, worst `_09_/A` at 532 ps.
-  Most are nets from one channel to the next across a row of tiles
-  (about 100 um, driven by BUFx16f repair buffers), where only wire
-  length matters: a stronger driver gains about 5 ps (eco-9), and
-  between two channels, where the tiles stand, there is no site for a
-  buffer. The constant net
-  `cmd_op[1]` (3.4 ns on final-3) is mended by a tie cell at each load
-  (`flow/sct_top/tie_spread.tcl`), and a hold buffer is put beside its
-  loads (`flow/sct_top/hold_place.tcl`) since eco-9 left one at the far
-  end of a long net (1.5 ns).
-- Port-register skew: 126.2 ps at SS against 50 (39 of 649 port
-  registers): the challenge's port registers at the south edge hang from
-  four leaves (`clkbuf_leaf_452` to `455`) that one repair buffer
-  (`wire7410`) drives over 96 um of wire. The tree gives the south band
-  no branch of its own. eco-6 built one in the ECO (three BUFx12f from
-  three stages up, `clknet_4_10_0_clk_regs`): its two 90 um segments took
-  96 and 67 ps of wire at FF, and the registers came out later than
-  before. From that tap to the mean there are 64 ps at FF for 190 um, so a
-  branch needs a tap nearer the root, which means building the tree
-  again.
+- Top setup on final-12: -118.5 ps at SS on one endpoint
+  (`sequencer/timer[4]` to `tree/rsum_e0[28]`), behind the second round's
+  repeater on that path, whose output net was routed on 310.6 um for pins
+  73.5 um apart (573 ps of slew at the register). The round-sum output
+  misses by 3.3 ps on `rsum_tag[4]` (final-10: -27.1 ps on `rsum_e0[15]`,
+  which the repeaters mended): the round-sum registers sit in the spine,
+  180 um from the south band, which takes only the inverter after each
+  register's QN. The first ECO round repairs setup by threshold-voltage
+  swaps alone, because a swap keeps every routed wire; sizing in the ECO
+  lost more in its own reroutes than it gained (eco-6, eco-8, eco-9).
+- Slew on final-12: 5 pins over 320 ps at SS (3 at TT and FF), worst
+  `sct_rep_716657/A` at 874 ps. Three are on the nets that the second
+  round's incremental global route detoured around the spine's full edges
+  and down the channels that its own repeaters stand in (`net6517` on
+  329.3 um for pins 74.0 um apart, the repeater's net into
+  `tree/rsum_e0[28]` on 310.6 um, `net6463` on 293.9 um; the round reports
+  each such net, FLW-0956); two are within 2 ps of the limit. On final-10
+  there were 82, nets from the spine into the channels routed around the
+  tiles on M2 and M3, and the second round put a repeater at the middle of
+  each such net's routed wire (52 nets). The channels have rows (7.8 um of sites in each 11.9 um
+  channel), which an earlier note here missed.
 - DR-11: in the flat run of final-3 the tiles' flip-flops are clocked
-  42.7 ps after the top's registers at SS on average (final-10: 42.8 ps;
+  42.7 ps after the top's registers at SS on average (final-12: 44.9 ps;
   route-1: 92 ps),
   where the tree's balance step had them 0.2 ps apart on placement
   parasitics. Flat setup is -176.4 ps on paths across a tile boundary, and
@@ -199,22 +196,26 @@ Open:
   clocks the tiles' ring_clk pins up to about 200 ps before their clk
   pins, where the tile's sign-off assumes both at once
   (`runs/top_signoff.rst`).
-- Project scripts on final-10, for the record: the keep-out is empty and
+- Project scripts on final-12, for the record: the keep-out is empty and
   2.1% of the cells are SLVT (`make physical-top`), and every one of the
   12 chains flushes (`make scan-final-top`, SCAN PASS). The flat run
-  (`make flat-timing`, FLAT TIMING FAIL) reads setup -135.4 ps at SS on
-  paths across a tile boundary (final-3: -176.4 ps), hold -1.6 ps at FF
-  in the functional mode (final-3: -18.0 ps) on one crossing path, and in
-  shift the same hold misses inside the tiles as final-3 (-120.4 ps at
+  (`make flat-timing`, FLAT TIMING FAIL) reads setup -130.5 ps at SS on
+  paths across a tile boundary (final-3: -176.4 ps), hold -3.9 ps at FF
+  in the functional mode on one crossing path (final-3: -18.0 ps), and in
+  shift the same hold misses inside the tiles as final-3 (-125.0 ps at
   SS, the status crossing's synchroniser); the tiles' flip-flops are
-  clocked 42.8 ps after the top's on average at SS. The IR sum over both
-  levels passes at 1.63% on VDD and 2.14% on VSS (`make check-ir-sum`,
-  on the tile's signoff-3 and the top's signoff of final-10).
+  clocked 44.9 ps after the top's on average at SS. The flat run recorded
+  for final-10 read a stale stitched SPEF (make, started with `-o` on the
+  final files, did not stitch it again; the script's own FAIL lines on 331
+  unannotated drivers went unreported) and its figures are not final-10's
+  (`runs/top_signoff.rst`). The IR sum over both levels passes at 1.63% on
+  VDD and 2.14% on VSS (`make check-ir-sum`, on the tile's signoff-3 and
+  the top's signoff of final-12).
 - The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
 - `make signoff` is written (it records both runs) and its stages have run
   one by one; it has not been run from a clean checkout.
-- The build folder holds eco-10 and final-10, which the committed flow
-  builds; final-3 came from the same route-3 with `SCT_TOP_ECO_REPAIR=0`.
+- The build folder holds eco-10, eco2-3 and final-12, which the committed
+  flow builds; final-3 came from the same route-3 with `SCT_TOP_ECO_REPAIR=0`.
 - Known weaknesses: hierarchical synthesis leaves four constant nets of 877
   loads in the tile's read multiplexers (about 3,500 gates of constant logic
   that flat synthesis would sweep; the back end gives each load its own tie
