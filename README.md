@@ -181,8 +181,8 @@ Open:
   each such net, FLW-0956); two are within 2 ps of the limit. On final-10
   there were 82, nets from the spine into the channels routed around the
   tiles on M2 and M3, and the second round put a repeater at the middle of
-  each such net's routed wire (52 nets). The channels have rows (7.8 um of sites in each 11.9 um
-  channel), which an earlier note here missed.
+  each such net's routed wire (52 nets). The channels have rows (7.8 um
+  of sites in each 11.9 um channel), which an earlier note here missed.
 - DR-11: in the flat run of final-3 the tiles' flip-flops are clocked
   42.7 ps after the top's registers at SS on average (final-12: 44.9 ps;
   route-1: 92 ps),
@@ -234,7 +234,13 @@ Open:
   cleared there. The round-sum output registers are in the spine, not in
   the south band as the plan has them (the floorplan's band takes the
   cells wired straight to the ports, which for an output is the inverter
-  after QN).
+  after QN). The second ECO round names its clock tap
+  (`clkbuf_0_clk_regs`, the register tree's root buffer) in
+  `mk/top_backend.mk`, and stops (FLW-0934) on a tree that lacks it; it
+  matches its branch on the extracted wires of the rest of the tree with
+  lumped loads on its own new nets and a fixed allowance of 25 ps for
+  their resistance, which sign-off confirmed on final-12 (port skew within
+  50 ps) but which is an estimate.
 
 ## Layout of the repository
 
