@@ -31,12 +31,13 @@ define top_stage_report
 	done
 endef
 
-.PHONY: top-cts top-grt top-route top-eco top-eco2 top-final top-views top-picture
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-final top-views top-picture
 top-cts: $(TOP_WORK)/cts.odb
 top-grt: $(TOP_WORK)/grt.odb
 top-route: $(TOP_WORK)/routed.odb
 top-eco: $(TOP_WORK)/eco.odb
 top-eco2: $(TOP_WORK)/eco2.odb
+top-eco3: $(TOP_WORK)/eco3.odb
 top-final: $(TOP_WORK)/final.odb
 
 # Clock tree, with the SRAMs hung on the register tree and repair after it
@@ -121,13 +122,35 @@ $(TOP_WORK)/eco2.odb: $(TOP_STAMPS)/eco2.sha256
 	mv $@.new $@
 	touch $@
 
+# Third repair round on the second one's extracted wires (eco3.tcl): the
+# nets that the second round's route detoured lose its repeater and are
+# routed over the tile on M7 in guides of their own; setup and slew by
+# threshold-voltage swaps. Settings in settings/eco3.args, as for eco2.
+TOP_ECO3_ARGS := ECO3_DETOUR_RATIO=2.5 ECO3_SETUP_MARGIN=10 ECO3_SLEW_MARGIN=10 ECO3_HOLD_KEEP=10
+$(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO3_ARGS)' > $(TOP_WORK)/settings/eco3.args.new && \
+  (cmp -s $(TOP_WORK)/settings/eco3.args.new $(TOP_WORK)/settings/eco3.args || \
+   mv $(TOP_WORK)/settings/eco3.args.new $(TOP_WORK)/settings/eco3.args); \
+  rm -f $(TOP_WORK)/settings/eco3.args.new)
+
+$(TOP_STAMPS)/eco3.sha256: $(TOP_WORK)/eco2.odb flow/sct_top/eco3.tcl flow/sct_top/eco_extract.tcl \
+                           flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco3.args tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco3.odb: $(TOP_STAMPS)/eco3.sha256
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract \
+	  ECO_INPUT=$(TOP_WORK)/eco2.odb ECO_SPEF=$(TOP_WORK)/eco3_input.spef
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco3.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
+	  ECO_INPUT=$(TOP_WORK)/eco2.odb ECO_SPEF=$(TOP_WORK)/eco3_input.spef ECO_OUTPUT=$@.new $(TOP_ECO3_ARGS)
+	mv $@.new $@
+	touch $@
+
 # Final database, netlist, SPEF and GDS, with the tiles' GDS merged in
-$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco2.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
+$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco3.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
                             $(TILE_WORK)/final.gds tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sha256
-	cp $(TOP_WORK)/eco2.odb $(TOP_BACKEND_RESULTS)/5_route.odb
+	cp $(TOP_WORK)/eco3.odb $(TOP_BACKEND_RESULTS)/5_route.odb
 	cp $(TOP_WORK)/routed.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
 	$(TOP_BACKEND_ORFS) do-finish
 	$(TOP_BACKEND_ORFS) do-gds
