@@ -144,7 +144,7 @@ $(TILE_STAMPS)/views.sha256: $(TILE_WORK)/final.odb $(TILE_WORK)/final.spef flow
 $(tile_final_libs): $(TILE_VIEWS)/sct_tile_%.lib: $(TILE_STAMPS)/views.sha256
 	$(TILE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_tile/views.tcl RUN_LOG_NAME_STEM=final_view_$* \
 	  CORNERS= CORNER=$(VIEW_CORNER_$*) SDC_NO_DRIVER=1 VIEW_CORNER=$* VIEW_ODB=$(TILE_WORK)/final.odb \
-	  VIEW_DIR=$(TILE_VIEWS)/raw
+	  VIEW_SPEF=$(TILE_WORK)/final.spef VIEW_DIR=$(TILE_VIEWS)/raw
 	python3 scripts/view_pins.py $(TILE_VIEWS)/raw/sct_tile_$*.lib $(TILE_WORK)/final.spef $@.new
 	mv $@.new $@
 	if [ $* = ss ]; then cp $(TILE_VIEWS)/raw/sct_tile.lef $(TILE_VIEWS)/sct_tile.lef; fi

@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
-"""Complete the input pins of a block's timing view from its routed wiring.
+"""Complete the input pins of a block's timing view, and check their load.
 
-OpenSTA's write_timing_model gives an input pin the capacitance of the cell
-pins on its net and leaves out the net's own wire, and it gives the pin no
-slew limit. A top then sizes its drivers for a fraction of the real load
-and lets any slew reach the block, while the view's setup and hold figures
-hold only for fast edges. This script rewrites each signal input pin of the
-view:
+OpenSTA's write_timing_model gives an input pin the capacitance of its net,
+wire and cell pins, when the routed wire's parasitics are loaded, and only
+the cell pins' when they are not; it gives the pin no slew limit. A top
+then lets any slew reach the block, while the view's setup and hold figures
+hold only for the edges that the model was characterised with. This script
+rewrites each signal input pin of the view:
 
-  capacitance     += the net's total capacitance in the block's SPEF
-                     (wire and coupling; the SPEF carries no pin capacitance)
+  capacitance      checked: at least the net's total capacitance in the
+                   block's SPEF (wire and coupling; the SPEF carries no pin
+                   capacitance). A pin below it stops the script: the view
+                   was written without the routed wires.
   max_transition   = the cells' limit (320 ps in the kit's libraries), unless
                      the pin has one already
 
@@ -84,6 +86,7 @@ def main():
     out = []
     changed = 0
     missing = []
+    short = []
     i = 0
     while i < len(lines):
         line = lines[i]
@@ -114,7 +117,9 @@ def main():
                     found = cap_re.match(attr)
                     if found:
                         indent, value = found.group(1), float(found.group(2))
-                        new_block.append(f"{indent}capacitance : {value + caps[name]:.4f};")
+                        if value + 0.0005 < caps[name]:
+                            short.append(f"{name} ({value:.4f} fF, wire {caps[name]:.4f} fF)")
+                        new_block.append(attr)
                         if not has_limit:
                             new_block.append(f"{indent}max_transition : {args.max_transition:.1f};")
                     else:
@@ -129,11 +134,15 @@ def main():
     if missing:
         raise SystemExit(f"view_pins: {len(missing)} input pins have no net in {args.spef}: "
                          + " ".join(missing[:10]))
+    if short:
+        raise SystemExit(f"view_pins: {len(short)} input pins of {args.raw_lib} carry less than "
+                         f"their net's capacitance in {args.spef}, so the view was written without "
+                         f"the routed wires: " + " ".join(short[:5]))
     if changed == 0:
         raise SystemExit(f"view_pins: {args.raw_lib} has no signal input pin")
     with open(args.out_lib, "w") as lib:
         lib.write("\n".join(out))
-    print(f"view_pins: {changed} input pins of {args.raw_lib} given their wire and a "
+    print(f"view_pins: {changed} input pins of {args.raw_lib} carry their wire; each given a "
           f"{args.max_transition:.0f} ps slew limit -> {args.out_lib}")
 
 
