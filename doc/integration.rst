@@ -29,10 +29,13 @@ Views
        ``clk`` and ``ring_clk`` to the block's registers; ``sct_tile`` at
        SS, TT and FF, whose input pins carry the capacitance of their routed
        net inside the tile as well as their first gate, and a 320 ps slew
-       limit (``scripts/view_pins.py``; the timing model alone gave 0.51 fF
-       and no limit). Their setup and hold figures are scalars taken at a
-       sharp edge, so a driver should keep the slew at a tile pin well
-       below the limit.
+       limit (``scripts/view_pins.py``). Every view is written with the
+       level's routed wires read from its SPEF (``flow/sct_tile/views.tcl``
+       stops on a driver left without them); views written before that
+       had wires of zero, and the tile's clock-to-output arcs were 41 to
+       93 ps short at SS. Their setup and hold figures are scalars taken
+       at a sharp edge, so a driver should keep the slew at a tile pin
+       well below the limit.
    * - netlists
      - scan-inserted netlists of ``sct_top`` and ``sct_tile``
    * - SPEF

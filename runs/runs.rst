@@ -857,3 +857,69 @@ the runs that decided something are beside this table.
      - 49,111
      - 7,203
      - :doc:`top_signoff`
+   * - eco3-1
+     - sct_top
+     - third ECO round on eco2-3's extraction: the three detoured nets lose the second round's repeaters and are routed over their tiles on M7 in guides of their own (100.1, 96.8 and 89.5 um); 25 threshold-voltage swaps (9 for setup, 16 for slew); no global route; no violation after 16 minutes of detailed routing
+     - +10.9
+     - -
+     - +1.1
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`top_route`
+   * - final-13
+     - sct_top
+     - final stage on eco3-1; partial sign-off run (not a sign-off): setup, output setup, hold, slew and clocks met at every corner in both modes; only final-12's pending rows failed, as rows under which nothing failed
+     - +10.9
+     - 0
+     - +1.1
+     - -
+     - 0
+     - 49,108
+     - 7,202
+     - :doc:`top_route`
+   * - signoff of final-13 on views-1
+     - sct_top
+     - whole sign-off of final-13 on the tile views as then written (without wires), SIGNOFF PASS, 29 checks; void: the views' clock-to-output arcs were 41 to 93 ps short; 31 minutes at -j 10
+     - +10.9
+     - -
+     - +1.1
+     - 0 (route)
+     - 0
+     - 49,108
+     - 7,202
+     - :doc:`top_signoff`
+   * - views-2
+     - sct_tile
+     - timing views of route-2 written again with the routed wires read from its SPEF (one session a corner); clock-to-output arcs 41 to 93 ps longer at SS than views-1; LEF unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_signoff`
+   * - signoff of final-13
+     - sct_top
+     - whole sign-off of final-13 on views-2, SIGNOFF OPEN (recorded): 27 checks pass, hold and clocks among them; setup -95.8 ps on 180 paths from the tiles into the adder tree, slew 9 pins at SS; IR 1.41% / 1.91%, power 98.35 mW; 35 minutes at -j 10
+     - -95.8
+     - -6,423
+     - +1.1
+     - 0 (route)
+     - 0
+     - 49,108
+     - 7,202
+     - :doc:`top_signoff`
+   * - rebuild-cts
+     - sct_top
+     - clock tree and repair of place-10 on views-2, in a build folder of its own (committed flow at a2fd499): tiles' flip-flops -4.2 ps from the top's registers at SS; port registers' mean 44.5 ps later than at cts-6
+     - -16.7
+     - -
+     - -24.5
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_route`

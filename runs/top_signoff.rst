@@ -362,3 +362,127 @@ the hold misses inside the tiles that the status crossing's synchroniser
 gives (traced on final-3 above). Early clock arrival at SS on clk: the
 tiles' flip-flops 680.7 ps on average, the top's 635.8 ps, 44.9 ps apart
 (DR-11 not met); within one tile the flip-flops spread over 40.3 ps.
+
+Sign-off of final-13 on the views as they were written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sct_top.toml -j 10 --record`` on final-13 (the
+third ECO round eco3-1 on final-12's top, commit ``26204bf``;
+:doc:`top_route`), with ``signoff/pending`` removed, since its partial run
+had failed only on rows under which nothing failed. It took 31 minutes
+(DRC 1,868 s, mutants 1,075 s) and ended::
+
+   figures: bench_pair_cycles=1 synth_cells=31161 die_area_um2=1.8295e+05 core_area_um2=1.8109e+05 cell_area_um2=7202.2 wire_length_um=1.0278e+06 power_mw=98.353 period_ns=1 setup_slack_ns=0.010933 hold_slack_ns=0.00114 timed_endpoints=33940 exceptions=10 excepted_endpoints=282 max_delays_ns=1
+   SIGNOFF PASS sct_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+IR drop 1.41% / 1.91% (VDD / VSS), power 98.35 mW, DRC clean on the 376
+windows drawn (217,007 markers in the 18 rules that stock blocks break
+too, not judged). This pass does not stand: it timed the tiles by views
+that had no wires, as the next section shows, and its figures in
+``runs/signoff.csv`` were replaced by the run after it.
+
+The tile views had no wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat run of final-13 (below) read setup -129.8 ps across the tile
+boundary where the top's sign-off read +10.9 ps. On its worst path,
+``g_tile[15].tile/u_datapath/ps_e0[3]`` to ``tree/level_e0[244]``, the
+tile took 464 ps from its clock pin to its output ``ps_e0[3]`` in the flat
+run and 375 ps in the SS view at the same load. A session of the view
+script with a report added showed why: after ``extract_parasitics`` the
+timer had no parasitics (``report_parasitic_annotation``: 33,708
+unannotated drivers; the flip-flop's output net read 0.87 to 1.14 fF of
+pin capacitance and no wire, against 5.85 fF of net in the tile's SPEF).
+OpenRCX keeps what it extracts in the database; the timer reads it only
+from a SPEF, as the flow's own final report does (write, then read). So
+every view of both levels until then was written with wires of zero: the
+tile's clock-to-output arcs came out 41 to 93 ps short at SS (at 23 fF,
+on the 79 output arcs compared; ``scan_out[5]`` least, ``ps_e0[3]``
+most), its clock insertion to that flip-flop about 240 ps against about
+288 ps in the flat run, and ``scripts/view_pins.py`` had added the input nets' wire to
+pins that lacked it. The top's tree was balanced to that insertion
+(DR-11: the tiles' flip-flops 44 ps after the top's registers in every
+flat run), and its placement, repair and ECO rounds closed the paths out
+of the tiles on arcs that were too short.
+
+``flow/sct_tile/views.tcl`` now reads the level's SPEF from its final
+stage and stops on any driver with loads left unannotated (the tree's
+dummy loads, which drive nothing, are counted apart: 334 in the tile, 568
+at the top); a SPEF with every second net left out stops it (FLW-0991,
+16,687 drivers). With the wires read, ``write_timing_model`` gives each
+input pin its net's capacitance, wire included (``ld_data[133]``: 4.115 fF,
+where the view without wires gave 0.507 fF and ``view_pins.py`` added
+3.609 fF), so ``view_pins.py`` no longer adds it: it checks that each
+input pin carries at least its net's SPEF capacitance and adds the slew
+limit. On the view without wires it stops (300 of 323 input pins short).
+The tile's views were written again from the same routed tile (route-2,
+one session a corner, 1.4 minutes in all); its LEF is unchanged.
+
+A partial sign-off run of final-13 on the corrected views (``--only
+slack,clocks,electrical``, 12 cores, not a sign-off)::
+
+   setup SS               -95.8 ps, 180 of 16,611 endpoints, TNS -6.423 ns
+                          (g_tile[15].tile/ps_e0[3] to tree/level_e0[244])
+   hold, both modes       +1.1 ps at FF
+   slew SS                9 pins over (worst g_tile[3].tile/scan_in[2], 366.3 ps)
+   slew TT, FF            met
+   clocks                 pass
+
+Every setup miss is a path from a tile's partial-sum output into the adder
+tree's first registers (``tree/level_e0``, ``tree/level_e2``), from 14 of
+the 16 tiles; the slew pins are scan nets between tiles and two adder
+inputs. (A first attempt, with the wire counted twice at the tile's input
+pins, read 33 slew pins at SS.) Two repairs short of a new tree were tried
+on the database without routing and left:
+
+- eco3's threshold-voltage swaps on the corrected views (its plan mode,
+  2 threads): 572 swaps took setup from -96.5 to -72.9 ps, with 10 slew
+  pins still over;
+- the register tree's root made about 50 ps later by two BUFx8 delay
+  cells ahead of ``delaybuf_20_clk``, on set loads: setup misses fell from
+  180 to 76, and hold at FF went from +1.1 to -16.2 ps on 189 endpoints in
+  func and to -18.1 ps on 35 in shift, between the two top trees.
+
+Neither was taken further. The committed flow rebuilds the top from its
+tree on the corrected views, since the tree stage depends on them.
+
+Sign-off of final-13
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sct_top.toml -j 10 --record`` on final-13 again, on
+the tile views written with wires (commit ``a2fd499``), with
+``signoff/pending`` holding the three rows of the partial run above. It
+ran beside the rebuild's tree and took 35 minutes (DRC 2,110 s, mutants
+1,125 s)::
+
+   figures: bench_pair_cycles=1 synth_cells=31161 die_area_um2=1.8295e+05 core_area_um2=1.8109e+05 cell_area_um2=7202.2 wire_length_um=1.0278e+06 power_mw=98.353 period_ns=1 setup_slack_ns=-0.09584 hold_slack_ns=0.00114 timed_endpoints=33940 exceptions=10 excepted_endpoints=282 max_delays_ns=1
+   SIGNOFF OPEN sct_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Open, as the pending rows have them: setup -95.8 ps at SS on 180
+endpoints (TNS -6.423 ns), and slew at 9 pins at SS in both modes. Hold
+(+1.1 ps) and clocks pass; so do equiv, rtl, gatesim (24 of 24),
+crossings, routing, LVS, DRC (no marker on the 376 windows drawn), IR
+(VDD 1.41%, VSS 1.91%; ``make check-ir-sum`` with the tile's signoff-3:
+1.63% and 2.14%, IR SUM PASS) and power (98.35 mW). The figures in
+``runs/signoff.csv`` are this run's.
+
+Flat timing of final-13
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on final-13 (the flat run does not read the views):
+``scripts/spef_stitch.py`` joined 4,944 top nets at 6,432 tile pins (50,385
+top nets, no tile port left unreached)::
+
+    mode  corner  setup WNS  setup TNS  hold WNS  hold TNS  setup viol.  hold viol.
+    func      ss    -129.80  -10329.95     12.30      0.00          271           0
+    func      ff     152.06       0.00     -2.05     -2.05            0           1
+   shift      ss     956.46       0.00   -122.77  -1127.55            0          16
+   shift      ff     974.13       0.00   -117.57  -1258.57            0          39
+
+FLAT TIMING FAIL, as on final-12: setup misses on paths from the tiles
+into the adder tree (231 of them across the boundary), one functional
+hold miss at FF on a crossing path (-2.1 ps), and in shift the hold misses
+inside the tiles that the status crossing's synchroniser gives. Early
+clock arrival at SS on clk: the tiles' flip-flops 679.6 ps on average, the
+top's 635.2 ps, 44.3 ps apart (DR-11 not met); within one tile the
+flip-flops spread over 40.3 ps.

@@ -19,9 +19,9 @@ pin edge, supply straps on M6.
 
 ![routed top](doc/pictures/sct_top_routed.png)
 
-The routed top (final-12: route-3 of the top and the ECO rounds eco-10
-and eco2-3, drawn from its GDS with the tiles merged in, M3 to M7 and the M9 straps, by
-`make top-picture`): 16 tiles in
+The routed top (final-13: route-3 of the top and the ECO rounds eco-10,
+eco2-3 and eco3-1, drawn from its GDS with the tiles merged in, M3 to M7
+and the M9 straps, by `make top-picture`): 16 tiles in
 four rows with 11.9 um channels, the spine between the second and third
 rows, the SRAM column in the south-west slot, and the north-east corner
 left for the keep-out and the ring node.
@@ -29,43 +29,54 @@ left for the keep-out and the ring node.
 **Status.** The tile is signed off: `signoff run signoff/sct_tile.toml`
 ends `SIGNOFF PASS` on the routed tile (run signoff-3, the layout of commit
 `d44422e` with the RTL of commit `fef1a89` and the feed points of the top's
-11.9 um channels, recorded in `runs/signoff.csv`). The top is not signed
-off. Its third build (channels of 11.9 um; place-10, cts-6, grt-14 with
-the flow's repair after global routing, route-3, `runs/top_route.rst`)
-routes with no violation, and two ECO rounds then mend what the extracted
-wires show: eco-10 (tie cells for a constant net, local buffers at two
-slow clock pins, setup by threshold-voltage swaps alone, hold buffers
-beside their loads) and eco2-3 (`flow/sct_top/eco2.tcl`: a clock branch of
-its own for the challenge's port registers, the hold buffers that it makes
-needless taken off their inputs, and a repeater at the middle of each long
-net's routed wire). The flow as committed builds final-12. Its whole
-sign-off run (signoff of final-12, `signoff run signoff/sct_top.toml -j 10
---record`, 37 minutes) ends `SIGNOFF OPEN`: 27 checks pass, among them
-clocks (port skew and clock slew), equivalence with the RTL and the
-synthesised netlist, gate-level simulation (24 of 24), crossings, LVS,
-routing, DRC on the windows that signoff draws, IR drop (1.41% / 1.91%;
-1.63% / 2.14% with the tile's), power (98.35 mW) and the SDC checks; hold
-is met in both modes at every corner. Slack and electrical are open. The
-open items, each a row of `signoff/pending`: setup -118.5 ps at SS on one
-endpoint (`tree/rsum_e0[28]`), round-sum output setup -3.3 ps on one tag
-bit, and slew 5 / 3 / 3 pins at SS / TT / FF (worst 874 ps). The setup miss
-and three of the slew pins are on three nets that the second round's
-incremental route detoured (up to 329 um of wire for pins 74 um apart).
-Before final-12, final-10 (eco-10 alone) had a whole run recorded with
-`SIGNOFF OPEN` on 13 rows (setup -19.8 ps, output setup -27.1 ps, hold
--12.2 ps, 82 slew pins, port skew 126.2 ps), final-8 one with setup
--232.4 ps, and final-3 (no ECO) one with `SIGNOFF FAIL` (setup -87.0 ps).
+11.9 um channels, recorded in `runs/signoff.csv`). Its timing views were
+wrong until commit `a2fd499`: `flow/sct_tile/views.tcl` extracted the
+wires but the timer never read them, so every view of both levels was
+written with wires of zero (the tile's clock-to-output arcs 41 to 93 ps
+short at SS). The views are now written from the level's SPEF, and the
+script stops on a driver left without parasitics (`runs/top_signoff.rst`,
+"The tile views had no wires").
+
+The top is not signed off. Its third build (channels of 11.9 um;
+place-10, cts-6, grt-14, route-3, `runs/top_route.rst`) routes with no
+violation, and three ECO rounds mend what the extracted wires show:
+eco-10 (tie cells, local buffers at two slow clock pins, setup by
+threshold-voltage swaps, hold buffers beside their loads), eco2-3
+(`flow/sct_top/eco2.tcl`: a clock branch of its own for the challenge's
+port registers, hold buffers taken off their inputs, repeaters on long
+nets) and eco3-1 (`flow/sct_top/eco3.tcl`: the three nets that eco2's
+route detoured, routed over their tiles on M7 in guides of their own,
+and threshold-voltage swaps for setup and slew). All of it was built and
+repaired on the views without wires. On those views final-13's whole
+sign-off run ended `SIGNOFF PASS` (29 checks); that pass does not stand.
+On the corrected views the whole run (signoff of final-13, `signoff run
+signoff/sct_top.toml -j 10 --record`, 35 minutes) ends `SIGNOFF OPEN`: 27
+checks pass, among them clocks (port skew, clock slew), hold in both modes
+at every corner (+1.1 ps), equivalence with the RTL and the synthesised
+netlist, gate-level simulation (24 of 24), crossings, LVS, routing, DRC on
+the windows that signoff draws, IR drop (1.41% / 1.91%; 1.63% / 2.14% with
+the tile's) and power (98.35 mW). Open, each a row of `signoff/pending`:
+setup -95.8 ps at SS on 180 paths from the tiles' partial-sum outputs
+into the adder tree's first registers, and slew at 9 pins at SS (worst
+366 ps, scan nets between tiles). The top's tree was balanced to the
+short insertion of the old views, so the tiles' flip-flops are clocked
+44 ps after the top's registers (DR-11, flat run of final-13). The
+committed flow rebuilds the top from its tree on the corrected views
+(the tree stage depends on them); that rebuild has not been completed
+(see Open).
 
 ## Targets and measured figures
 
 Tile figures come from the routed tile of commit `d44422e` and its sign-off
-run signoff-3 (RTL of `fef1a89`). Top figures come from final-12 and its
-whole sign-off run (the flow scripts as committed at `5fe6933` to the
-route, at `835bae4` for extraction and finishing, at `c506193` for the
-first ECO round and at `b5c0def` for the second), unless the row names an older run (final-3, route-3 with
-no ECO, and its sign-off and flat runs; route-1 and its sign-off at
-`defda90`; records in `runs/`). Placement figures use estimated
-parasitics and ideal clocks, with the functional SDC.
+run signoff-3 (RTL of `fef1a89`). Top figures come from final-13 and its
+whole sign-off run on the tile views written with wires (the flow scripts
+as committed at `5fe6933` to the route, at `835bae4` for extraction and
+finishing, at `c506193` for the first ECO round, at `b5c0def` for the
+second and at `26204bf` for the third; the views at `a2fd499`), unless the
+row names an older run (final-3, route-3 with no ECO, and its sign-off and
+flat runs; route-1 and its sign-off at `defda90`; records in `runs/`).
+Placement figures use estimated parasitics and ideal clocks, with the
+functional SDC.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -74,24 +85,24 @@ parasitics and ideal clocks, with the functional SDC.
 | last tile accumulate to `rsum_` port | at most 7 cycles | 7, asserted in RTL | `make check-assertions` |
 | register-file read, address to operand register | 1 cycle | 1, asserted in RTL and checked by the tile bench's `ps_` timing | tile bench |
 | tile size | about 26,000 cells | 26,400 at synthesis, 33,385 routed with scan, tree and repair (`ENTRIES` = 32) | tile synth-1, signoff-1 |
-| top's own logic | about 13,000 cells | 31,107 at synthesis, 49,111 routed with scan, tree, repair and ECO | top synth-1, final-12 |
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -118.5 ps on one endpoint with the tile views (behind a detoured net), round-sum output -3.3 ps on one tag bit, missed (final-10: -19.8 ps on five endpoints, output -27.1 ps); -87.0 ps without the ECO (final-3); flat -130.5 ps across tile boundaries | tile signoff-3, signoff of final-12, signoff of final-10, top sign-off of final-3, flat run of final-12 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top met in both modes at every corner (+1.1 ps), where final-10 had -12.2 ps on the challenge's inputs; flat on final-12 -3.9 ps functional at FF on one crossing path and -125.0 ps in shift inside the tiles, missed | tile signoff-3, signoff of final-12, flat run of final-12 |
-| tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat runs of final-3 and final-12, missed | tile route-2, flat runs of final-3 and final-12 |
-| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 44.9 ps later than the top's on average at SS (early arrival; 42.7 ps on final-3), missed; 0.2 ps after the tree on placement parasitics | flat run of final-12, flat run of final-3, top cts-6 |
-| port register skew, top | 50 ps | within 50 ps at SS, TT and FF, met (the challenge's registers on a branch of their own, eco2-3); 126.2 ps at SS on final-10 | signoff of final-12, signoff of final-10 |
-| clock-pin slew at TT | 60 ps | every pin within 60 ps (local buffers in the ECO), met; 90.4 ps on final-3 (two ring_clk pins) | signoff of final-12, top sign-off of final-3 |
-| slew at every pin, each corner | 320 ps (the views' limit) | top 5 pins over at SS (3 TT, 3 FF), worst 874 ps on a detoured net, missed (final-10: 82 pins, worst 532 ps); tile met | signoff of final-12, signoff of final-10, tile signoff-3 |
-| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.1% of cells (2.5% of area) | tile signoff-2, `make physical-top` on final-12 |
+| top's own logic | about 13,000 cells | 31,107 at synthesis, 49,108 routed with scan, tree, repair and ECO | top synth-1, final-13 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -95.8 ps on 180 paths out of the tiles, missed (+10.9 ps on the views without wires, which does not stand); flat -129.8 ps across tile boundaries | tile signoff-3, signoff of final-13, flat run of final-13 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top met in both modes at every corner (+1.1 ps); flat on final-13 -2.1 ps functional at FF on one crossing path and -122.8 ps in shift inside the tiles, missed | tile signoff-3, signoff of final-13, flat run of final-13 |
+| tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat runs of final-3 to final-13, missed | tile route-2, flat runs |
+| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 44.3 ps later than the top's on average at SS, missed: the tree was balanced on views without wires (0.2 ps apart on those at cts-6); -4.2 ps at the tree of the rebuild on the corrected views (placement parasitics) | flat run of final-13, top cts-6, rebuild cts |
+| port register skew, top | 50 ps | within 50 ps at SS, TT and FF, met | signoff of final-13 |
+| clock-pin slew at TT | 60 ps | every pin within 60 ps, met | signoff of final-13 |
+| slew at every pin, each corner | 320 ps (the views' limit) | top 9 pins over at SS (none at TT and FF), worst 366 ps at a tile's scan input, missed; tile met | signoff of final-13, tile signoff-3 |
+| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.15% of cells (2.56% of area) | tile signoff-2, `make physical-top` on final-13 |
 | tile utilisation, shape | 58%, near square | 65.4% routed (58% placed), 80.9 x 80.9 um die | tile route-2 |
 | top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
-| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-3, signoff of final-12, `make check-ir-sum` |
+| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-3, signoff of final-13, `make check-ir-sum` |
 | coverage, lines and branches | 90% | tile 99.1% / 99.2%, top 99.5% / 99.1% | signoff coverage |
 | mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 18 | signoff mutants |
-| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-12, 12 of 12) | `make scan-final-tile`, `scan-final-top` |
-| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-3, signoff of final-12 |
-| power | | tile 3.50 mW, top 98.35 mW with its 16 tiles, functional workload at TT | tile signoff-3, signoff of final-12 |
-| keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-12 |
+| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-13, 12 of 12) | `make scan-final-tile`, `scan-final-top` |
+| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-3, signoff of final-13 |
+| power | | tile 3.50 mW, top 98.35 mW with its 16 tiles, functional workload at TT | tile signoff-3, signoff of final-13 |
+| keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-13 |
 
 ## What is closed and what is open
 
@@ -116,106 +127,108 @@ Closed:
 - Constraints for the `func` and `shift` modes at both levels, with the tile's
   port budgets derived from the top's paths; `signoff --early` passes at both
   levels.
-- The tile, routed to GDS with its views (LEF, and Liberty at SS, TT and FF,
-  each written in a session of its own from the SDC without driving cells),
-  signed off with `SIGNOFF PASS` and recorded (signoff-2, and signoff-3
-  with the feed points of the top's 11.9 um channels). Its views'
-  input pins carry their routed net's capacitance and a 320 ps slew limit
-  (`scripts/view_pins.py`), which the timing model leaves out.
+- The tile, routed to GDS, signed off with `SIGNOFF PASS` and recorded
+  (signoff-2, and signoff-3 with the feed points of the top's 11.9 um
+  channels). Its views (LEF, and Liberty at SS, TT and FF, each written in
+  a session of its own from the SDC without driving cells) are written
+  from the routed wires since `a2fd499`; their input pins carry their
+  routed net's capacitance and a 320 ps slew limit (`scripts/view_pins.py`,
+  which stops on a view whose pins carry less than their net's SPEF
+  capacitance).
 - Gate-level simulation of the top: all 24 runs pass on the synthesised
-  netlist and on the final netlists of route-1 and of final-3 since the
-  checks wait for reset.
-- The top on the routed tile's views, routed to GDS with no routing
-  violation: route-1 (10 um channels) and route-3 (11.9 um channels, 90
-  minutes of detailed routing), then the two ECO rounds (final-12). The
-  keep-out is empty and the twelve scan chains flush in the final
-  netlists of route-1, final-3, final-10 and final-12. The whole sign-off
-  run of final-12 is recorded and ends `SIGNOFF OPEN`, with every miss in
-  `signoff/pending`; equivalence with the RTL and with the synthesised
-  netlist and gate-level simulation (24 of 24) pass in it.
+  netlist and on the final netlists of route-1, final-3 and final-13 since
+  the checks wait for reset.
+- The top, routed to GDS with no routing violation: route-1 (10 um
+  channels) and route-3 (11.9 um channels, 90 minutes of detailed
+  routing), then the three ECO rounds (final-13). The keep-out is empty
+  and the twelve scan chains flush in the final netlists of route-1,
+  final-3, final-10, final-12 and final-13. The whole sign-off run of
+  final-13 on the corrected views is recorded and ends `SIGNOFF OPEN`, with
+  every miss in `signoff/pending`.
+- The third ECO round (`flow/sct_top/eco3.tcl`): the three nets that the
+  second round's incremental route had taken round the tiles (up to
+  329 um of wire for pins 74 um apart) lose that round's repeater and are
+  routed over their tiles on M7 in route guides of its own, on 100.1,
+  96.8 and 89.5 um, with no global route, so that no other net moves; the
+  detailed route ended clean in 16 minutes (eco3-1).
 - Hand-off views of both levels under `build/handoff/` (`make handoff`):
   GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
-  mode; the top's Liberty written from its routed database one corner a
-  session, on the tile views of the same corner (last written from
-  final-12).
-- Hold at FF on the top, in both modes at every corner (signoff of
-  final-12, worst +1.1 ps). The challenge's inputs, -12.2 ps on final-10,
-  were budgeted from the mean while their port registers were clocked
-  105 ps after it at FF; the second ECO round clocks them at the mean and
-  takes 232 of their hold buffers off.
-- Port-register skew on the top: within 50 ps at SS, TT and FF (signoff of
-  final-12; 126.2 ps at SS on final-10). The challenge's four clock leaves
-  in the south band, which one repair buffer drove over 214 um of wire,
-  have a branch of their own from the input of the register tree's root
-  buffer in the channel west of tile 13: six repeaters and seven delay
-  cells, matched to the mean on the extracted wires of the rest of the
-  tree (`flow/sct_top/eco2.tcl`, `runs/top_route.rst`).
-- Clock-pin slew at TT on the top: every pin within 60 ps on final-10 and
-  final-12;
-  the ECO gives each clock pin over 60 ps at TT a buffer of its own
-  (`flow/sct_top/clock_eco.tcl`), where final-3 had 90 ps at a lockup
-  latch of chain 7 (`scan_lockup_tile[11]`) and 63.6 ps at
-  `resets/tile_ring_rst_n[6]`.
+  mode; the top's Liberty written from its routed database and wires one
+  corner a session, on the tile views of the same corner (last written
+  from final-13 with the corrected views).
+- Hold at FF on the top, in both modes at every corner (+1.1 ps, signoff
+  of final-13, on the corrected views as on the old).
+- Port-register skew on the top within 50 ps at SS, TT and FF, and
+  clock-pin slew at TT within 60 ps (signoff of final-13; the challenge's
+  registers on a branch of their own from eco2-3, local buffers at slow
+  clock pins from eco-10).
 - The project scripts: flat timing with a stitched SPEF, scan flush of the
   final netlists, keep-out, utilisation and Vt mix, supply feed points, IR
   sum, four-state reset check; each seen to fail on a bad input.
 
 Open:
 
-- Top setup on final-12: -118.5 ps at SS on one endpoint
-  (`sequencer/timer[4]` to `tree/rsum_e0[28]`), behind the second round's
-  repeater on that path, whose output net was routed on 310.6 um for pins
-  73.5 um apart (573 ps of slew at the register). The round-sum output
-  misses by 3.3 ps on `rsum_tag[4]` (final-10: -27.1 ps on `rsum_e0[15]`,
-  which the repeaters mended): the round-sum registers sit in the spine,
-  180 um from the south band, which takes only the inverter after each
-  register's QN. The first ECO round repairs setup by threshold-voltage
-  swaps alone, because a swap keeps every routed wire; sizing in the ECO
-  lost more in its own reroutes than it gained (eco-6, eco-8, eco-9).
-- Slew on final-12: 5 pins over 320 ps at SS (3 at TT and FF), worst
-  `sct_rep_716657/A` at 874 ps. Three are on the nets that the second
-  round's incremental global route detoured around the spine's full edges
-  and down the channels that its own repeaters stand in (`net6517` on
-  329.3 um for pins 74.0 um apart, the repeater's net into
-  `tree/rsum_e0[28]` on 310.6 um, `net6463` on 293.9 um; the round reports
-  each such net, FLW-0956); two are within 2 ps of the limit. On final-10
-  there were 82, nets from the spine into the channels routed around the
-  tiles on M2 and M3, and the second round put a repeater at the middle of
-  each such net's routed wire (52 nets). The channels have rows (7.8 um
-  of sites in each 11.9 um channel), which an earlier note here missed.
-- DR-11: in the flat run of final-3 the tiles' flip-flops are clocked
-  42.7 ps after the top's registers at SS on average (final-12: 44.9 ps;
-  route-1: 92 ps),
-  where the tree's balance step had them 0.2 ps apart on placement
-  parasitics. Flat setup is -176.4 ps on paths across a tile boundary, and
-  in shift the flat run has hold misses inside the tiles (-120.4 ps at
-  SS), which the tile's own sign-off passes. They are all the status
-  crossing's synchroniser (`acknowledge` on ring_clk into
+- Top setup on final-13: -95.8 ps at SS on 180 of 16,611 endpoints, all
+  paths from a tile's partial-sum output (`ps_e0`, `ps_e2`) into the adder
+  tree's first registers (`tree/level_e0`, `tree/level_e2`), from 14 of
+  the 16 tiles. The top was placed, its tree balanced and its paths
+  repaired on tile views without wires, whose clock-to-output arcs were
+  41 to 93 ps short; the flat run, which does not read the views, had
+  shown the same paths failing in every run since final-3 (-129.8 ps on
+  final-13). Two repairs on final-13 short of a new tree fell short on
+  the database without routing (eco3's swaps on the corrected views:
+  -72.9 ps after 572 swaps; the register tree's root made 50 ps later:
+  76 misses left and hold -16.2 ps on 189 endpoints), and were not taken
+  further (`runs/top_signoff.rst`). The committed flow rebuilds the top
+  from its tree on the corrected views. That rebuild was started in a build
+  folder of its own (the committed flow at `a2fd499`, 12 threads, from
+  place-10; rebuild-cts, rebuild-grt): its tree, built in 7 minutes, puts
+  the tiles' flip-flops -4.2 ps from the top's registers on the corrected
+  views, and its stage report reads setup -16.7 ps and hold -24.5 ps on
+  placement parasitics (cts-6 on the old views: -23.3 and -27.0 ps). Its
+  global route was still running when these records were written, and
+  routing, the ECO rounds and sign-off remain (`runs/top_route.rst`).
+- Slew on final-13: 9 pins over 320 ps at SS (none at TT or FF), worst
+  `g_tile[3].tile/scan_in[2]` at 366 ps: scan nets between tiles, and two
+  adder inputs, driven by tile outputs whose corrected views give slower
+  edges.
+- DR-11: in the flat run of final-13 the tiles' flip-flops are clocked
+  44.3 ps after the top's registers at SS on average (final-3: 42.7 ps;
+  route-1: 92 ps), where the tree's balance step had them 0.2 ps apart at
+  cts-6: that step read the tiles' insertion from the views without wires.
+  The rebuild's tree on the corrected views puts them -4.2 ps apart on
+  placement parasitics. In shift the flat run has hold misses inside the
+  tiles (-122.8 ps at SS), which the tile's own sign-off passes. They are
+  all the status crossing's synchroniser (`acknowledge` on ring_clk into
   `u_acknowledge_sync/first_stage` on clk) in each of the 16 tiles: the
   shift SDCs time the two clocks as one synchronous pair, and the top
   clocks the tiles' ring_clk pins up to about 200 ps before their clk
   pins, where the tile's sign-off assumes both at once
   (`runs/top_signoff.rst`).
-- Project scripts on final-12, for the record: the keep-out is empty and
-  2.1% of the cells are SLVT (`make physical-top`), and every one of the
+- Project scripts on final-13, for the record: the keep-out is empty and
+  2.15% of the cells are SLVT (`make physical-top`), and every one of the
   12 chains flushes (`make scan-final-top`, SCAN PASS). The flat run
-  (`make flat-timing`, FLAT TIMING FAIL) reads setup -130.5 ps at SS on
-  paths across a tile boundary (final-3: -176.4 ps), hold -3.9 ps at FF
-  in the functional mode on one crossing path (final-3: -18.0 ps), and in
-  shift the same hold misses inside the tiles as final-3 (-125.0 ps at
-  SS, the status crossing's synchroniser); the tiles' flip-flops are
-  clocked 44.9 ps after the top's on average at SS. The flat run recorded
-  for final-10 read a stale stitched SPEF (make, started with `-o` on the
-  final files, did not stitch it again; the script's own FAIL lines on 331
-  unannotated drivers went unreported) and its figures are not final-10's
-  (`runs/top_signoff.rst`). The IR sum over both levels passes at 1.63% on
-  VDD and 2.14% on VSS (`make check-ir-sum`, on the tile's signoff-3 and
-  the top's signoff of final-12).
+  (`make flat-timing`, FLAT TIMING FAIL) reads setup -129.8 ps at SS on
+  paths across a tile boundary, hold -2.1 ps at FF in the functional mode
+  on one crossing path, and in shift the hold misses inside the tiles
+  (-122.8 ps at SS). The IR sum over both levels passes at 1.63% on VDD
+  and 2.14% on VSS (`make check-ir-sum`, on the tile's signoff-3 and the
+  top's signoff of final-13).
 - The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
 - `make signoff` is written (it records both runs) and its stages have run
   one by one; it has not been run from a clean checkout.
-- The build folder holds eco-10, eco2-3 and final-12, which the committed
-  flow builds; final-3 came from the same route-3 with `SCT_TOP_ECO_REPAIR=0`.
+- The build folder holds eco-10, eco2-3, eco3-1 and final-13, built on the
+  views without wires; with the corrected views, the committed flow would
+  rebuild the top from its tree. final-3 came from the same route-3 with
+  `SCT_TOP_ECO_REPAIR=0`. `make tile-final-views` calls make again inside,
+  and that inner make does not see the outer one's `-o` options: run on
+  this build folder to write the corrected views, it began the tile's
+  stages again from synthesis and was stopped in the detailed route; its
+  new placement and tree differ from those that route-2 was built from
+  (the stamps of the tree and route stages changed), so whether the
+  tile's committed flow reproduces route-2 exactly has not been shown. The
+  tile's final database, GDS, SPEF and netlist were not touched, and the
+  views were then written by the view rules alone.
 - Known weaknesses: hierarchical synthesis leaves four constant nets of 877
   loads in the tile's read multiplexers (about 3,500 gates of constant logic
   that flat synthesis would sweep; the back end gives each load its own tie
@@ -239,8 +252,11 @@ Open:
   `mk/top_backend.mk`, and stops (FLW-0934) on a tree that lacks it; it
   matches its branch on the extracted wires of the rest of the tree with
   lumped loads on its own new nets and a fixed allowance of 25 ps for
-  their resistance, which sign-off confirmed on final-12 (port skew within
-  50 ps) but which is an estimate.
+  their resistance, which is an estimate. The third round's guides are a
+  straight trunk on M7 with jogs on M6 along each pin's row; it stops
+  (FLW-0965 to FLW-0968) on a net that such a shape does not serve (a
+  tile pin on a horizontal layer, a jog across a tile), and it reroutes
+  only nets that the second round's repeaters split.
 
 ## Layout of the repository
 
