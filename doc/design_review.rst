@@ -141,8 +141,15 @@ Plan review
        of its own and, after the tree, adds delay at the root of the early
        side until the tiles' flip-flops (pin arrival plus the view's
        insertion) and the top's registers agree within 12 ps at SS
-       (``flow/sct_top/clock_balance.tcl``; cts-5: -6.5 ps on clk). It has
-       not been measured flat yet, so this case is still open.
+       (``flow/sct_top/clock_balance.tcl``; cts-5: -6.5 ps on clk). Flat
+       runs from final-3 to final-13 read the tiles' flip-flops 42.7 to
+       44.9 ps after the top's registers: the views that the balance step
+       read had no wires (``flow/sct_tile/views.tcl`` extracted them but
+       the timer never read them), so their insertion was short. With the
+       views written from the routed wires (commit ``a2fd499``), the
+       rebuild's tree puts them -4.2 ps apart at SS on placement
+       parasitics (rebuild-cts). Not yet measured flat on a routed top, so
+       this case is still open.
    * - DR-12
      - With point feeds at the bumps the top's drop reached about 1.7 to
        2.2%, above a 2% share, while the tile used about 0.2% of its 1%. The

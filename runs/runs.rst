@@ -923,3 +923,14 @@ the runs that decided something are beside this table.
      - -
      - -
      - :doc:`top_route`
+   * - rebuild-grt
+     - sct_top
+     - global route of rebuild-cts with the flow's repair (repair_timing 23 min, 805 hold buffers), no overflow at the main route, GRT-0115 after the repair as in grt-14; worst setup on the round-sum outputs, worst hold on the challenge's inputs, no path out of the tiles among the worst
+     - -50.6
+     - -225.7
+     - -29.9
+     - 0 at the main route (GRT-0115 after repair)
+     - -
+     - 47,800
+     - 7,093
+     - :doc:`top_route`

@@ -186,8 +186,13 @@ Open:
   the tiles' flip-flops -4.2 ps from the top's registers on the corrected
   views, and its stage report reads setup -16.7 ps and hold -24.5 ps on
   placement parasitics (cts-6 on the old views: -23.3 and -27.0 ps). Its
-  global route was still running when these records were written, and
-  routing, the ECO rounds and sign-off remain (`runs/top_route.rst`).
+  global route with repair (35 minutes; no overflow at the main route, congestion left by the
+  incremental routes after repair, as at grt-14) reads setup -50.6 ps
+  and hold -29.9 ps on global-route parasitics, on the round-sum outputs
+  and the challenge's inputs, which the second ECO round mended on
+  route-3; no path out of the tiles is among its worst. Its detailed
+  route was running when these records were written; its ECO rounds,
+  final stage and sign-off have not run (`runs/top_route.rst`).
 - Slew on final-13: 9 pins over 320 ps at SS (none at TT or FF), worst
   `g_tile[3].tile/scan_in[2]` at 366 ps: scan nets between tiles, and two
   adder inputs, driven by tile outputs whose corrected views give slower
