@@ -934,3 +934,25 @@ the runs that decided something are beside this table.
      - 47,800
      - 7,093
      - :doc:`top_route`
+   * - rebuild-route
+     - sct_top
+     - detailed route of rebuild-grt (12 threads, 64 passes, 68 minutes): 4 markers left on tree/net6803 (M6 shorts and V6 cut spacing against tile 13); on extracted wires setup -88.4 ps, hold -60.9 ps, 118 slew pins (read by its ECO)
+     - -88.4
+     - -
+     - -60.9
+     - -
+     - 4
+     - -
+     - -
+     - :doc:`top_route`
+   * - rebuild-eco
+     - sct_top
+     - first ECO round of rebuild-route, in its session: 352 threshold-voltage swaps, 975 hold buffers at their loads: setup -47.5 ps, hold -19.4 ps, 96 slew pins on its parasitics; its detailed route not finished
+     - -47.5
+     - -
+     - -19.4
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_route`

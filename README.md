@@ -191,8 +191,12 @@ Open:
   and hold -29.9 ps on global-route parasitics, on the round-sum outputs
   and the challenge's inputs, which the second ECO round mended on
   route-3; no path out of the tiles is among its worst. Its detailed
-  route was running when these records were written; its ECO rounds,
-  final stage and sign-off have not run (`runs/top_route.rst`).
+  route (68 minutes) left 4 markers on one net over tile 13, and its
+  first ECO round read setup -88.4 ps and hold -60.9 ps on the extracted
+  wires and -47.5 / -19.4 ps after its repair in the session, worse than
+  route-3 and eco-10 on the old views (-87.0 / -42.8, then -23.3 /
+  -10.8 ps). The ECO's route, the second and third rounds, the final
+  stage and sign-off have not run (`runs/top_route.rst`).
 - Slew on final-13: 9 pins over 320 ps at SS (none at TT or FF), worst
   `g_tile[3].tile/scan_in[2]` at 366 ps: scan nets between tiles, and two
   adder inputs, driven by tile outputs whose corrected views give slower
@@ -319,6 +323,6 @@ of each mode), runs `signoff` at both levels and then the project's scripts:
 The back-end stages run one at a time as `make tile-cts`, `tile-grt`,
 `tile-route`, `tile-eco`, `tile-final`, `tile-final-views`, and `top-synth`,
 `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`,
-`top-eco2`, `top-final`, `top-views`. Each reruns only when the content of its inputs
+`top-eco2`, `top-eco3`, `top-final`, `top-views`. Each reruns only when the content of its inputs
 changes. `python3 -m model.generate` rewrites the vectors, and
 `python3 -m pytest model` runs the model's tests.
