@@ -31,13 +31,14 @@ define top_stage_report
 	done
 endef
 
-.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-final top-views top-picture
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-final top-views top-picture
 top-cts: $(TOP_WORK)/cts.odb
 top-grt: $(TOP_WORK)/grt.odb
 top-route: $(TOP_WORK)/routed.odb
 top-eco: $(TOP_WORK)/eco.odb
 top-eco2: $(TOP_WORK)/eco2.odb
 top-eco3: $(TOP_WORK)/eco3.odb
+top-eco4: $(TOP_WORK)/eco4.odb
 top-final: $(TOP_WORK)/final.odb
 
 # Clock tree, with the SRAMs hung on the register tree and repair after it
@@ -144,13 +145,37 @@ $(TOP_WORK)/eco3.odb: $(TOP_STAMPS)/eco3.sha256
 	mv $@.new $@
 	touch $@
 
+# Fourth repair round on the third one's extracted wires (eco4.tcl): a
+# repeater at each tile output whose net is long and whose paths are short
+# of ECO4_SETUP_WANT at SS, or whose net has a pin near the slew limit;
+# then threshold-voltage swaps and hold repair, and the changed nets are
+# routed again. Settings in settings/eco4.args, as for eco2.
+TOP_ECO4_ARGS := ECO4_SETUP_WANT=20 ECO4_LENGTH_MIN=40 ECO4_SLEW_MARGIN=20 ECO4_SETUP_MARGIN=10 ECO4_HOLD_KEEP=10 ECO4_SEQUENCE=sizeup,vt_swap \
+  ECO4_REPEATER_CELL=BUFx6f_ASAP7_75t_L
+$(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO4_ARGS)' > $(TOP_WORK)/settings/eco4.args.new && \
+  (cmp -s $(TOP_WORK)/settings/eco4.args.new $(TOP_WORK)/settings/eco4.args || \
+   mv $(TOP_WORK)/settings/eco4.args.new $(TOP_WORK)/settings/eco4.args); \
+  rm -f $(TOP_WORK)/settings/eco4.args.new)
+
+$(TOP_STAMPS)/eco4.sha256: $(TOP_WORK)/eco3.odb flow/sct_top/eco4.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
+                           flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco4.args tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco4.odb: $(TOP_STAMPS)/eco4.sha256
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco4_extract \
+	  ECO_INPUT=$(TOP_WORK)/eco3.odb ECO_SPEF=$(TOP_WORK)/eco4_input.spef
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco4.tcl RUN_LOG_NAME_STEM=5_7_eco4 \
+	  ECO_INPUT=$(TOP_WORK)/eco3.odb ECO_SPEF=$(TOP_WORK)/eco4_input.spef ECO_OUTPUT=$@.new $(TOP_ECO4_ARGS)
+	mv $@.new $@
+	touch $@
+
 # Final database, netlist, SPEF and GDS, with the tiles' GDS merged in
-$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco3.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
+$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco4.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
                             $(TILE_WORK)/final.gds tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sha256
-	cp $(TOP_WORK)/eco3.odb $(TOP_BACKEND_RESULTS)/5_route.odb
+	cp $(TOP_WORK)/eco4.odb $(TOP_BACKEND_RESULTS)/5_route.odb
 	cp $(TOP_WORK)/routed.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
 	$(TOP_BACKEND_ORFS) do-finish
 	$(TOP_BACKEND_ORFS) do-gds
