@@ -142,7 +142,7 @@ Plan review
        side until the tiles' flip-flops (pin arrival plus the view's
        insertion) and the top's registers agree within 12 ps at SS
        (``flow/sct_top/clock_balance.tcl``; cts-5: -6.5 ps on clk). Flat
-       runs from final-3 to final-13 read the tiles' flip-flops 42.7 to
+       runs from final-3 to final-14 read the tiles' flip-flops 42.7 to
        44.9 ps after the top's registers: the views that the balance step
        read had no wires (``flow/sct_tile/views.tcl`` extracted them but
        the timer never read them), so their insertion was short. With the

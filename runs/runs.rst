@@ -947,7 +947,7 @@ the runs that decided something are beside this table.
      - :doc:`top_route`
    * - rebuild-eco
      - sct_top
-     - first ECO round of rebuild-route, in its session: 352 threshold-voltage swaps, 975 hold buffers at their loads: setup -47.5 ps, hold -19.4 ps, 96 slew pins on its parasitics; its detailed route not finished
+     - first ECO round of rebuild-route, in its session: 352 threshold-voltage swaps, 975 hold buffers at their loads: setup -47.5 ps, hold -19.4 ps, 96 slew pins on its parasitics; its detailed route stopped with the session and not taken up again
      - -47.5
      - -
      - -19.4
@@ -956,3 +956,47 @@ the runs that decided something are beside this table.
      - -
      - -
      - :doc:`top_route`
+   * - eco4-1
+     - sct_top
+     - fourth ECO round on final-13 (eco3-1): 323 repeaters at tile outputs, 306 cells sized or swapped, 1 hold buffer (setup +10.2 ps, hold +5.0 ps in its session); the 745 changed nets routed by incremental global route and detailed route (45 minutes, clean), 34 of them detoured to 2.5 to 3.5 times their pins' spread; final stage report setup -633.0 ps, hold -20.5 ps, 94 slew pins: set aside
+     - -633.0
+     - -52,497
+     - -20.5
+     - -
+     - 0
+     - 49,432
+     - -
+     - :doc:`top_route`
+   * - eco4-5
+     - sct_top
+     - fourth ECO round as eco4-1, the changed nets routed by the detailed router alone in guides from their old wires (41 minutes, 10 passes, clean, no detour); eco4-2 to eco4-4 had stopped on DRT-0222 (two one-pin clock nets left by eco-10)
+     - +10.2 (session)
+     - -
+     - +5.0 (session)
+     - -
+     - 0
+     - 49,432
+     - 7,257
+     - :doc:`top_route`
+   * - final-14
+     - sct_top
+     - final stage on eco4-5; partial sign-off run (not a sign-off): setup -63.2 ps at SS on 82 endpoints out of the tiles (final-13: -95.8 ps, 180), hold met, no slew pin over, clocks pass; 2.40% SLVT, keep-out empty
+     - -63.2
+     - -2,118
+     - met
+     - -
+     - 0
+     - 49,432
+     - 7,257
+     - :doc:`top_route`
+   * - signoff of final-14
+     - sct_top
+     - whole sign-off of final-14, SIGNOFF OPEN (recorded): 28 checks pass, electrical (slew), hold and clocks among them; setup -63.2 ps on 82 paths from the tiles into the adder tree; IR 1.41% / 1.91%, power 98.37 mW; 54 minutes at -j 9 beside other runs. Flat run of final-14: setup -69.3 ps across tile boundaries, tiles' flip-flops 43.9 ps after the top's registers
+     - -63.2
+     - -2,118
+     - +5.0
+     - 0 (route)
+     - 0
+     - 49,432
+     - 7,257
+     - :doc:`top_signoff`

@@ -486,3 +486,50 @@ inside the tiles that the status crossing's synchroniser gives. Early
 clock arrival at SS on clk: the tiles' flip-flops 679.6 ps on average, the
 top's 635.2 ps, 44.3 ps apart (DR-11 not met); within one tile the
 flip-flops spread over 40.3 ps.
+
+Sign-off of final-14
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sct_top.toml -j 9 --record`` on final-14 (the
+fourth ECO round, eco4-5, on final-13; :doc:`top_route`), with
+``signoff/pending`` holding the setup row of the partial run (the two
+slew rows taken out). It ran beside a flat run and a trial route, and
+took 54 minutes (DRC 3,217 s, mutants 1,488 s)::
+
+   figures: bench_pair_cycles=1 synth_cells=31161 die_area_um2=1.8295e+05 core_area_um2=1.8109e+05 cell_area_um2=7256.7 wire_length_um=1.0288e+06 power_mw=98.368 period_ns=1 setup_slack_ns=-0.063162 hold_slack_ns=0.005038 timed_endpoints=33940 exceptions=10 excepted_endpoints=282 max_delays_ns=1
+   SIGNOFF OPEN sct_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Open, as its pending row has it: setup -63.2 ps at SS on 82 endpoints
+(TNS -2.118 ns), every one from a tile's partial-sum output into the
+adder tree's first registers. Setup at TT (+82.5 ps on the ports, +135.4
+ps inside) and FF passes. Electrical now passes (no pin over the slew
+limit at any corner), and so do hold (+5.0 ps at FF, both modes),
+clocks (port skew within 50 ps at every corner, clock slew at TT 47.1 ps),
+equiv, rtl, gatesim (24 of 24), crossings, routing, LVS, DRC (no marker
+on the 376 windows drawn), IR (VDD 1.41%, VSS 1.91%; ``make
+check-ir-sum`` with the tile's signoff-3: 1.63% and 2.14%, IR SUM PASS)
+and power (98.37 mW). The figures in ``runs/signoff.csv`` are this
+run's.
+
+Flat timing of final-14
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on final-14, beside its sign-off run:
+``scripts/spef_stitch.py`` joined 4,967 top nets at 6,432 tile pins (50,709
+top nets, no tile port left unreached)::
+
+    mode  corner  setup WNS  setup TNS  hold WNS  hold TNS  setup viol.  hold viol.
+    func      ss     -69.33   -3201.48     11.88      0.00          142           0
+    func      ff     151.33       0.00     -0.69     -0.69            0           1
+   shift      ss     956.46       0.00   -121.20  -1119.26            0          16
+   shift      ff     974.13       0.00   -116.32  -1256.61            0          40
+
+FLAT TIMING FAIL, as on final-13: setup misses on paths from the tiles
+into the adder tree (-69.3 ps across the boundary, where final-13 had
+-129.8 ps on 271 endpoints; inside a tile +55.1 ps), one functional hold
+miss at FF on a crossing path (-0.7 ps), and in shift the hold misses
+inside the tiles that the status crossing's synchroniser gives. Early
+clock arrival at SS on clk: the tiles' flip-flops 679.2 ps on average, the
+top's 635.3 ps, 43.9 ps apart (DR-11 not met); within one tile the
+flip-flops spread over 40.3 ps. ``make scan-final-top`` on final-14:
+SCAN PASS, 12 of 12 chains shift.

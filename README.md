@@ -19,8 +19,8 @@ pin edge, supply straps on M6.
 
 ![routed top](doc/pictures/sct_top_routed.png)
 
-The routed top (final-13: route-3 of the top and the ECO rounds eco-10,
-eco2-3 and eco3-1, drawn from its GDS with the tiles merged in, M3 to M7
+The routed top (final-14: route-3 of the top and the ECO rounds eco-10,
+eco2-3, eco3-1 and eco4-5, drawn from its GDS with the tiles merged in, M3 to M7
 and the M9 straps, by `make top-picture`): 16 tiles in
 four rows with 11.9 um channels, the spine between the second and third
 rows, the SRAM column in the south-west slot, and the north-east corner
@@ -39,28 +39,30 @@ script stops on a driver left without parasitics (`runs/top_signoff.rst`,
 
 The top is not signed off. Its third build (channels of 11.9 um;
 place-10, cts-6, grt-14, route-3, `runs/top_route.rst`) routes with no
-violation, and three ECO rounds mend what the extracted wires show:
+violation, and four ECO rounds mend what the extracted wires show:
 eco-10 (tie cells, local buffers at two slow clock pins, setup by
 threshold-voltage swaps, hold buffers beside their loads), eco2-3
 (`flow/sct_top/eco2.tcl`: a clock branch of its own for the challenge's
 port registers, hold buffers taken off their inputs, repeaters on long
-nets) and eco3-1 (`flow/sct_top/eco3.tcl`: the three nets that eco2's
-route detoured, routed over their tiles on M7 in guides of their own,
-and threshold-voltage swaps for setup and slew). All of it was built and
-repaired on the views without wires. On those views final-13's whole
-sign-off run ended `SIGNOFF PASS` (29 checks); that pass does not stand.
-On the corrected views the whole run (signoff of final-13, `signoff run
-signoff/sct_top.toml -j 10 --record`, 35 minutes) ends `SIGNOFF OPEN`: 27
-checks pass, among them clocks (port skew, clock slew), hold in both modes
-at every corner (+1.1 ps), equivalence with the RTL and the synthesised
-netlist, gate-level simulation (24 of 24), crossings, LVS, routing, DRC on
-the windows that signoff draws, IR drop (1.41% / 1.91%; 1.63% / 2.14% with
-the tile's) and power (98.35 mW). Open, each a row of `signoff/pending`:
-setup -95.8 ps at SS on 180 paths from the tiles' partial-sum outputs
-into the adder tree's first registers, and slew at 9 pins at SS (worst
-366 ps, scan nets between tiles). The top's tree was balanced to the
-short insertion of the old views, so the tiles' flip-flops are clocked
-44 ps after the top's registers (DR-11, flat run of final-13). The
+nets), eco3-1 (`flow/sct_top/eco3.tcl`: the three nets that eco2's route
+detoured, routed over their tiles on M7 in guides of their own) and
+eco4-5 (`flow/sct_top/eco4.tcl`: 323 repeaters at the tiles' outputs,
+sizing and threshold-voltage swaps, the changed nets routed by the
+detailed router alone in guides taken from their old wires). The first
+three rounds were made on the tile views without wires; the fourth on
+the corrected views. The whole sign-off run of final-14 (`signoff run
+signoff/sct_top.toml -j 9 --record`, 54 minutes) ends `SIGNOFF OPEN`:
+28 checks pass, among them clocks (port skew, clock slew), hold in both
+modes at every corner (+5.0 ps), slew at every pin, equivalence with the
+RTL and the synthesised netlist, gate-level simulation (24 of 24),
+crossings, LVS, routing, DRC on the windows that signoff draws, IR drop
+(1.41% / 1.91%; 1.63% / 2.14% with the tile's) and power (98.37 mW).
+Open, the one row of `signoff/pending`: setup -63.2 ps at SS on 82 paths
+from the tiles' partial-sum outputs into the adder tree's first
+registers (final-13: -95.8 ps on 180, and slew at 9 pins, which the
+fourth round cleared). The top's tree was balanced to the short
+insertion of the old views, so the tiles' flip-flops are clocked
+43.9 ps after the top's registers (DR-11, flat run of final-14). The
 committed flow rebuilds the top from its tree on the corrected views
 (the tree stage depends on them); that rebuild has not been completed
 (see Open).
@@ -68,11 +70,13 @@ committed flow rebuilds the top from its tree on the corrected views
 ## Targets and measured figures
 
 Tile figures come from the routed tile of commit `d44422e` and its sign-off
-run signoff-3 (RTL of `fef1a89`). Top figures come from final-13 and its
+run signoff-3 (RTL of `fef1a89`). Top figures come from final-14 and its
 whole sign-off run on the tile views written with wires (the flow scripts
 as committed at `5fe6933` to the route, at `835bae4` for extraction and
 finishing, at `c506193` for the first ECO round, at `b5c0def` for the
-second and at `26204bf` for the third; the views at `a2fd499`), unless the
+second, at `26204bf` for the third and at `c64e336` for the fourth, whose
+run eco4-5 read the script of that commit but for two comment lines; the
+views at `a2fd499`), unless the
 row names an older run (final-3, route-3 with no ECO, and its sign-off and
 flat runs; route-1 and its sign-off at `defda90`; records in `runs/`).
 Placement figures use estimated parasitics and ideal clocks, with the
@@ -85,24 +89,24 @@ functional SDC.
 | last tile accumulate to `rsum_` port | at most 7 cycles | 7, asserted in RTL | `make check-assertions` |
 | register-file read, address to operand register | 1 cycle | 1, asserted in RTL and checked by the tile bench's `ps_` timing | tile bench |
 | tile size | about 26,000 cells | 26,400 at synthesis, 33,385 routed with scan, tree and repair (`ENTRIES` = 32) | tile synth-1, signoff-1 |
-| top's own logic | about 13,000 cells | 31,107 at synthesis, 49,108 routed with scan, tree, repair and ECO | top synth-1, final-13 |
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -95.8 ps on 180 paths out of the tiles, missed (+10.9 ps on the views without wires, which does not stand); flat -129.8 ps across tile boundaries | tile signoff-3, signoff of final-13, flat run of final-13 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top met in both modes at every corner (+1.1 ps); flat on final-13 -2.1 ps functional at FF on one crossing path and -122.8 ps in shift inside the tiles, missed | tile signoff-3, signoff of final-13, flat run of final-13 |
-| tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat runs of final-3 to final-13, missed | tile route-2, flat runs |
-| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 44.3 ps later than the top's on average at SS, missed: the tree was balanced on views without wires (0.2 ps apart on those at cts-6); -4.2 ps at the tree of the rebuild on the corrected views (placement parasitics) | flat run of final-13, top cts-6, rebuild cts |
-| port register skew, top | 50 ps | within 50 ps at SS, TT and FF, met | signoff of final-13 |
-| clock-pin slew at TT | 60 ps | every pin within 60 ps, met | signoff of final-13 |
-| slew at every pin, each corner | 320 ps (the views' limit) | top 9 pins over at SS (none at TT and FF), worst 366 ps at a tile's scan input, missed; tile met | signoff of final-13, tile signoff-3 |
-| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.15% of cells (2.56% of area) | tile signoff-2, `make physical-top` on final-13 |
+| top's own logic | about 13,000 cells | 31,107 at synthesis, 49,432 routed with scan, tree, repair and ECO | top synth-1, final-14 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -63.2 ps on 82 paths out of the tiles, missed (final-13: -95.8 ps on 180); flat -69.3 ps across tile boundaries | tile signoff-3, signoff of final-14, flat run of final-14 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top met in both modes at every corner (+5.0 ps); flat on final-14 -0.7 ps functional at FF on one crossing path and -121.2 ps in shift inside the tiles, missed | tile signoff-3, signoff of final-14, flat run of final-14 |
+| tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat runs of final-3 to final-14, missed | tile route-2, flat runs |
+| top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 43.9 ps later than the top's on average at SS, missed: the tree was balanced on views without wires (0.2 ps apart on those at cts-6); -4.2 ps at the tree of the rebuild on the corrected views (placement parasitics) | flat run of final-14, top cts-6, rebuild cts |
+| port register skew, top | 50 ps | within 50 ps at SS, TT and FF, met | signoff of final-14 |
+| clock-pin slew at TT | 60 ps | every pin within 60 ps, met | signoff of final-14 |
+| slew at every pin, each corner | 320 ps (the views' limit) | met at both levels (top: final-13 had 9 pins over at SS, cleared by the fourth ECO round) | signoff of final-14, tile signoff-3 |
+| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.40% of cells (2.92% of area) | tile signoff-2, `make physical-top` on final-14 |
 | tile utilisation, shape | 58%, near square | 65.4% routed (58% placed), 80.9 x 80.9 um die | tile route-2 |
 | top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
-| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-3, signoff of final-13, `make check-ir-sum` |
+| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-3, signoff of final-14, `make check-ir-sum` |
 | coverage, lines and branches | 90% | tile 99.1% / 99.2%, top 99.5% / 99.1% | signoff coverage |
 | mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 18 | signoff mutants |
-| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-13, 12 of 12) | `make scan-final-tile`, `scan-final-top` |
-| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-3, signoff of final-13 |
-| power | | tile 3.50 mW, top 98.35 mW with its 16 tiles, functional workload at TT | tile signoff-3, signoff of final-13 |
-| keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-13 |
+| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-14, 12 of 12) | `make scan-final-tile`, `scan-final-top` |
+| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-3, signoff of final-14 |
+| power | | tile 3.50 mW, top 98.37 mW with its 16 tiles, functional workload at TT | tile signoff-3, signoff of final-14 |
+| keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-14 |
 
 ## What is closed and what is open
 
@@ -136,30 +140,39 @@ Closed:
   which stops on a view whose pins carry less than their net's SPEF
   capacitance).
 - Gate-level simulation of the top: all 24 runs pass on the synthesised
-  netlist and on the final netlists of route-1, final-3 and final-13 since
+  netlist and on the final netlists of route-1, final-3, final-13 and final-14 since
   the checks wait for reset.
 - The top, routed to GDS with no routing violation: route-1 (10 um
   channels) and route-3 (11.9 um channels, 90 minutes of detailed
-  routing), then the three ECO rounds (final-13). The keep-out is empty
+  routing), then the four ECO rounds (final-14). The keep-out is empty
   and the twelve scan chains flush in the final netlists of route-1,
-  final-3, final-10, final-12 and final-13. The whole sign-off run of
-  final-13 on the corrected views is recorded and ends `SIGNOFF OPEN`, with
-  every miss in `signoff/pending`.
+  final-3, final-10, final-12, final-13 and final-14. The whole sign-off
+  run of final-14 on the corrected views is recorded and ends `SIGNOFF
+  OPEN`, with its one miss in `signoff/pending`.
 - The third ECO round (`flow/sct_top/eco3.tcl`): the three nets that the
   second round's incremental route had taken round the tiles (up to
   329 um of wire for pins 74 um apart) lose that round's repeater and are
   routed over their tiles on M7 in route guides of its own, on 100.1,
   96.8 and 89.5 um, with no global route, so that no other net moves; the
   detailed route ended clean in 16 minutes (eco3-1).
+- The fourth ECO round (`flow/sct_top/eco4.tcl`): a repeater at each tile
+  output whose paths miss 20 ps of setup over at least 40 um of wire, or
+  whose net nears the slew limit (323 on final-13), then sizing and
+  threshold-voltage swaps and hold repair; the nets whose pins changed are
+  routed by the detailed router alone, in guides taken from their old
+  wires, so that none detours (with the incremental global route, eco4-1
+  took 34 nets round the spine at up to 3.5 times their pins' spread and
+  read -633 ps). eco4-5 routed 745 nets clean in 41 minutes. Slew at every
+  pin of the top is met since (signoff of final-14).
 - Hand-off views of both levels under `build/handoff/` (`make handoff`):
   GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
   mode; the top's Liberty written from its routed database and wires one
   corner a session, on the tile views of the same corner (last written
-  from final-13 with the corrected views).
-- Hold at FF on the top, in both modes at every corner (+1.1 ps, signoff
-  of final-13, on the corrected views as on the old).
+  from final-14 with the corrected views).
+- Hold at FF on the top, in both modes at every corner (+5.0 ps, signoff
+  of final-14).
 - Port-register skew on the top within 50 ps at SS, TT and FF, and
-  clock-pin slew at TT within 60 ps (signoff of final-13; the challenge's
+  clock-pin slew at TT within 60 ps (signoff of final-14; the challenge's
   registers on a branch of their own from eco2-3, local buffers at slow
   clock pins from eco-10).
 - The project scripts: flat timing with a stitched SPEF, scan flush of the
@@ -168,67 +181,65 @@ Closed:
 
 Open:
 
-- Top setup on final-13: -95.8 ps at SS on 180 of 16,611 endpoints, all
-  paths from a tile's partial-sum output (`ps_e0`, `ps_e2`) into the adder
-  tree's first registers (`tree/level_e0`, `tree/level_e2`), from 14 of
-  the 16 tiles. The top was placed, its tree balanced and its paths
+- Top setup on final-14: -63.2 ps at SS on 82 of 16,611 endpoints (TNS
+  -2.12 ns), all paths from a tile's partial-sum output (`ps_e0`,
+  `ps_e2`) into the adder tree's first registers (`tree/level_e0`,
+  `tree/level_e2`). The top was placed, its tree balanced and its paths
   repaired on tile views without wires, whose clock-to-output arcs were
-  41 to 93 ps short; the flat run, which does not read the views, had
-  shown the same paths failing in every run since final-3 (-129.8 ps on
-  final-13). Two repairs on final-13 short of a new tree fell short on
-  the database without routing (eco3's swaps on the corrected views:
-  -72.9 ps after 572 swaps; the register tree's root made 50 ps later:
-  76 misses left and hold -16.2 ps on 189 endpoints), and were not taken
-  further (`runs/top_signoff.rst`). The committed flow rebuilds the top
-  from its tree on the corrected views. That rebuild was started in a build
-  folder of its own (the committed flow at `a2fd499`, 12 threads, from
-  place-10; rebuild-cts, rebuild-grt): its tree, built in 7 minutes, puts
-  the tiles' flip-flops -4.2 ps from the top's registers on the corrected
-  views, and its stage report reads setup -16.7 ps and hold -24.5 ps on
-  placement parasitics (cts-6 on the old views: -23.3 and -27.0 ps). Its
-  global route with repair (35 minutes; no overflow at the main route, congestion left by the
-  incremental routes after repair, as at grt-14) reads setup -50.6 ps
-  and hold -29.9 ps on global-route parasitics, on the round-sum outputs
-  and the challenge's inputs, which the second ECO round mended on
-  route-3; no path out of the tiles is among its worst. Its detailed
-  route (68 minutes) left 4 markers on one net over tile 13, and its
-  first ECO round read setup -88.4 ps and hold -60.9 ps on the extracted
-  wires and -47.5 / -19.4 ps after its repair in the session, worse than
-  route-3 and eco-10 on the old views (-87.0 / -42.8, then -23.3 /
-  -10.8 ps). The ECO's route, the second and third rounds, the final
-  stage and sign-off have not run (`runs/top_route.rst`).
-- Slew on final-13: 9 pins over 320 ps at SS (none at TT or FF), worst
-  `g_tile[3].tile/scan_in[2]` at 366 ps: scan nets between tiles, and two
-  adder inputs, driven by tile outputs whose corrected views give slower
-  edges.
-- DR-11: in the flat run of final-13 the tiles' flip-flops are clocked
-  44.3 ps after the top's registers at SS on average (final-3: 42.7 ps;
+  41 to 93 ps short. The fourth ECO round took final-13's -95.8 ps on 180
+  endpoints to this; its session had read +10.2 ps, because it gives the
+  repeaters' new nets lumped capacitance without the wire's resistance,
+  and what is left is wire: the worst two paths run from their repeater
+  over 29.9 and 22.2 fF to the mask gate, which drives 13.9 and 23.3 fF
+  into the adder (`runs/top_route.rst`). A second pass of the same script on
+  final-14's own extracted wires (a trial, eco5-1, outside the committed
+  flow) read setup -63.2 ps at its input, as the sign-off does, and -36.8 ps on 6 endpoints after 368 sizing and threshold-voltage changes in its session; setup -63.2 ps at its input, as the sign-off does, and -36.8 ps on 6 endpoints after 368 sizing and threshold-voltage changesEND
+  Earlier repairs on final-13 short of a new tree fell short on the
+  database without routing (eco3's swaps on the corrected views: -72.9 ps
+  after 572 swaps; the register tree's root made 50 ps later: 76 misses
+  left and hold -16.2 ps on 189 endpoints; `runs/top_signoff.rst`). The
+  committed flow rebuilds the top from its tree on the corrected views.
+  That rebuild was started in a build folder of its own (the committed
+  flow at `a2fd499`, 12 threads, from place-10): its tree puts the tiles'
+  flip-flops -4.2 ps from the top's registers on the corrected views;
+  its global route with repair read setup -50.6 ps and hold -29.9 ps; its
+  detailed route left 4 markers on one net over tile 13; its first ECO
+  round read -47.5 / -19.4 ps after its repair in the session, with the
+  worst setup again on a path out of a tile. That round's detailed route
+  was stopped when the session that ran it ended, and the rebuild was not
+  taken further: the fourth ECO round went to final-13 instead
+  (`runs/top_route.rst`).
+- DR-11: in the flat run of final-14 the tiles' flip-flops are clocked
+  43.9 ps after the top's registers at SS on average (final-3: 42.7 ps;
   route-1: 92 ps), where the tree's balance step had them 0.2 ps apart at
   cts-6: that step read the tiles' insertion from the views without wires.
   The rebuild's tree on the corrected views puts them -4.2 ps apart on
   placement parasitics. In shift the flat run has hold misses inside the
-  tiles (-122.8 ps at SS), which the tile's own sign-off passes. They are
+  tiles (-121.2 ps at SS on final-14), which the tile's own sign-off passes. They are
   all the status crossing's synchroniser (`acknowledge` on ring_clk into
   `u_acknowledge_sync/first_stage` on clk) in each of the 16 tiles: the
   shift SDCs time the two clocks as one synchronous pair, and the top
   clocks the tiles' ring_clk pins up to about 200 ps before their clk
   pins, where the tile's sign-off assumes both at once
   (`runs/top_signoff.rst`).
-- Project scripts on final-13, for the record: the keep-out is empty and
-  2.15% of the cells are SLVT (`make physical-top`), and every one of the
+- Project scripts on final-14, for the record: the keep-out is empty and
+  2.40% of the cells are SLVT (`make physical-top`), and every one of the
   12 chains flushes (`make scan-final-top`, SCAN PASS). The flat run
-  (`make flat-timing`, FLAT TIMING FAIL) reads setup -129.8 ps at SS on
-  paths across a tile boundary, hold -2.1 ps at FF in the functional mode
-  on one crossing path, and in shift the hold misses inside the tiles
-  (-122.8 ps at SS). The IR sum over both levels passes at 1.63% on VDD
-  and 2.14% on VSS (`make check-ir-sum`, on the tile's signoff-3 and the
-  top's signoff of final-13).
+  (`make flat-timing`, FLAT TIMING FAIL; it ran beside the sign-off and a
+  trial route) reads setup -69.3 ps at SS on paths across a tile boundary
+  (142 endpoints; final-13: -129.8 ps), hold -0.7 ps at FF in the
+  functional mode on one crossing path, and in shift the hold misses
+  inside the tiles (-121.2 ps at SS). The IR sum over both levels passes
+  at 1.63% on VDD and 2.14% on VSS (`make check-ir-sum`, on the tile's
+  signoff-3 and the top's signoff of final-14).
 - The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
 - `make signoff` is written (it records both runs) and its stages have run
   one by one; it has not been run from a clean checkout.
-- The build folder holds eco-10, eco2-3, eco3-1 and final-13, built on the
-  views without wires; with the corrected views, the committed flow would
-  rebuild the top from its tree. final-3 came from the same route-3 with
+- The build folder holds eco-10, eco2-3 and eco3-1, built on the views
+  without wires, and eco4-5 and final-14, built on the corrected views;
+  with the corrected views, the committed flow would rebuild the top from
+  its tree, so `make signoff` from a clean checkout would not give
+  final-14. final-3 came from the same route-3 with
   `SCT_TOP_ECO_REPAIR=0`. `make tile-final-views` calls make again inside,
   and that inner make does not see the outer one's `-o` options: run on
   this build folder to write the corrected views, it began the tile's
@@ -265,7 +276,15 @@ Open:
   straight trunk on M7 with jogs on M6 along each pin's row; it stops
   (FLW-0965 to FLW-0968) on a net that such a shape does not serve (a
   tile pin on a horizontal layer, a jog across a tile), and it reroutes
-  only nets that the second round's repeaters split.
+  only nets that the second round's repeaters split. The fourth round
+  reads the repeaters' new nets as lumped capacitance without the wire's
+  resistance, so its session reads these paths fast (+10.2 ps where the
+  sign-off read -63.2 ps); its guides follow each net's old wire and join
+  each pin by a box, and a net whose pins moved far would get a poor
+  guide. Two clock buffers that the first round added, `clk_local7455`
+  and `clk_local7456`, drive nothing and have stood since eco-10; the
+  fourth round leaves their one-pin nets without guides (the detailed
+  router refuses guides on them), and nothing has removed them.
 
 ## Layout of the repository
 
@@ -323,6 +342,6 @@ of each mode), runs `signoff` at both levels and then the project's scripts:
 The back-end stages run one at a time as `make tile-cts`, `tile-grt`,
 `tile-route`, `tile-eco`, `tile-final`, `tile-final-views`, and `top-synth`,
 `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`,
-`top-eco2`, `top-eco3`, `top-final`, `top-views`. Each reruns only when the content of its inputs
+`top-eco2`, `top-eco3`, `top-eco4`, `top-final`, `top-views`. Each reruns only when the content of its inputs
 changes. `python3 -m model.generate` rewrites the vectors, and
 `python3 -m pytest model` runs the model's tests.
