@@ -1000,3 +1000,14 @@ the runs that decided something are beside this table.
      - 49,432
      - 7,257
      - :doc:`top_signoff`
+   * - eco5-1
+     - sct_top
+     - trial outside the committed flow: eco4.tcl again on final-14's own extracted wires (12 threads, beside the sign-off): 4 more repeaters, 368 cells sized or swapped, setup -63.2 -> -36.8 ps on 6 endpoints in its session; detailed route of 295 nets clean, no detour; then stopped on a garbled command, the script's comments having been edited while it ran: database not used
+     - -36.8 (session)
+     - -
+     - +5.0 (session)
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`top_route`

@@ -193,7 +193,12 @@ Open:
   over 29.9 and 22.2 fF to the mask gate, which drives 13.9 and 23.3 fF
   into the adder (`runs/top_route.rst`). A second pass of the same script on
   final-14's own extracted wires (a trial, eco5-1, outside the committed
-  flow) read setup -63.2 ps at its input, as the sign-off does, and -36.8 ps on 6 endpoints after 368 sizing and threshold-voltage changes in its session; setup -63.2 ps at its input, as the sign-off does, and -36.8 ps on 6 endpoints after 368 sizing and threshold-voltage changesEND
+  flow) read setup -63.2 ps at its input, as the sign-off does, and
+  -36.8 ps on 6 endpoints in its session after 368 sizing and
+  threshold-voltage changes; its detailed route (295 nets) ended with no
+  marker and no detour, and the run then stopped on a garbled command:
+  the script's comments had been edited while the run was reading it, so
+  its database is not used and the trial has to be run again.
   Earlier repairs on final-13 short of a new tree fell short on the
   database without routing (eco3's swaps on the corrected views: -72.9 ps
   after 572 swaps; the register tree's root made 50 ps later: 76 misses
