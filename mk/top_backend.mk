@@ -31,7 +31,7 @@ define top_stage_report
 	done
 endef
 
-.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-final top-views top-picture
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-final top-views top-picture
 top-cts: $(TOP_WORK)/cts.odb
 top-grt: $(TOP_WORK)/grt.odb
 top-route: $(TOP_WORK)/routed.odb
@@ -39,6 +39,9 @@ top-eco: $(TOP_WORK)/eco.odb
 top-eco2: $(TOP_WORK)/eco2.odb
 top-eco3: $(TOP_WORK)/eco3.odb
 top-eco4: $(TOP_WORK)/eco4.odb
+top-eco5: $(TOP_WORK)/eco5.odb
+top-eco6: $(TOP_WORK)/eco6.odb
+top-eco7: $(TOP_WORK)/eco7.odb
 top-final: $(TOP_WORK)/final.odb
 
 # Clock tree, with the SRAMs hung on the register tree and repair after it
@@ -169,13 +172,80 @@ $(TOP_WORK)/eco4.odb: $(TOP_STAMPS)/eco4.sha256
 	mv $@.new $@
 	touch $@
 
+# Fifth repair round: eco4.tcl again, with the same settings, on the fourth
+# round's database and its own extracted wires. The fourth round's session
+# reads its new repeater nets as lumped capacitance; this pass starts from
+# their routed and extracted wires, so it sizes against the resistance that
+# the fourth round could not see.
+$(TOP_STAMPS)/eco5.sha256: $(TOP_WORK)/eco4.odb flow/sct_top/eco4.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
+                           flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco4.args tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco5.odb: $(TOP_STAMPS)/eco5.sha256
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_eco5_extract \
+	  ECO_INPUT=$(TOP_WORK)/eco4.odb ECO_SPEF=$(TOP_WORK)/eco5_input.spef
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco4.tcl RUN_LOG_NAME_STEM=5_8_eco5 \
+	  ECO_INPUT=$(TOP_WORK)/eco4.odb ECO_SPEF=$(TOP_WORK)/eco5_input.spef ECO_OUTPUT=$@.new $(TOP_ECO4_ARGS)
+	mv $@.new $@
+	touch $@
+
+# Sixth repair round (eco6.tcl): a hold buffer at each tile input whose
+# hold at FF is under ECO6_TILE_HOLD_WANT on the views; the nets on the
+# paths under ECO6_SETUP_WANT at SS whose wire alone takes
+# ECO6_WIRE_DELAY_MIN or more are routed again over their old course on
+# ECO6_LAYERS, with no other cell changed. Settings in settings/eco6.args,
+# as for eco2.
+TOP_ECO6_ARGS := ECO6_SETUP_WANT=15 ECO6_WIRE_DELAY_MIN=15 ECO6_LENGTH_MIN=30 ECO6_LAYERS=M6,M7 ECO6_PATH_COUNT=2000 \
+  ECO6_TILE_HOLD_WANT=15 ECO6_TILE_HOLD_SETUP_KEEP=100 ECO6_HOLD_CELL=BUFx2_ASAP7_75t_R
+$(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO6_ARGS)' > $(TOP_WORK)/settings/eco6.args.new && \
+  (cmp -s $(TOP_WORK)/settings/eco6.args.new $(TOP_WORK)/settings/eco6.args || \
+   mv $(TOP_WORK)/settings/eco6.args.new $(TOP_WORK)/settings/eco6.args); \
+  rm -f $(TOP_WORK)/settings/eco6.args.new)
+
+$(TOP_STAMPS)/eco6.sha256: $(TOP_WORK)/eco5.odb flow/sct_top/eco6.tcl flow/sct_top/eco_extract.tcl \
+                           flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco6.args tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco6.odb: $(TOP_STAMPS)/eco6.sha256
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_eco6_extract \
+	  ECO_INPUT=$(TOP_WORK)/eco5.odb ECO_SPEF=$(TOP_WORK)/eco6_input.spef
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco6.tcl RUN_LOG_NAME_STEM=5_9_eco6 \
+	  ECO_INPUT=$(TOP_WORK)/eco5.odb ECO_SPEF=$(TOP_WORK)/eco6_input.spef ECO_OUTPUT=$@.new $(TOP_ECO6_ARGS)
+	mv $@.new $@
+	touch $@
+
+# Seventh repair round (eco7.tcl): on the paths under ECO7_SETUP_WANT at
+# SS, up to ECO7_PATHS_PER_ENDPOINT to each endpoint, a repeater beside each
+# driver whose output slew on a long wire is ECO7_REPEAT_SLEW or more, and
+# the wires with less than half of their length on ECO7_LAYERS routed again
+# there; the same for the nets within ECO7_SLEW_MARGIN of the slew limit.
+# Settings in settings/eco7.args, as for eco2.
+TOP_ECO7_ARGS := ECO7_SETUP_WANT=15 ECO7_WIRE_DELAY_MIN=15 ECO7_LENGTH_MIN=30 ECO7_LAYERS=M6,M7 ECO7_PATH_COUNT=5000 \
+  ECO7_PATHS_PER_ENDPOINT=5 ECO7_REPEAT_SLEW=100 ECO7_REPEATER_CELL=BUFx6f_ASAP7_75t_SL ECO7_SLEW_MARGIN=20
+$(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO7_ARGS)' > $(TOP_WORK)/settings/eco7.args.new && \
+  (cmp -s $(TOP_WORK)/settings/eco7.args.new $(TOP_WORK)/settings/eco7.args || \
+   mv $(TOP_WORK)/settings/eco7.args.new $(TOP_WORK)/settings/eco7.args); \
+  rm -f $(TOP_WORK)/settings/eco7.args.new)
+
+$(TOP_STAMPS)/eco7.sha256: $(TOP_WORK)/eco6.odb flow/sct_top/eco7.tcl flow/sct_top/eco_extract.tcl \
+                           flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco7.args tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco7.odb: $(TOP_STAMPS)/eco7.sha256
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_10_eco7_extract \
+	  ECO_INPUT=$(TOP_WORK)/eco6.odb ECO_SPEF=$(TOP_WORK)/eco7_input.spef
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco7.tcl RUN_LOG_NAME_STEM=5_10_eco7 \
+	  ECO_INPUT=$(TOP_WORK)/eco6.odb ECO_SPEF=$(TOP_WORK)/eco7_input.spef ECO_OUTPUT=$@.new $(TOP_ECO7_ARGS)
+	mv $@.new $@
+	touch $@
+
 # Final database, netlist, SPEF and GDS, with the tiles' GDS merged in
-$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco4.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
+$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco7.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
                             $(TILE_WORK)/final.gds tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sha256
-	cp $(TOP_WORK)/eco4.odb $(TOP_BACKEND_RESULTS)/5_route.odb
+	cp $(TOP_WORK)/eco7.odb $(TOP_BACKEND_RESULTS)/5_route.odb
 	cp $(TOP_WORK)/routed.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
 	$(TOP_BACKEND_ORFS) do-finish
 	$(TOP_BACKEND_ORFS) do-gds
