@@ -31,7 +31,7 @@ define top_stage_report
 	done
 endef
 
-.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-final top-views top-picture
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-eco9 top-final top-views top-picture
 top-cts: $(TOP_WORK)/cts.odb
 top-grt: $(TOP_WORK)/grt.odb
 top-route: $(TOP_WORK)/routed.odb
@@ -42,6 +42,8 @@ top-eco4: $(TOP_WORK)/eco4.odb
 top-eco5: $(TOP_WORK)/eco5.odb
 top-eco6: $(TOP_WORK)/eco6.odb
 top-eco7: $(TOP_WORK)/eco7.odb
+top-eco8: $(TOP_WORK)/eco8.odb
+top-eco9: $(TOP_WORK)/eco9.odb
 top-final: $(TOP_WORK)/final.odb
 
 # Clock tree, with the SRAMs hung on the register tree and repair after it
@@ -239,13 +241,53 @@ $(TOP_WORK)/eco7.odb: $(TOP_STAMPS)/eco7.sha256
 	mv $@.new $@
 	touch $@
 
+# Eighth repair round (eco8.tcl): a repeater halfway along the old route of
+# each net with a load within ECO8_SLEW_MARGIN of the slew limit, or with a
+# load on a path under ECO8_SETUP_WANT at SS behind ECO8_WIRE_DELAY_MIN of
+# wire over at least ECO8_LENGTH_MIN um. Settings in settings/eco8.args, as
+# for eco2.
+TOP_ECO8_ARGS := ECO8_SETUP_WANT=10 ECO8_WIRE_DELAY_MIN=25 ECO8_LENGTH_MIN=60 ECO8_PATH_COUNT=5000 ECO8_PATHS_PER_ENDPOINT=5 \
+  ECO8_REPEATER_CELL=BUFx6f_ASAP7_75t_SL ECO8_SLEW_MARGIN=10
+$(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO8_ARGS)' > $(TOP_WORK)/settings/eco8.args.new && \
+  (cmp -s $(TOP_WORK)/settings/eco8.args.new $(TOP_WORK)/settings/eco8.args || \
+   mv $(TOP_WORK)/settings/eco8.args.new $(TOP_WORK)/settings/eco8.args); \
+  rm -f $(TOP_WORK)/settings/eco8.args.new)
+
+$(TOP_STAMPS)/eco8.sha256: $(TOP_WORK)/eco7.odb flow/sct_top/eco8.tcl flow/sct_top/eco_extract.tcl \
+                           flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco8.args tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco8.odb: $(TOP_STAMPS)/eco8.sha256
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_11_eco8_extract \
+	  ECO_INPUT=$(TOP_WORK)/eco7.odb ECO_SPEF=$(TOP_WORK)/eco8_input.spef
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco8.tcl RUN_LOG_NAME_STEM=5_11_eco8 \
+	  ECO_INPUT=$(TOP_WORK)/eco7.odb ECO_SPEF=$(TOP_WORK)/eco8_input.spef ECO_OUTPUT=$@.new $(TOP_ECO8_ARGS)
+	mv $@.new $@
+	touch $@
+
+# Ninth repair round: eco4.tcl again, with the fourth round's settings, on
+# the eighth round's database and its own extracted wires, as the fifth
+# round did on the fourth's: with the long wires cut, what is left on the
+# failing paths is gates that sizing and threshold-voltage swaps can speed.
+$(TOP_STAMPS)/eco9.sha256: $(TOP_WORK)/eco8.odb flow/sct_top/eco4.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
+                           flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco4.args tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco9.odb: $(TOP_STAMPS)/eco9.sha256
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_12_eco9_extract \
+	  ECO_INPUT=$(TOP_WORK)/eco8.odb ECO_SPEF=$(TOP_WORK)/eco9_input.spef
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco4.tcl RUN_LOG_NAME_STEM=5_12_eco9 \
+	  ECO_INPUT=$(TOP_WORK)/eco8.odb ECO_SPEF=$(TOP_WORK)/eco9_input.spef ECO_OUTPUT=$@.new $(TOP_ECO4_ARGS)
+	mv $@.new $@
+	touch $@
+
 # Final database, netlist, SPEF and GDS, with the tiles' GDS merged in
-$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco7.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
+$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco9.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
                             $(TILE_WORK)/final.gds tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sha256
-	cp $(TOP_WORK)/eco7.odb $(TOP_BACKEND_RESULTS)/5_route.odb
+	cp $(TOP_WORK)/eco9.odb $(TOP_BACKEND_RESULTS)/5_route.odb
 	cp $(TOP_WORK)/routed.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
 	$(TOP_BACKEND_ORFS) do-finish
 	$(TOP_BACKEND_ORFS) do-gds
