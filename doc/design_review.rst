@@ -142,8 +142,8 @@ Plan review
        side until the tiles' flip-flops (pin arrival plus the view's
        insertion) and the top's registers agree within 12 ps at SS
        (``flow/sct_top/clock_balance.tcl``; cts-5: -6.5 ps on clk). Flat
-       runs from final-3 to final-14 read the tiles' flip-flops 42.7 to
-       44.9 ps after the top's registers: the views that the balance step
+       runs from final-3 to final-19 read the tiles' flip-flops 42.7 to
+       45.0 ps after the top's registers: the views that the balance step
        read had no wires (``flow/sct_tile/views.tcl`` extracted them but
        the timer never read them), so their insertion was short. With the
        views written from the routed wires (commit ``a2fd499``), the

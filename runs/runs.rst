@@ -1011,3 +1011,124 @@ the runs that decided something are beside this table.
      - -
      - -
      - :doc:`top_route`
+   * - eco5-2
+     - sct_top
+     - fifth ECO round, ``make top-eco5``: eco4.tcl again on eco4.odb and its own extracted wires (eco5-1 run again on an unchanged script, 12 threads): 4 repeaters, 275 cells sized or swapped, session -63.2 -> -36.8 ps; 295 nets routed again in 33 minutes, clean, no detour
+     - -36.8 (session)
+     - -
+     - +5.0 (session)
+     - 0 (route)
+     - 0
+     - -
+     - -
+     - :doc:`top_route`
+   * - final-15
+     - sct_top
+     - final stage on eco5-2; partial sign-off run (not a sign-off): setup -43.5 ps at SS on 7 endpoints, hold met, clocks pass, 1 pin over the slew limit (g_tile[3].tile/scan_in[4], 320.2 ps)
+     - -43.5
+     - -132
+     - +5.0
+     - -
+     - 0
+     - 49,436
+     - 7,265
+     - :doc:`top_route`
+   * - eco6-1
+     - sct_top
+     - sixth ECO round, ``make top-eco6``: 51 nets of the failing paths routed again on M6 and M7 along their old course, hold buffers at 3 tile rst_n pins; 29 minutes of detailed route, clean; session after extraction -43.3 ps; 39 other nets moved by the detailed router
+     - -43.3 (session)
+     - -
+     - +5.0 (session)
+     - 0 (route)
+     - 0
+     - 49,439
+     - -
+     - :doc:`top_route`
+   * - final-16
+     - sct_top
+     - final stage on eco6-1; partial sign-off run (not a sign-off): setup -43.3 ps at SS on 6 endpoints, hold met, clocks pass, 3 pins over the slew limit at SS (challenge/_356_/A and _268_/C at 356.5 ps, moved by the detailed router; scan_in[4])
+     - -43.3
+     - -126
+     - +5.0
+     - -
+     - 0
+     - 49,439
+     - -
+     - :doc:`top_route`
+   * - eco7-1
+     - sct_top
+     - seventh ECO round, ``make top-eco7``: up to 5 paths per endpoint; 13 repeaters after weak drivers of long wires, 59 nets up to M6 and M7, nets near the slew limit included; 82 nets routed in 29 minutes, clean, no detour; session after extraction -23.0 ps, 4 slew pins
+     - -23.0 (session)
+     - -
+     - +5.0 (session)
+     - 0 (route)
+     - 0
+     - 49,452
+     - 7,267
+     - :doc:`top_route`
+   * - final-17
+     - sct_top
+     - final stage on eco7-1; partial sign-off run (not a sign-off): setup -23.0 ps at SS on 6 endpoints, hold met, clocks pass, 4 pins over the slew limit at SS (wire4074/A 337.5 ps, g_tile[5].tile/ld_data[97], tree/_3730_/A, g_tile[3].tile/scan_in[4])
+     - -23.0
+     - -67
+     - +5.0
+     - -
+     - 0
+     - 49,452
+     - 7,267
+     - :doc:`top_route`
+   * - eco8-1
+     - sct_top
+     - eighth ECO round, ``make top-eco8``: 16 repeaters halfway along the old routes of long wires (4 for loads near the slew limit, 12 for loads on paths under 10 ps behind 25 ps of wire or more); 32 nets routed in 23 minutes, clean, no detour; session after extraction -17.3 ps, no slew pin over
+     - -17.3 (session)
+     - -
+     - +5.0 (session)
+     - 0 (route)
+     - 0
+     - 49,468
+     - 7,269
+     - :doc:`top_route`
+   * - final-18
+     - sct_top
+     - final stage on eco8-1; partial sign-off run (not a sign-off): setup -17.3 ps at SS on 3 endpoints (TNS -0.039 ns), electrical passes (no slew pin over), hold met
+     - -17.3
+     - -39
+     - +5.0
+     - -
+     - 0
+     - 49,468
+     - 7,269
+     - :doc:`top_route`
+   * - eco9-1
+     - sct_top
+     - ninth ECO round, ``make top-eco9``: eco4.tcl again on eco8.odb and its own extracted wires: 2 repeaters on scan nets near the slew limit, 32 cells sized or swapped, session -17.3 -> -6.3 ps; 25 nets routed in 22 minutes, clean, no detour
+     - -6.3 (session)
+     - -
+     - +5.0 (session)
+     - 0 (route)
+     - 0
+     - 49,470
+     - 7,270
+     - :doc:`top_route`
+   * - final-19
+     - sct_top
+     - final stage on eco9-1; partial sign-off run (not a sign-off): setup -3.0 ps at SS on 1 endpoint, electrical passes, hold met; 2.88% SLVT, keep-out empty, scan 12 of 12
+     - -3.0
+     - -3
+     - +5.0
+     - -
+     - 0
+     - 49,470
+     - 7,270
+     - :doc:`top_route`
+   * - signoff of final-19
+     - sct_top
+     - whole sign-off of final-19, SIGNOFF OPEN (recorded): 28 checks pass, electrical, hold, clocks, equiv, gatesim, LVS, DRC among them; setup -3.0 ps on 1 path from a tile into the adder tree; IR 1.41% / 1.91%, power 98.37 mW; 54 minutes at -j 9 beside the flat run and the hand-off views. Flat run of final-19: setup -9.7 ps across tile boundaries and -34.0 ps on input ports, functional hold met, shift hold -124.7 ps inside the tiles, tiles' flip-flops 45.0 ps after the top's registers
+     - -3.0
+     - -3
+     - +5.0
+     - 0 (route)
+     - 0
+     - 49,470
+     - 7,270
+     - :doc:`top_signoff`

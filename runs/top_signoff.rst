@@ -533,3 +533,93 @@ clock arrival at SS on clk: the tiles' flip-flops 679.2 ps on average, the
 top's 635.3 ps, 43.9 ps apart (DR-11 not met); within one tile the
 flip-flops spread over 40.3 ps. ``make scan-final-top`` on final-14:
 SCAN PASS, 12 of 12 chains shift.
+
+Sign-off of final-19
+~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sct_top.toml -j 9 --record`` on final-19 (the
+ninth ECO round, eco9-1, after the fifth to eighth; :doc:`top_route`),
+with ``signoff/pending`` holding the setup row of the partial run. It ran
+beside the flat run, the scan flush, the hand-off views and a CI dry run,
+and took 54 minutes (DRC 3,203 s, mutants 1,788 s)::
+
+   figures: bench_pair_cycles=1 synth_cells=31161 die_area_um2=1.8295e+05 core_area_um2=1.8109e+05 cell_area_um2=7270.2 wire_length_um=1.0294e+06 power_mw=98.372 period_ns=1 setup_slack_ns=-0.003009 hold_slack_ns=0.005038 timed_endpoints=33940 exceptions=10 excepted_endpoints=282 max_delays_ns=1
+   SIGNOFF OPEN sct_top (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Open, as its pending row has it: setup -3.0 ps at SS on 1 of 16,611
+endpoints (``g_tile[4].tile/ps_e2[20]`` to ``tree/level_e2[87]``).
+Electrical passes at every corner (no pin over the slew limit), and so do
+hold (+5.0 ps at FF, both modes), clocks, equiv, rtl, gatesim (24 of 24),
+crossings, routing, LVS, DRC (no marker on the windows drawn), IR (VDD
+1.41%, VSS 1.91%; ``make check-ir-sum`` with the tile's signoff-3: 1.63%
+and 2.14%, IR SUM PASS) and power (98.37 mW). The figures in
+``runs/signoff.csv`` are this run's.
+
+Flat timing of final-19
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on final-19 (the ninth ECO round), beside its
+sign-off run: ``scripts/spef_stitch.py`` joined 4,970 top nets at 6,432
+tile pins (50,747 top nets, no tile port left unreached)::
+
+    mode  corner  setup WNS  setup TNS  hold WNS  hold TNS  setup viol.  hold viol.
+    func      ss     -33.97    -515.40     13.44      0.00           42           0
+    func      ff     152.60       0.00      4.57      0.00            0           0
+   shift      ss     956.50       0.00   -124.73  -1096.01            0          16
+   shift      ff     974.15       0.00   -119.82  -1286.98            0          44
+
+FLAT TIMING FAIL. Across the tile boundaries setup now reads -9.7 ps on
+two endpoints, both from ``g_tile[4].tile/ps_e2[20]`` (into
+``tree/level_e2[87]`` and ``[91]``; final-14: -69.3 ps on 142). The worst
+functional setup paths are now the top's input ports (``lko_ready`` into
+the link output's clock gate at -34.0 ps, ``chl_data`` into the
+challenge's port registers at -20.3 ps), which the hierarchical sign-off
+passes: the SDC places each port budget at the mean clock arrival of the
+registers (``at_mean_arrival``), and in the flat run that mean takes in
+the tiles' 55,392 flip-flops, which the tree clocks about 45 ps after the
+top's, so every input budget starts that much later (the input external
+delay of ``lko_ready`` begins at 767.3 ps). Functional hold at FF is met
+(+4.6 ps): the reset path into tile 10 that read -0.7 ps on final-14 now
+has the sixth round's hold buffer. In shift the hold misses inside the
+tiles stand as before (-124.7 ps at SS, 16 endpoints; -119.8 ps at FF,
+44). Early clock arrival at SS on clk: the tiles' flip-flops 680.5 ps on
+average, the top's 635.5 ps, 45.0 ps apart (DR-11 not met); within one
+tile the flip-flops spread over 40.3 ps. ``make scan-final-top`` on
+final-19: SCAN PASS, 12 of 12 chains shift. ``make physical-top``:
+keep-out empty, 2.88% of the cells SLVT (3.42% of the area), 49,470
+logic cells on 7,270.2 um2.
+
+A shift-mode exception for the crossing registers, tried and withdrawn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat run's shift misses (-121.2 ps at SS on final-14) are all paths
+from a tile's ``ring_clk`` register into a ``clk`` register of the same
+tile: the first stage of the status crossing's acknowledge synchroniser
+and, once those are set aside, the handshake's destination data
+registers (``u_status_crossing/dst_data``, -7.7 ps at FF). Inside the tile
+both clock trees take about 270 ps; the top delivers ``ring_clk`` to the
+tiles' pins about 200 ps before ``clk`` (306 against 513 ps at SS for tile
+12), where the tile's own sign-off has both at once. The shift SDCs time
+the two clocks as one pair, for the lockup latches.
+
+A trial added to ``constraints/sct_top.shift.sdc`` a hold false path
+from each clock, through the D inputs of the crossing registers (every
+``*first_stage*`` and ``*_crossing/dst_data*`` flip-flop), to the other
+clock, with the reason that these registers take the other clock's data
+at any time by design, or data that the handshake holds, and that none of
+them feeds a chain through D in shift. On final-15 the flat run in shift
+then read hold +11.9 ps at SS and -0.5 ps at FF, the one miss left being
+the reset path into tile 10, which the sixth ECO round's hold buffers
+then took away, and inside the tiles +36.3 and
++12.4 ps. The first form of the trial, through the D input of every
+flip-flop of the design, made the flat run's sessions run for over half
+an hour without an answer and was stopped.
+
+``signoff run --early`` on the top's synthesised netlist then failed its
+exceptions check: "2 of 12 exceptions match no path in any mode", for
+both new lines (its audit lists each as covering no endpoint). The
+paths that the exception was for lie inside the tiles, which the top's
+sign-off times through their views; why the check finds no path at the
+top's own crossing registers was not looked into further. The exception
+was withdrawn before anything landed; the shift misses inside the tiles
+stay listed as before, and the flat run keeps reporting them.
