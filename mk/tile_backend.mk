@@ -64,6 +64,7 @@ $(TILE_STAMPS)/cts.sha256: $(TILE_WORK)/placed.odb $(TILE_WORK)/placed.sdc $(TIL
 	$(content_stamp)
 
 $(TILE_WORK)/cts.odb: $(TILE_STAMPS)/cts.sha256
+	mkdir -p $(TILE_BACKEND_RESULTS)
 	cp $(TILE_WORK)/placed.odb $(TILE_BACKEND_RESULTS)/3_place.odb
 	cp $(TILE_WORK)/placed.sdc $(TILE_BACKEND_RESULTS)/3_place.sdc
 	$(TILE_BACKEND_ORFS) do-cts
