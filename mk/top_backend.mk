@@ -31,7 +31,7 @@ define top_stage_report
 	done
 endef
 
-.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-eco9 top-final top-views top-picture
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-eco9 top-eco10 top-final top-views top-picture
 top-cts: $(TOP_WORK)/cts.odb
 top-grt: $(TOP_WORK)/grt.odb
 top-route: $(TOP_WORK)/routed.odb
@@ -44,6 +44,7 @@ top-eco6: $(TOP_WORK)/eco6.odb
 top-eco7: $(TOP_WORK)/eco7.odb
 top-eco8: $(TOP_WORK)/eco8.odb
 top-eco9: $(TOP_WORK)/eco9.odb
+top-eco10: $(TOP_WORK)/eco10.odb
 top-final: $(TOP_WORK)/final.odb
 
 # Clock tree, with the SRAMs hung on the register tree and repair after it
@@ -281,13 +282,38 @@ $(TOP_WORK)/eco9.odb: $(TOP_STAMPS)/eco9.sha256
 	mv $@.new $@
 	touch $@
 
+# Tenth repair round (eco10.tcl): a delay buffer (ECO10_DELAY_CELL) at the
+# clock pin of each flip-flop whose data input is under ECO10_SETUP_WANT at
+# SS, if its hold at FF is at least ECO10_HOLD_MIN and the paths it
+# launches have ECO10_OUT_SETUP_MIN of setup; the round stops if a hold
+# would fall under ECO10_HOLD_KEEP. Settings in settings/eco10.args, as for
+# eco2.
+TOP_ECO10_ARGS := ECO10_SETUP_WANT=10 ECO10_HOLD_MIN=12 ECO10_HOLD_KEEP=4 ECO10_OUT_SETUP_MIN=100 \
+  ECO10_DELAY_CELL=BUFx2_ASAP7_75t_SL
+$(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO10_ARGS)' > $(TOP_WORK)/settings/eco10.args.new && \
+  (cmp -s $(TOP_WORK)/settings/eco10.args.new $(TOP_WORK)/settings/eco10.args || \
+   mv $(TOP_WORK)/settings/eco10.args.new $(TOP_WORK)/settings/eco10.args); \
+  rm -f $(TOP_WORK)/settings/eco10.args.new)
+
+$(TOP_STAMPS)/eco10.sha256: $(TOP_WORK)/eco9.odb flow/sct_top/eco10.tcl flow/sct_top/eco_extract.tcl \
+                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco10.args tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco10.odb: $(TOP_STAMPS)/eco10.sha256
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_13_eco10_extract \
+	  ECO_INPUT=$(TOP_WORK)/eco9.odb ECO_SPEF=$(TOP_WORK)/eco10_input.spef
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco10.tcl RUN_LOG_NAME_STEM=5_13_eco10 \
+	  ECO_INPUT=$(TOP_WORK)/eco9.odb ECO_SPEF=$(TOP_WORK)/eco10_input.spef ECO_OUTPUT=$@.new $(TOP_ECO10_ARGS)
+	mv $@.new $@
+	touch $@
+
 # Final database, netlist, SPEF and GDS, with the tiles' GDS merged in
-$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco9.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
+$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco10.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
                             $(TILE_WORK)/final.gds tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sha256
-	cp $(TOP_WORK)/eco9.odb $(TOP_BACKEND_RESULTS)/5_route.odb
+	cp $(TOP_WORK)/eco10.odb $(TOP_BACKEND_RESULTS)/5_route.odb
 	cp $(TOP_WORK)/routed.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
 	$(TOP_BACKEND_ORFS) do-finish
 	$(TOP_BACKEND_ORFS) do-gds
