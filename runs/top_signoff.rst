@@ -623,3 +623,19 @@ sign-off times through their views; why the check finds no path at the
 top's own crossing registers was not looked into further. The exception
 was withdrawn before anything landed; the shift misses inside the tiles
 stay listed as before, and the flat run keeps reporting them.
+
+final-20 (eco10-1), whole sign-off run
+--------------------------------------
+
+``signoff run signoff/sct_top.toml -j 9 --record`` on final-20, with
+the pending row of final-19 still in place: 28 checks pass (setup
++10.0 ps at SS, hold +5.0 ps, electrical, clocks, equiv, gatesim, LVS,
+routing, DRC, IR, power 98.38 mW among them); the verdict is
+``SIGNOFF FAIL``, on one item of the slack check only::
+
+   fail pending/setup/func/SS: nothing fails under the pending row sct_top:slack:setup/func/SS: remove the row
+
+The row was removed (no ``signoff/pending`` is left) and the slack check
+alone run again on final-20 (``--only slack --out`` a folder of its own):
+1 passed, setup_slack_ns 0.010001, hold_slack_ns 0.005038, ``SIGNOFF
+PARTIAL``. The whole run without the row has not been made yet.

@@ -58,7 +58,19 @@ endpoint, repeaters after weak drivers of long wires, more wires up),
 eco8-1 (`flow/sct_top/eco8.tcl`: repeaters halfway along the old routes
 of long wires) and eco9-1 (`eco4.tcl` again). The first three rounds
 were made on the tile views without wires, the others on the corrected
-views. The whole sign-off run of final-19 (`signoff run
+views. A tenth round, eco10-1 (`flow/sct_top/eco10.tcl`: a BUFx2 delay
+buffer at the clock pin of the four registers under 10 ps of setup whose
+hold allowed it), gives final-20, whose whole sign-off run (`signoff run
+signoff/sct_top.toml -j 9 --record`, recorded in `runs/signoff.csv`)
+passes 28 checks with setup +10.0 ps at SS and hold +5.0 ps, and ends
+`SIGNOFF FAIL` on one item only: the pending row for the setup miss of
+final-19 matched nothing any more ("remove the row"). The row was then
+removed (`signoff/pending` is gone); the slack check alone was run again
+on final-20 without it (`--only slack`, see `runs/top_signoff.rst`). The
+whole run has not been repeated since the row was removed, so the top is
+not yet recorded as `SIGNOFF PASS`. The hand-off views, the flat run and
+the scan flush were not run again on final-20; their figures below are
+from final-19. The whole sign-off run of final-19 (`signoff run
 signoff/sct_top.toml -j 9 --record`, 54 minutes) ends `SIGNOFF OPEN`:
 28 checks pass, among them electrical (slew at every pin and
 corner), hold in both modes at every corner (+5.0 ps), clocks (port skew,
@@ -100,7 +112,7 @@ functional SDC.
 | register-file read, address to operand register | 1 cycle | 1, asserted in RTL and checked by the tile bench's `ps_` timing | tile bench |
 | tile size | about 26,000 cells | 26,400 at synthesis, 33,385 routed with scan, tree and repair (`ENTRIES` = 32) | tile synth-1, signoff-1 |
 | top's own logic | about 13,000 cells | 31,107 at synthesis, 49,470 routed with scan, tree, repair and ECO | top synth-1, final-19 |
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top -3.0 ps on 1 path out of a tile, missed (final-14: -63.2 ps on 82); flat -9.7 ps across tile boundaries, and -34.0 ps on input ports whose budgets the flat run places 45 ps later (DR-11) | tile signoff-3, signoff of final-19, flat run of final-19 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps signed off; top +10.0 ps, met in the whole sign-off run of final-20 (final-19: -3.0 ps on 1 path; final-14: -63.2 ps on 82); flat -9.7 ps across tile boundaries, and -34.0 ps on input ports whose budgets the flat run places 45 ps later (DR-11) | tile signoff-3, signoff of final-20, flat run of final-19 |
 | hold at FF, 8 ps uncertainty | >= 0 | tile +3.7 ps signed off (worst mode); top met in both modes at every corner (+5.0 ps); flat on final-19 met in the functional mode (+4.6 ps at FF), and -124.7 ps in shift inside the tiles, missed | tile signoff-3, signoff of final-19, flat run of final-19 |
 | tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat runs of final-3 to final-19, missed | tile route-2, flat runs |
 | top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 45.0 ps later than the top's on average at SS, missed: the tree was balanced on views without wires (0.2 ps apart on those at cts-6); -4.2 ps at the tree of the rebuild on the corrected views (placement parasitics) | flat run of final-19, top cts-6, rebuild cts |
@@ -202,7 +214,13 @@ Closed:
 
 Open:
 
-- Top setup on final-19: -3.0 ps at SS on 1 of 16,611 endpoints
+- The top's whole sign-off run after final-20 with `signoff/pending`
+  removed: final-20's whole run failed only on that stale row; it has to
+  be run again (54 minutes) to record `SIGNOFF PASS`. final-20's views,
+  flat run, scan flush, physical report and gate-level runs were not
+  repeated (final-20 differs from final-19 by the four clock-pin buffers
+  of eco10-1 and the three clock leaves routed again).
+- Top setup on final-19 (closed by final-20, above): -3.0 ps at SS on 1 of 16,611 endpoints
   (`g_tile[4].tile/ps_e2[20]` to `tree/level_e2[87]`). The top was
   placed, its tree balanced and its paths repaired on tile views without
   wires, whose clock-to-output arcs were 41 to 93 ps short. The fourth to
@@ -258,7 +276,16 @@ Open:
   the top's signoff of final-19).
 - The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
 - `make signoff` is written (it records both runs) and its stages have run
-  one by one; it has not been run from a clean checkout.
+  one by one; it has not been run from a clean checkout whole. Its tile
+  part (`make tile-final`, then `make tile-final-views`) was run in a clean
+  clone with an empty HOME: it first stopped at the tile's tree stage,
+  whose recipe copied into a results folder that only an earlier run had
+  made (fixed in `9b82b7a`), then ran to the views. Its synthesis netlist
+  differs from the build folder's only in source-path attributes, and its
+  floorplan, placement, tree and global route databases are identical to
+  the build folder's; its detailed route, and so the final netlist, GDS
+  and views, differ from route-2's (whether from the thread count or
+  settings that route-2 was run with was not found).
 - The build folder holds eco-10, eco2-3 and eco3-1, built on the views
   without wires, and eco4-5 to eco9-1 and final-19, built on the
   corrected views; with the corrected views, the committed flow would
