@@ -98,7 +98,8 @@ second, at `26204bf` for the third, at `c64e336` for the fourth and
 fifth (the fourth's run eco4-5 read the script of that commit but for two
 comment lines), at `0ecccd2` for the sixth and seventh (whose runs read
 those scripts but for the comment lines that say what the detailed router
-moved) and at `e9f5308` for the eighth and ninth; the views at
+moved) and at `e9f5308` for the eighth and ninth, at `a13dcba` for the tenth,
+whose run gives final-20 and its setup and hold figures; the views at
 `a2fd499`), unless the row names an older run (final-3, route-3 with no ECO, and its sign-off and
 flat runs; route-1 and its sign-off at `defda90`; records in `runs/`).
 Placement figures use estimated parasitics and ideal clocks, with the
