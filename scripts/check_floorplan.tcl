@@ -63,7 +63,13 @@ if {[info exists ::env(FLOORPLAN_ODB)] && [dict get $target utilisation] ne ""} 
   set start [expr {100.0 * [core_cell_area $floorplan] / [box_area $floorplan [$floorplan getCoreArea]]}]
   set wanted [dict get $target utilisation]
   result [expr {abs($start - $wanted) <= 1.5}] [format "starting utilisation %.1f%% (target %d%%)" $start $wanted]
-  result [expr {[config_value CORE_UTILIZATION] == $wanted}] "CORE_UTILIZATION = [config_value CORE_UTILIZATION]"
+  # A level sized by utilisation must ask for the target; one whose outline is fixed by DIE_AREA
+  # is judged by the starting utilisation above alone.
+  if {[config_value DIE_AREA] ne ""} {
+    puts "note  outline fixed by DIE_AREA = [config_value DIE_AREA]"
+  } else {
+    result [expr {[config_value CORE_UTILIZATION] == $wanted}] "CORE_UTILIZATION = [config_value CORE_UTILIZATION]"
+  }
   odb::dbDatabase_destroy $floorplan_db
 }
 

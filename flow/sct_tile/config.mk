@@ -41,9 +41,14 @@ export ABC_AREA = 0
 export POST_SYNTH_TCL = $(SCT_BLOCK_DIR)/post_synth.tcl
 
 # Floorplan
-export CORE_UTILIZATION = 58
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 1.0
+# The tile's outline is fixed, since the top's floorplan sets 16 tiles with
+# 11.9 um channels in a die of fixed width and stops (FLW-0960) on a tile of
+# another size. 80.894 um square is the outline of the signed-off tile
+# (route-2), which a core utilisation of 58% gave on the synthesised netlist
+# of its time; the same 58% gives 80.553 um on today's netlist. The core is
+# the route-2 core on the site grid, 1 um in from the die.
+export DIE_AREA = 0 0 80.894 80.894
+export CORE_AREA = 1.026 1.08 79.866 79.65
 export FOOTPRINT_TCL = $(SCT_BLOCK_DIR)/floorplan.tcl
 export PDN_TCL = $(SCT_BLOCK_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
