@@ -20,6 +20,21 @@ set_timing_derate -late -net_delay 1.05
 # clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
+# Crossing registers
+# The status crossing's registers that take the other clock's data do not
+# take it in shift: the synchronisers' first stages are plain flip-flops on
+# no chain, whose values no chain and no clock gate reads while scan_en is 1
+# (resets are synchronous, and the gates are open), and the destination data
+# registers are scan flip-flops, which take SI. Their D inputs get no hold
+# check from the other clock. The chains' own crossings, through the lockup
+# latches into SI, keep theirs. In the tile both clocks reach their trees at
+# once; at the top ring_clk reaches the tile pins up to about 200 ps before
+# clk, and the flat run applies these lines to each tile instance.
+set_false_path -hold -from [get_clocks ring_clk] \
+  -to [get_pins {u_status_crossing/u_acknowledge_sync/first_stage*/D u_status_crossing/u_dst_reset_sync/first_stage*/D}]
+set_false_path -hold -from [get_clocks clk] \
+  -to [get_pins {u_status_crossing/u_request_sync/first_stage*/D u_status_crossing/u_src_reset_sync/first_stage*/D u_status_crossing/dst_data*/D}]
+
 # Drivers and loads
 if {![info exists ::env(SDC_NO_DRIVER)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -12,12 +12,15 @@ $(FLAT_OUT)/flat.spef: $(TOP_WORK)/final.spef $(TILE_WORK)/final.spef scripts/sp
 	python3 scripts/spef_stitch.py --top $(TOP_WORK)/final.spef --tile $(TILE_WORK)/final.spef --out $@
 
 flat-timing: $(TOP_WORK)/final.v $(TILE_WORK)/final.v $(FLAT_OUT)/flat.spef \
-             $(FLAT_SCRIPTS) constraints/sct_top.func.sdc constraints/sct_top.shift.sdc
+             $(FLAT_SCRIPTS) constraints/sct_top.func.sdc constraints/sct_top.shift.sdc \
+             constraints/sct_tile.func.sdc constraints/sct_tile.shift.sdc
 	python3 scripts/flat_timing.py --top-netlist $(TOP_WORK)/final.v --tile-netlist $(TILE_WORK)/final.v \
 	  --flat-spef $(FLAT_OUT)/flat.spef --out $(FLAT_OUT)
 
-# Each case must fail, and for its own reason. The last one reads the routed tile into
-# all 16 instances, with tile 7's SPEF left empty, and takes about three minutes. The
+# Each case must fail, and for its own reason. The last two read the routed tile into
+# all 16 instances and take about three minutes each: tile_7_unannotated with tile 7's
+# SPEF left empty, tile_exception_no_pin with a tile exception whose pin pattern
+# matches nothing (on the self-test's two clocks alone, tests/cases/flat_timing/clocks.sdc). The
 # tile's files are read where they are and not made prerequisites, so that a self-test
 # never starts a stage of the tile's flow.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
@@ -59,4 +62,8 @@ flat-timing-selftest: $(FLAT_SCRIPTS)
 	$(call flat_expect_failure,tile_7_unannotated,--top-netlist $(FLAT_CASES)/sct_top_tiles.v \
 	  --tile-netlist $(TILE_WORK)/final.v --tile-spef $(FLAT_EMPTY_7) \
 	  --top-spef $(FLAT_CASES)/empty.spef,tile drivers without parasitics: g_tile[7].tile)
+	$(call flat_expect_failure,tile_exception_no_pin,--top-netlist $(FLAT_CASES)/sct_top_tiles.v \
+	  --tile-netlist $(TILE_WORK)/final.v --tile-spef $(TILE_WORK)/final.spef \
+	  --top-spef $(FLAT_CASES)/empty.spef --sdc $(FLAT_CASES)/clocks.sdc \
+	  --tile-sdc $(FLAT_CASES)/tile_no_pin.sdc,no_such_register*/D matches no pin)
 	@echo "flat-timing-selftest: every bad input was caught"

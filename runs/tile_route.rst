@@ -162,3 +162,25 @@ cannot pull such a leaf back.
 
 Not run here: the flat timing of the tile inside the top, and the scan
 shift simulation on the routed netlist.
+
+The tile's outline from a clean checkout
+----------------------------------------
+
+A clean clone of main (``make signoff``, outside CI) built the tile to its
+views and then stopped in the top's floorplan::
+
+   [ERROR FLW-0960] Channel of 12.24 um between tiles; the die width needs adjusting
+
+The new tile's views are 80.553 um square; route-2, which the top's
+floorplan (11.9 um channels in a 463.975 um die) was drawn for, is
+80.894 um. The tile's configuration sized the core by a utilisation of
+58%, and today's synthesised netlist has less cell area than the one that
+route-2 was placed from, so the same 58% gives a smaller tile. The build
+folder's own floorplan, made again since route-2, is 80.553 um as well.
+
+The tile's outline is now fixed in ``flow/sct_tile/config.mk``
+(``DIE_AREA`` 80.894 um square and ``CORE_AREA`` on route-2's core,
+1.026 to 79.866 um by 1.08 to 79.65 um), and ``scripts/check_floorplan.tcl``
+judges a fixed outline by its starting utilisation alone. The clean
+clone's new floorplan has route-2's die and core exactly. The signed-off
+layout (route-2) is not touched by this.

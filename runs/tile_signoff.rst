@@ -85,3 +85,41 @@ IR drop is 0.231% on VSS and 0.223% on VDD, as before::
 
    PASS  ir           2 of 2 items passed, 475 s
    SIGNOFF PASS sct_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Shift-mode exceptions on the status crossing (signoff-4)
+--------------------------------------------------------
+
+The flat run of the top (``make flat-timing``) read hold misses in shift
+inside every tile (-124.7 ps at SS on final-19 and final-20): D-pin paths
+from a ``ring_clk`` register into a ``clk`` register of the status
+crossing, chiefly the acknowledge synchroniser's first stage. The top
+brings ``ring_clk`` to the tile pins about 200 ps before ``clk``, where the
+tile's own run has both at once. In shift those D inputs take nothing
+that matters: the four synchronisers' first stages are plain flip-flops
+(DFFHQNx1) on no chain, whose values no chain and no clock gate reads
+while ``scan_en`` is 1 (the resets they feed are synchronous, and the
+clock gates are open), and the destination data registers
+(``dst_data``) are scan flip-flops, which take SI while ``scan_en`` is 1.
+``constraints/sct_tile.shift.sdc`` now has two hold false paths: from
+``ring_clk`` to the D inputs of the acknowledge and destination-reset
+synchronisers' first stages, and from ``clk`` to the D inputs of the
+request and source-reset synchronisers' first stages and of ``dst_data``.
+The chains' own crossings, through the lockup latch into SI, keep their
+checks. The flat run applies the tile SDC's pin exceptions to each tile
+instance (``runs/top_signoff.rst``).
+
+``signoff run signoff/sct_tile.toml --early`` passed its exceptions check
+(9 exceptions, 74 excepted endpoints; 7 and 51 before). The whole record
+run on the unchanged layout of route-2 (``signoff run
+signoff/sct_tile.toml -j 6 --record``, signoff-4, about 15 minutes)::
+
+   PASS  slack        30 of 30 items passed, 108 s
+   figures: ... setup_slack_ns=0.017532 hold_slack_ns=0.005109 timed_endpoints=14346 exceptions=9 excepted_endpoints=74 ...
+   SIGNOFF PASS sct_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup (+17.5 ps) and power (3.50 mW) are as before. The worst hold moved
+from +3.7 ps (signoff-3) to +5.1 ps: the layout and all other constraints
+are unchanged, so the +3.7 ps path was one of the D-pin paths that the
+exceptions now take out (inferred; signoff-3's path reports are no longer
+on disk). signoff's own synthesis count is 25,892 cells (signoff-3:
+26,789).

@@ -21,7 +21,7 @@ SLACK_KEYS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns")
 VERDICT_KEYS = ("setup_wns", "hold_wns", "crossing_setup_wns", "crossing_hold_wns",
                 "tile_internal_setup_wns", "tile_internal_hold_wns")
 NUMBER_KEYS = SLACK_KEYS + VERDICT_KEYS + (
-    "endpoints", "setup_violations", "hold_violations", "boundary_pins", "crossing_setup_paths",
+    "endpoints", "tile_exceptions", "setup_violations", "hold_violations", "boundary_pins", "crossing_setup_paths",
     "crossing_hold_paths", "clock_clk_pins_without_arrival", "clock_ring_clk_pins_without_arrival")
 CLOCK_KEYS = tuple(f"clock_{clock}_{area}_flop_{view}"
                    for clock in ("clk", "ring_clk") for area in ("tile", "top") for view in ("early", "late"))
@@ -47,6 +47,10 @@ def arguments():
                         help="the top's SPEF, or 'none' for a development run that gives no verdict")
     parser.add_argument("--flat-spef", type=Path,
                         help="one SPEF from scripts/spef_stitch.py, read instead of the top's and the tiles'")
+    parser.add_argument("--sdc", default=str(ROOT / "constraints" / "sct_top.{mode}.sdc"),
+                        help="the top's SDC, {mode} standing for the mode")
+    parser.add_argument("--tile-sdc", default=str(ROOT / "constraints" / "sct_tile.{mode}.sdc"),
+                        help="the tile's SDC, whose exceptions on tile pins are applied to each instance")
     parser.add_argument("--out", default=build / "flat", type=Path)
     parser.add_argument("--jobs", default=2, type=int)
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
@@ -75,7 +79,8 @@ def run_session(args, mode, corner):
     env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(out),
                FLAT_TOP_NETLIST=str(args.top_netlist), FLAT_TILE_NETLIST=str(args.tile_netlist),
                FLAT_TILE_SPEF=" ".join(str(path) for path in args.tile_spef), FLAT_TOP_SPEF=str(args.top_spef),
-               FLAT_SPEF=str(args.flat_spef or "none"))
+               FLAT_SPEF=str(args.flat_spef or "none"), FLAT_SDC=args.sdc.format(mode=mode),
+               FLAT_TILE_SDC=args.tile_sdc.format(mode=mode))
     # The flat run keeps the SDC's driving cells.
     env.pop("SDC_NO_DRIVER", None)
     start = time.monotonic()
@@ -173,10 +178,10 @@ def summary(args, sessions, development):
 
     lines += ["", "Slack (ps) and endpoints", ""]
     rows = [("mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "endpoints",
-             "setup viol.", "hold viol.", "time (s)")]
+             "setup viol.", "hold viol.", "tile exc.", "time (s)")]
     for (mode, corner), (figures, problems, seconds) in sessions.items():
         rows.append((mode, corner, *(figures.get(key, "?") for key in SLACK_KEYS + (
-            "endpoints", "setup_violations", "hold_violations")), f"{seconds:.0f}"))
+            "endpoints", "setup_violations", "hold_violations", "tile_exceptions")), f"{seconds:.0f}"))
     lines += table(rows)
 
     lines += ["", "Paths inside one tile, and paths across a tile boundary (worst slack in ps, and path count)", ""]
@@ -196,7 +201,9 @@ def summary(args, sessions, development):
         for line in path.read_text().splitlines()[3:]:
             rows.append((mode, corner, *line.split("\t")))
     lines += table(rows)
-    lines += ["", "report_clock_skew is in MODE_CORNER/clock_skew.rpt and every pin in MODE_CORNER/clock_pins.tsv.", ""]
+    lines += ["", "report_clock_skew is in MODE_CORNER/clock_skew.rpt and every pin in MODE_CORNER/clock_pins.tsv.",
+              "'tile exc.' counts the tile SDC's exceptions on tile pins applied to each tile instance;",
+              "MODE_CORNER/sta.log lists each of the tile SDC's exceptions and whether it was applied.", ""]
 
     for (mode, corner), (figures, problems, seconds) in sessions.items():
         for problem in problems:

@@ -24,6 +24,7 @@ set tile_netlist [setting FLAT_TILE_NETLIST]
 set flat_spef [setting FLAT_SPEF none]
 set out [setting FLAT_OUT]
 set sdc [setting FLAT_SDC $root/constraints/sct_top.$mode.sdc]
+set tile_sdc [setting FLAT_TILE_SDC $root/constraints/sct_tile.$mode.sdc]
 set lib_dir [setting FLAT_LIB_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM]
 set tile_count 16
 
@@ -48,7 +49,7 @@ if {$flat_spef ne "none"} {
   }
   set tile_parasitics [lsort -unique $tile_spef]
 }
-foreach file [list $top_netlist $tile_netlist {*}$spef_files $sdc] {
+foreach file [list $top_netlist $tile_netlist {*}$spef_files $sdc $tile_sdc] {
   if {![file readable $file] || [file size $file] == 0} { fail "missing or empty input $file" }
 }
 file mkdir $out
@@ -182,6 +183,57 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# The tile's own exceptions
+# The tile's SDC of the same mode may name pins inside the tile in an exception (set_false_path,
+# set_multicycle_path, set_max_delay, set_min_delay). Each such command is applied to every tile
+# instance, with each get_pins pattern taken under the instance's path; a pattern that matches no pin
+# there fails the session. A command that names a tile port, or no tile pin at all, is not applied: the
+# top's SDC constrains what drives the tile's ports and holds the clock-level exceptions. The log lists
+# every command and what was done with it.
+step "tile exceptions"
+proc tile_pins {args} {
+  if {[llength $args] != 1} { fail "tile exception get_pins with options ([join $args]) is not supported" }
+  set pins {}
+  foreach pattern [lindex $args 0] {
+    set pattern "$::tile_scope/$pattern"
+    set found [get_pins -quiet $pattern]
+    if {[llength $found] == 0} { fail "tile exception pattern $pattern matches no pin" }
+    lappend pins {*}$found
+  }
+  return $pins
+}
+set tile_commands {}
+set buffer ""
+set channel [open $tile_sdc]
+while {[gets $channel line] >= 0} {
+  append buffer $line "\n"
+  if {[regexp {(^|[^\\])(\\\\)*\\$} $line] || ![info complete $buffer]} continue
+  set command [string trim $buffer]
+  set buffer ""
+  if {[regexp {^(set_false_path|set_multicycle_path|set_max_delay|set_min_delay)\M} $command]} {
+    lappend tile_commands [string map [list "\\\n" " "] $command]
+  }
+}
+close $channel
+if {[string trim $buffer] ne ""} { fail "$tile_sdc ends inside a command" }
+set tile_exceptions 0
+foreach command $tile_commands {
+  if {[string match {*get_ports*} $command]} {
+    puts "flat_timing: tile exception not applied, it names a tile port: $command"
+  } elseif {![string match {*get_pins*} $command]} {
+    puts "flat_timing: tile exception not applied, it names no tile pin: $command"
+  } else {
+    foreach name [dict keys $tile_names] {
+      set ::tile_scope [string map {\[ \\\[ \] \\\]} $name]
+      if {[catch {uplevel #0 [string map {get_pins tile_pins} $command]} message]} {
+        fail "tile exception under $name: $message"
+      }
+    }
+    puts "flat_timing: tile exception applied to each of the $tile_count tiles: $command"
+    incr tile_exceptions
+  }
+}
+
 # Results for the wrapper, one key and value a line, times in ps
 set results [open [file join $out results.tsv] w]
 puts $results "banner\t$banner"
@@ -200,6 +252,7 @@ proc report_ends {name ends} {
 }
 
 result endpoints [sta::endpoint_count]
+result tile_exceptions $tile_exceptions
 foreach section {unannotated partial} {
   result ${section}_top_drivers [expr {[dict exists [set $section] top] ? [dict get [set $section] top] : 0}]
   result ${section}_tile_drivers [tcl::mathop::+ 0 {*}[dict values [dict remove [set $section] top]]]
