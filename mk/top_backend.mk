@@ -31,7 +31,7 @@ define top_stage_report
 	done
 endef
 
-.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-eco9 top-eco10 top-final top-views top-picture
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-eco9 top-eco10 top-eco11 top-final top-views top-picture
 top-cts: $(TOP_WORK)/cts.odb
 top-grt: $(TOP_WORK)/grt.odb
 top-route: $(TOP_WORK)/routed.odb
@@ -45,6 +45,7 @@ top-eco7: $(TOP_WORK)/eco7.odb
 top-eco8: $(TOP_WORK)/eco8.odb
 top-eco9: $(TOP_WORK)/eco9.odb
 top-eco10: $(TOP_WORK)/eco10.odb
+top-eco11: $(TOP_WORK)/eco11.odb
 top-final: $(TOP_WORK)/final.odb
 
 # Clock tree, with the SRAMs hung on the register tree and repair after it
@@ -307,13 +308,27 @@ $(TOP_WORK)/eco10.odb: $(TOP_STAMPS)/eco10.sha256
 	mv $@.new $@
 	touch $@
 
+# Eleventh repair round (eco11.tcl): the buffers and inverters that drive
+# nothing, but for the tree's dummy loads, are removed, and the nets that fed
+# them routed again in guides from their old wires. It needs no extraction
+# before it.
+$(TOP_STAMPS)/eco11.sha256: $(TOP_WORK)/eco10.odb flow/sct_top/eco11.tcl flow/sct_top/flow.sdc \
+                            constraints/sct_top.func.sdc tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco11.odb: $(TOP_STAMPS)/eco11.sha256
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco11.tcl RUN_LOG_NAME_STEM=5_14_eco11 \
+	  ECO_INPUT=$(TOP_WORK)/eco10.odb ECO_OUTPUT=$@.new
+	mv $@.new $@
+	touch $@
+
 # Final database, netlist, SPEF and GDS, with the tiles' GDS merged in
-$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco10.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
+$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco11.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
                             $(TILE_WORK)/final.gds tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sha256
-	cp $(TOP_WORK)/eco10.odb $(TOP_BACKEND_RESULTS)/5_route.odb
+	cp $(TOP_WORK)/eco11.odb $(TOP_BACKEND_RESULTS)/5_route.odb
 	cp $(TOP_WORK)/routed.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
 	$(TOP_BACKEND_ORFS) do-finish
 	$(TOP_BACKEND_ORFS) do-gds

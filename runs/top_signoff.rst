@@ -639,3 +639,31 @@ The row was removed (no ``signoff/pending`` is left) and the slack check
 alone run again on final-20 (``--only slack --out`` a folder of its own):
 1 passed, setup_slack_ns 0.010001, hold_slack_ns 0.005038, ``SIGNOFF
 PARTIAL``. The whole run without the row has not been made yet.
+
+final-20, whole sign-off run without the pending row
+----------------------------------------------------
+
+``signoff run signoff/sct_top.toml -j 9 --record`` on final-20 again, with
+no ``signoff/pending`` (54 minutes, beside the hand-off views, the flat
+run, the scan flush and the physical report of final-20, and a clean
+checkout's synthesis)::
+
+   PASS  slack        42 of 42 items passed, 123 s
+   PASS  drc          3 of 3 items passed, 3204 s
+   figures: ... power_mw=98.379 period_ns=1 setup_slack_ns=0.010001 hold_slack_ns=0.005038 timed_endpoints=33940 exceptions=10 excepted_endpoints=282 max_delays_ns=1
+   SIGNOFF PASS sct_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures written to ``runs/signoff.csv`` equal those of the first run
+on final-20. This is the top's first ``SIGNOFF PASS``. The DRC deck ran on
+376 of the die's 1,880 windows, as signoff draws them.
+
+Project scripts on final-20: ``make top-views handoff`` wrote the top's
+Liberty at SS, TT and FF (one session a corner) and the hand-off folders
+of both levels; ``make scan-final-top``: SCAN PASS, 12 of 12 chains
+(7 x 7,024, 6,944, 4 x 1,404); ``make physical-top``: keep-out empty,
+49,474 logic cells on 7,270.5 um2, 2.88% SLVT (3.42% of the area).
+``make flat-timing`` (before the tile's shift exceptions below): setup
+-33.94 ps at SS on 40 input-port endpoints (the DR-11 budget offset),
++0.67 ps across tile boundaries (final-19: -9.7 ps), functional hold
++4.57 ps at FF, and the shift-mode hold misses inside the tiles as before
+(-124.73 ps at SS, -119.82 ps at FF).
