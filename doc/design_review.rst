@@ -142,14 +142,17 @@ Plan review
        side until the tiles' flip-flops (pin arrival plus the view's
        insertion) and the top's registers agree within 12 ps at SS
        (``flow/sct_top/clock_balance.tcl``; cts-5: -6.5 ps on clk). Flat
-       runs from final-3 to final-19 read the tiles' flip-flops 42.7 to
-       45.0 ps after the top's registers: the views that the balance step
-       read had no wires (``flow/sct_tile/views.tcl`` extracted them but
-       the timer never read them), so their insertion was short. With the
-       views written from the routed wires (commit ``a2fd499``), the
-       rebuild's tree puts them -4.2 ps apart at SS on placement
-       parasitics (rebuild-cts). Not yet measured flat on a routed top, so
-       this case is still open.
+       runs from final-3 to final-21 read the tiles' flip-flops 42.7 to
+       45.0 ps after the top's registers (final-21: 45.0 ps, means of the
+       early arrivals at SS): the views that the balance step read had no
+       wires (``flow/sct_tile/views.tcl`` extracted them but the timer
+       never read them), so their insertion was short. With the views
+       written from the routed wires (commit ``a2fd499``), a rebuild's tree
+       puts them -4.2 ps apart at SS on placement parasitics
+       (rebuild-cts), but that rebuild was not routed. The signed-off top
+       (final-20 and final-21) passes setup and hold with this offset; the
+       flat run reads it as -33.9 ps on input-port budgets that the SDC
+       places at the mean clock arrival. Still open.
    * - DR-12
      - With point feeds at the bumps the top's drop reached about 1.7 to
        2.2%, above a 2% share, while the tile used about 0.2% of its 1%. The
@@ -167,8 +170,10 @@ Plan review
        0.231% (VSS) (run signoff-1 of the tile); the top, fed at the bumps'
        strap points, 2.26% and 2.91%. The sum on VSS, 3.14%, misses the 3%
        limit. The second top carries each rail on M8 and M9 every 10 um
-       instead of 20; its drop has not been measured yet, so this case is
-       still open.
+       instead of 20: the whole sign-off runs of final-19 to final-21 read
+       1.41% (VDD) and 1.91% (VSS) at the top, and ``make check-ir-sum``
+       adds the tile's (signoff-3 and signoff-4: 0.223% and 0.231%) to
+       1.63% and 2.14%, within 3%. Closed.
    * - DR-13
      - The top's 12 scan ports put about 6,900 flip-flops on each
        tile-threaded chain and about 1,000 on each of the top's own four,

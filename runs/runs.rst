@@ -1132,3 +1132,69 @@ the runs that decided something are beside this table.
      - 49,470
      - 7,270
      - :doc:`top_signoff`
+   * - eco10-1
+     - sct_top
+     - tenth ECO round, ``make top-eco10``: a BUFx2 (SL) delay buffer at the clock pin of tree/level_e2[87], [91], [86] and level_e0[216]; 7 nets routed clean; session after extraction setup +10.0 ps, hold +5.0 ps
+     - +10.0 (session)
+     - 0
+     - +5.0 (session)
+     - 0 (route)
+     - 0
+     - -
+     - -
+     - :doc:`top_route`
+   * - signoff of final-20
+     - sct_top
+     - two whole sign-off runs of final-20 (recorded): the first SIGNOFF FAIL on the stale pending row of final-19 only, the second, with the row removed, SIGNOFF PASS, 29 checks; IR 1.41% / 1.91%, power 98.38 mW; flat run: shift hold inside the tiles -124.7 ps before the tile's shift exceptions, +13.4 ps after
+     - +10.0
+     - 0
+     - +5.0
+     - 0 (route)
+     - 0
+     - 49,474
+     - 7,271
+     - :doc:`top_signoff`
+   * - signoff-4
+     - sct_tile
+     - whole sign-off of route-2 with the shift SDC's crossing exceptions, SIGNOFF PASS (recorded)
+     - +17.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 33,385
+     - 4,053
+     - :doc:`tile_signoff`
+   * - eco11-1
+     - sct_top
+     - eleventh ECO round, ``make top-eco11``: the two clock buffers without loads (clk_local7455, clk_local7456) removed, their leaf routed again clean
+     - +10.0 (probe)
+     - 0
+     - +5.0 (probe)
+     - 0 (route)
+     - 0
+     - -
+     - -
+     - :doc:`top_route`
+   * - signoff of final-21
+     - sct_top
+     - whole sign-off of final-21, SIGNOFF PASS (recorded), 29 checks; IR sum 1.63% / 2.14%; flat run: only the input-port budgets miss (-33.9 ps, DR-11), shift hold met; scan 12 of 12, keep-out empty, SLVT 2.88%
+     - +10.0
+     - 0
+     - +5.0
+     - 0 (route)
+     - 0
+     - 49,472
+     - 7,270
+     - :doc:`top_signoff`
+   * - clean-1
+     - both
+     - ``make signoff`` in a clean clone: tile to its views, then the top's floorplan stopped (FLW-0960) on an 80.553 um tile; with the outline fixed, the tile was started again (same die and core as route-2) and had reached detailed route when recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`tile_route`

@@ -14,7 +14,7 @@ sct_tile,synth_cells,25892
 sct_tile,timed_endpoints,14346
 sct_tile,wire_length_um,143245
 sct_top,bench_pair_cycles,1
-sct_top,cell_area_um2,7270.54
+sct_top,cell_area_um2,7270.33
 sct_top,core_area_um2,181090
 sct_top,die_area_um2,182945
 sct_top,excepted_endpoints,282
@@ -22,8 +22,8 @@ sct_top,exceptions,10
 sct_top,hold_slack_ns,0.005038
 sct_top,max_delays_ns,1
 sct_top,period_ns,1
-sct_top,power_mw,98.3789
+sct_top,power_mw,98.3787
 sct_top,setup_slack_ns,0.010001
 sct_top,synth_cells,31161
 sct_top,timed_endpoints,33940
-sct_top,wire_length_um,1.02939e+06
+sct_top,wire_length_um,1.02931e+06

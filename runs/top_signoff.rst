@@ -667,3 +667,49 @@ of both levels; ``make scan-final-top``: SCAN PASS, 12 of 12 chains
 +0.67 ps across tile boundaries (final-19: -9.7 ps), functional hold
 +4.57 ps at FF, and the shift-mode hold misses inside the tiles as before
 (-124.73 ps at SS, -119.82 ps at FF).
+
+final-21 (eco11-1), whole sign-off run
+--------------------------------------
+
+final-21 is the final stage on eco11.odb: final-20 without the two clock
+buffers that drove nothing. ``signoff run signoff/sct_top.toml -j 9
+--record`` (about 54 minutes, beside the views, flat, scan and physical
+runs below, a CI dry run and a clean clone's tile build)::
+
+   PASS  slack        42 of 42 items passed, 389 s
+   PASS  ir           2 of 2 items passed, 865 s
+   PASS  drc          3 of 3 items passed, 3134 s
+   figures: ... cell_area_um2=7270.3 wire_length_um=1.0293e+06 power_mw=98.379 period_ns=1 setup_slack_ns=0.010001 hold_slack_ns=0.005038 timed_endpoints=33940 exceptions=10 excepted_endpoints=282 max_delays_ns=1
+   SIGNOFF PASS sct_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make check-ir-sum`` on signoff-4 of the tile and this run: 0.223 +
+1.409 = 1.633% on VDD, 0.231 + 1.909 = 2.141% on VSS, IR SUM PASS.
+
+Project scripts on final-21: ``make top-views handoff`` (the top's
+Liberty at SS, TT and FF, one session a corner, and both levels' hand-off
+folders); ``make scan-final-top``: SCAN PASS, 12 of 12 chains;
+``make physical-top``: keep-out empty, 49,472 logic cells on
+7,270.3 um2, 2.88% SLVT (3.43% of the area); ``make top-picture``
+(``doc/pictures/sct_top_routed.png``); ``make flat-timing-selftest``:
+every bad input caught, the new case among them::
+
+   flat-timing-selftest: tile_exception_no_pin fails as it must (no_such_register*/D matches no pin)
+
+``make flat-timing``, with the tile SDC's pin exceptions applied to each
+tile instance (2 in shift, 0 in func, where the tile SDC's exceptions name
+clocks or a tile port, which the log lists as not applied)::
+
+    mode  corner  setup WNS  setup TNS  hold WNS  hold TNS  endpoints  setup viol.  hold viol.  tile exc.
+    func      ss     -33.93    -502.99     13.44      0.00     164548           40           0          0
+    func      ff     152.60       0.00      4.57      0.00     164548            0           0          0
+   shift      ss     956.50       0.00     13.44      0.00     164548            0           0          2
+   shift      ff     974.15       0.00      4.57      0.00     164548            0           0          2
+
+Inside the tiles hold is +24.5 / +6.1 ps (func, SS / FF) and +36.3 /
++12.4 ps (shift); across tile boundaries setup +0.67 ps at SS. The one
+item that fails the flat run is setup -33.9 ps at SS on 40 input-port
+endpoints (``lko_ready`` into the link output's clock gate), whose budgets
+the SDC places at the mean clock arrival of all registers, 45.0 ps later
+than the top's own because of DR-11 (tile flip-flops' early arrivals at SS
+680.5 ps on average, the top's 635.5 ps). The hierarchical sign-off passes
+these paths.
