@@ -127,7 +127,9 @@ over the tiles.
 The block is held to a static IR drop of 3% per rail from the bump down,
 shared as 2.5% in the top and 0.5% in the tile. The drop in the package and
 above the bumps is not part of it. Each SRAM is counted as 4 mW. The block
-draws about 145 mW at TT (plan).
+draws about 145 mW at TT (plan); the sign-off run of final-21 reads
+98.4 mW at TT with the functional workload, each SRAM counted with 4 mW
+added to the 2.85 mW that its Liberty view gives.
 
 Scan
 ----

@@ -108,6 +108,15 @@ The chains' own crossings, through the lockup latch into SI, keep their
 checks. The flat run applies the tile SDC's pin exceptions to each tile
 instance (``runs/top_signoff.rst``).
 
+A probe session (OpenSTA on the routed tile's netlist, not a project
+check) followed every output of the four first stages forward, through
+combinational cells and through plain flip-flops from D to their outputs.
+The cone ends on 40 D inputs of scan flip-flops and on nothing else: no
+SI, no scan enable, no clock gate, no clock pin and no port; it passes 6
+plain flip-flops (DFFHQNx1) on the way, through their D inputs. This
+supports the argument above for the netlist as routed; it is not a formal
+proof.
+
 ``signoff run signoff/sct_tile.toml --early`` passed its exceptions check
 (9 exceptions, 74 excepted endpoints; 7 and 51 before). The whole record
 run on the unchanged layout of route-2 (``signoff run

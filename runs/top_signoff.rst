@@ -713,3 +713,13 @@ the SDC places at the mean clock arrival of all registers, 45.0 ps later
 than the top's own because of DR-11 (tile flip-flops' early arrivals at SS
 680.5 ps on average, the top's 635.5 ps). The hierarchical sign-off passes
 these paths.
+
+The SRAMs' share: the sign-off's power and IR analysis count each of the
+four SRAM slices at the 2.85 mW that its Liberty view gives on the
+workload plus the 4 mW of the locked limits (``macro_mw`` in
+``signoff/sct_top.limits.toml``), about 6.85 mW each (27.4 mW of the
+98.38 mW; the 16 tiles count 56.0 mW, 3.501 mW each from the tile's own
+run). A third whole run of final-21 was made with the same 4 mW set once
+more in ``signoff/sct_top.toml``, before it was seen that the limits
+already set it: its figures and verdict were the same (``SIGNOFF PASS``,
+29 checks), and the key was taken out again.
