@@ -1189,7 +1189,7 @@ the runs that decided something are beside this table.
      - :doc:`top_signoff`
    * - clean-1
      - both
-     - ``make signoff`` in a clean clone: tile to its views, then the top's floorplan stopped (FLW-0960) on an 80.553 um tile; with the outline fixed, the tile was started again (same die and core as route-2) and had reached detailed route when recorded
+     - ``make signoff`` in a clean clone: tile to its views, then the top's floorplan stopped (FLW-0960) on an 80.553 um tile; with the outline fixed, the tile was built again (same die and core as route-2, views 80.894 um), and the top passed its floorplan and placement; it was in the top's clock-tree stage when recorded
      - -
      - -
      - -

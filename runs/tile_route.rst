@@ -182,5 +182,7 @@ The tile's outline is now fixed in ``flow/sct_tile/config.mk``
 (``DIE_AREA`` 80.894 um square and ``CORE_AREA`` on route-2's core,
 1.026 to 79.866 um by 1.08 to 79.65 um), and ``scripts/check_floorplan.tcl``
 judges a fixed outline by its starting utilisation alone. The clean
-clone's new floorplan has route-2's die and core exactly. The signed-off
-layout (route-2) is not touched by this.
+clone's new floorplan has route-2's die and core exactly; its tile was
+built again to its views (80.894 um), and the top's floorplan and placement
+then passed in the clone, which was in the top's clock-tree stage when
+this was written. The signed-off layout (route-2) is not touched by this.

@@ -44,7 +44,7 @@ Open (details under "What is closed and what is open"): `make signoff`
 has not run whole from a clean checkout (a clean clone's run found that the
 tile's outline had drifted from the signed-off tile's and stopped at the
 top's floorplan; the outline is now fixed, and the rebuild has been
-started again but has not finished); DR-11, the tiles' flip-flops clocked
+started again; it has passed the top's floorplan and placement but has not finished); DR-11, the tiles' flip-flops clocked
 45 ps after the top's registers (flat run), which the top's own sign-off
 passes; the tile's flip-flop skew, 42.7 ps against the plan's 30 ps.
 
@@ -154,7 +154,7 @@ Open:
   today's synthesised netlist gives an 80.553 um tile, where route-2 and the
   top's floorplan are 80.894 um. The outline is now fixed (`5a56252`), and
   the clean clone's rebuild of the tile gives route-2's die and core
-  exactly; that rebuild was started again and had reached the tile's detailed route when these figures were written. Even once it runs
+  exactly; that rebuild was started again and has since passed the top's floorplan (the 80.894 um tile fits the 11.9 um channels) and placement, and was in the top's clock-tree stage when these figures were written. Even once it runs
   through, it will not give final-21: its tile is placed and routed from
   today's netlist (its detailed route already differed from route-2's
   before), the committed top flow builds the tree on the corrected views,
