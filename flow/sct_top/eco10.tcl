@@ -326,7 +326,14 @@ dict for {name entry} $endpoints {
   utl::info FLW 1407 "ECO10: [get_full_name $cell] chosen: setup [ps $in_setup] ps, hold at FF [ps $in_hold] ps, setup of the paths it launches [ps $out_setup] ps"
   lappend chosen [list $inst $cell $in_setup $in_hold $out_setup]
 }
-if {![llength $chosen]} { utl::error FLW 1408 "ECO10: no register chosen" }
+# Nothing to do (a rebuild from a clean checkout need not meet the case
+# that this round was written for): the input database is passed on
+# byte for byte, fillers and wires as they were.
+if {![llength $chosen]} {
+  utl::info FLW 1408 "ECO10: no register chosen; input database passed on unchanged"
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  exit
+}
 
 # ---------------------------------------------------------------------------
 # 2. A delay buffer at each chosen register's clock pin

@@ -411,7 +411,14 @@ utl::info FLW 1103 "ECO6: $paths paths under [ps $want] ps at SS, $paths_with wi
 dict for {name why} $skipped {
   utl::info FLW 1104 "ECO6: $name passed over: $why"
 }
-if {![dict size $chosen]} { utl::error FLW 1105 "ECO6: no net to promote" }
+# Nothing to do (a rebuild from a clean checkout need not meet the case
+# that this round was written for): the input database is passed on
+# byte for byte, fillers and wires as they were.
+if {![dict size $chosen]} {
+  utl::info FLW 1105 "ECO6: no net to promote; input database passed on unchanged"
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  exit
+}
 
 # ---------------------------------------------------------------------------
 # 3. Guides on the upper layers over each chosen net's old course;

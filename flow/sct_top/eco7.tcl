@@ -417,7 +417,14 @@ utl::info FLW 1205 "ECO7: $paths paths under [ps $want] ps at SS (up to $per_end
 dict for {name why} $skipped {
   utl::info FLW 1206 "ECO7: $name passed over: $why"
 }
-if {![dict size $chosen]} { utl::error FLW 1207 "ECO7: no net chosen" }
+# Nothing to do (a rebuild from a clean checkout need not meet the case
+# that this round was written for): the input database is passed on
+# byte for byte, fillers and wires as they were.
+if {![dict size $chosen]} {
+  utl::info FLW 1207 "ECO7: no net chosen; input database passed on unchanged"
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  exit
+}
 
 # ---------------------------------------------------------------------------
 # 2. Repeaters beside the drivers

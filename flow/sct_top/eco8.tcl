@@ -377,7 +377,14 @@ utl::info FLW 1311 "ECO8: [dict size $chosen] nets chosen, [dict size $skipped] 
 dict for {name why} $skipped {
   utl::info FLW 1312 "ECO8: $name passed over: $why"
 }
-if {![dict size $chosen]} { utl::error FLW 1313 "ECO8: no net chosen" }
+# Nothing to do (a rebuild from a clean checkout need not meet the case
+# that this round was written for): the input database is passed on
+# byte for byte, fillers and wires as they were.
+if {![dict size $chosen]} {
+  utl::info FLW 1313 "ECO8: no net chosen; input database passed on unchanged"
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  exit
+}
 
 # ---------------------------------------------------------------------------
 # 2. A repeater halfway along each chosen net's old route
