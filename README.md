@@ -46,7 +46,8 @@ tile's outline had drifted from the signed-off tile's and stopped at the
 top's floorplan; the outline is now fixed, and the rebuild has been
 started again; it has passed the top's floorplan and placement but has not finished); DR-11, the tiles' flip-flops clocked
 45 ps after the top's registers (flat run), which the top's own sign-off
-passes; the tile's flip-flop skew, 42.7 ps against the plan's 30 ps.
+passes; the tile's flip-flop skew, 42.7 ps against the plan's 30 ps; the block's
+flop-to-flop skew in the flat run, 207.0 ps against the plan's 50 ps.
 
 ## Targets and measured figures
 
@@ -79,6 +80,7 @@ with the functional SDC.
 | hold at FF, 8 ps uncertainty | >= 0 | tile +5.1 ps, top +5.0 ps in both modes at every corner, met (signed off); flat run met in both modes: +13.4 ps at SS and +4.6 ps at FF (inside the tiles in shift +36.3 / +12.4 ps, with the tile SDC's shift exceptions applied to each tile; -124.7 ps without them on final-20) | tile signoff-4, signoff of final-21, flat run of final-21 |
 | tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat runs of final-3 to final-21, missed | tile route-2, flat runs |
 | top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 45.0 ps later than the top's on average at SS, missed: the tree was balanced on views without wires (0.2 ps apart on those at cts-6); -4.2 ps at the tree of a rebuild on the corrected views (placement parasitics) | flat run of final-21, top cts-6, rebuild cts |
+| clock skew flop to flop across the block | 50 ps (plan) | missed: at SS (late arrival) the top's own 5,425 flip-flops on `clk` spread over 207.0 ps (630.7 to 837.7 ps; 1st to 99th percentile 659.8 to 763.3 ps) and the tiles' 55,392 over 101.9 ps; at FF 153.8 and 97.7 ps. The widest groups at the top are the adder tree's registers (630.7 to 772.3 ps) and the reset registers (to 837.7 ps) | flat run of final-21 |
 | port register skew, top | 50 ps | within 50 ps at SS, TT and FF, met | signoff of final-21 |
 | clock-pin slew at TT | 60 ps | every pin within 60 ps, met | signoff of final-21 |
 | slew at every pin, each corner | 320 ps (the views' limit) | met at both levels | signoff of final-21, tile signoff-4 |
@@ -170,6 +172,14 @@ Open:
   of all registers: the flat run reads -33.9 ps on `lko_ready` into
   the link output's clock gate, which the hierarchical sign-off passes.
 - The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
+- The block's flop-to-flop skew in the flat run, against the plan's 50 ps:
+  the top's own flip-flops spread over 207.0 ps at SS and the tiles' over
+  101.9 ps (final-21). The top's tree was built for sign-off's checks,
+  which judge the port registers (within 50 ps, met) and setup and hold
+  (met); no step of the flow holds the top's registers among
+  themselves to the plan's figure, and several ECO rounds moved clock
+  pins on purpose (a branch for the challenge's registers, delay buffers
+  at four adder-tree registers).
 - Known weaknesses: hierarchical synthesis leaves four constant nets of 877
   loads in the tile's read multiplexers (about 3,500 gates of constant logic
   that flat synthesis would sweep; the back end gives each load its own tie
