@@ -354,3 +354,15 @@ $(top_views): $(TOP_VIEWS)/sct_top_%.lib: $(TOP_WORK)/final.odb $(TOP_WORK)/fina
 	  CORNERS= CORNER=$(VIEW_CORNER_$*) SDC_NO_DRIVER=1 VIEW_CORNER=$* VIEW_ODB=$(TOP_WORK)/final.odb VIEW_SPEF=$(TOP_WORK)/final.spef \
 	  VIEW_DIR=$(TOP_VIEWS) ADDITIONAL_LIBS='$(TOP_SRAM_LIB) $(TILE_VIEWS)/sct_tile_$*.lib'
 	test -s $@
+
+# Clock arrivals of the top stage by stage on one database, a diagnosis and
+# no check (scripts/clock_path_probe.tcl, which says what it prints):
+#   make top-clock-probe PROBE_DB=file.odb PROBE_SPEF=file.spef|none \
+#     PROBE_PINS='g_tile[10].tile/clk clkbuf_0_clk_regs/A' [TILE_VIEWS=dir]
+PROBE_SPEF ?= none
+PROBE_PINS ?=
+.PHONY: top-clock-probe
+top-clock-probe:
+	@test -s "$(PROBE_DB)" || { echo "top-clock-probe: PROBE_DB '$(PROBE_DB)' is not a file"; exit 1; }
+	$(TOP_ORFS) NUM_CORES=1 FLOW_VARIANT=probe run RUN_SCRIPT=$(CURDIR)/scripts/clock_path_probe.tcl \
+	  RUN_LOG_NAME_STEM=clock_probe PROBE_DB=$(PROBE_DB) PROBE_SPEF=$(PROBE_SPEF) PROBE_PINS='$(PROBE_PINS)'

@@ -166,8 +166,16 @@ Open:
   45.0 ps after the top's registers at SS on average, where the tree's
   balance step had them 0.2 ps apart at cts-6: that step read the tiles'
   insertion from the tile views without wires. A rebuild's tree on the
-  corrected views put them -4.2 ps apart on placement parasitics, but that
-  rebuild was not taken to a routed top. The offset also moves the flat
+  corrected views put them -4.2 ps apart on placement parasitics; the
+  clean clone's rebuild, on those views too, balanced them at its tree
+  (-0.2 ps) and read +45.4 ps once routed, before its ECO rounds (flat
+  run: +37.8 ps early, +45.2 ps late). The cause, traced stage by stage
+  (`make top-clock-probe`, `runs/top_route.rst`): the tiles' side of the
+  top's tree starts with a 121 um trunk into the spine's centre and ends
+  in branch wires of 100 to 150 um, which run up to 31 ps a net slower
+  once routed than the M5 estimate that the balance step reads, while the
+  registers' side is a chain of delay buffers with short wires. The
+  balance has to be judged on routed wires; that is not done yet. The offset also moves the flat
   run's input-port budgets, which the SDC places at the mean clock arrival
   of all registers: the flat run reads -33.9 ps on `lko_ready` into
   the link output's clock gate, which the hierarchical sign-off passes.
@@ -257,5 +265,8 @@ The back-end stages run one at a time as `make tile-cts`, `tile-grt`,
 `tile-route`, `tile-eco`, `tile-final`, `tile-final-views`, and `top-synth`,
 `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`,
 `top-eco2` to `top-eco11`, `top-final`, `top-views`. Each reruns only when the content of its inputs
-changes. `python3 -m model.generate` rewrites the vectors, and
+changes.
+`make top-clock-probe PROBE_DB=... PROBE_SPEF=...|none PROBE_PINS='...'`
+prints the top's clock arrivals stage by stage on one database, with the
+balance step's DR-11 figures (a diagnosis, not a check). `python3 -m model.generate` rewrites the vectors, and
 `python3 -m pytest model` runs the model's tests.
