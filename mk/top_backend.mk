@@ -366,3 +366,17 @@ top-clock-probe:
 	@test -s "$(PROBE_DB)" || { echo "top-clock-probe: PROBE_DB '$(PROBE_DB)' is not a file"; exit 1; }
 	$(TOP_ORFS) NUM_CORES=1 FLOW_VARIANT=probe run RUN_SCRIPT=$(CURDIR)/scripts/clock_path_probe.tcl \
 	  RUN_LOG_NAME_STEM=clock_probe PROBE_DB=$(PROBE_DB) PROBE_SPEF=$(PROBE_SPEF) PROBE_PINS='$(PROBE_PINS)'
+
+# The register tree clocked later by WHATIF_STEPS delay buffers, in one
+# session and without routing: the DR-11 gap and the worst slack by path
+# class, a diagnosis and no check (scripts/clock_root_whatif.tcl):
+#   make top-clock-whatif PROBE_DB=file.odb PROBE_SPEF=file.spef WHATIF_STEPS=2
+PROBE_SDC ?= $(CURDIR)/constraints/sct_top.func.sdc
+WHATIF_STEPS ?= 0
+.PHONY: top-clock-whatif
+top-clock-whatif:
+	@test -s "$(PROBE_DB)" || { echo "top-clock-whatif: PROBE_DB '$(PROBE_DB)' is not a file"; exit 1; }
+	@test -s "$(PROBE_SPEF)" || { echo "top-clock-whatif: PROBE_SPEF '$(PROBE_SPEF)' is not a file"; exit 1; }
+	$(TOP_ORFS) NUM_CORES=1 FLOW_VARIANT=probe run RUN_SCRIPT=$(CURDIR)/scripts/clock_root_whatif.tcl \
+	  RUN_LOG_NAME_STEM=clock_whatif_$(WHATIF_STEPS) PROBE_DB=$(PROBE_DB) PROBE_SPEF=$(PROBE_SPEF) \
+	  PROBE_SDC=$(PROBE_SDC) WHATIF_STEPS=$(WHATIF_STEPS)
