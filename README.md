@@ -44,7 +44,7 @@ Open (details under "What is closed and what is open"): `make signoff`
 has not run whole from a clean checkout (a clean clone's run found that the
 tile's outline had drifted from the signed-off tile's and stopped at the
 top's floorplan; the outline is now fixed, and the rebuild has been
-started again; it has passed the top's floorplan and placement but has not finished); DR-11, the tiles' flip-flops clocked
+started again; it has passed the top's tree, routing and three of its eleven ECO rounds but has not finished); DR-11, the tiles' flip-flops clocked
 45 ps after the top's registers (flat run), which the top's own sign-off
 passes; the tile's flip-flop skew, 42.7 ps against the plan's 30 ps; the block's
 flop-to-flop skew in the flat run, 207.0 ps against the plan's 50 ps.
@@ -156,7 +156,7 @@ Open:
   today's synthesised netlist gives an 80.553 um tile, where route-2 and the
   top's floorplan are 80.894 um. The outline is now fixed (`5a56252`), and
   the clean clone's rebuild of the tile gives route-2's die and core
-  exactly; that rebuild was started again and has since passed the top's floorplan (the 80.894 um tile fits the 11.9 um channels) and placement, and was in the top's clock-tree stage when these figures were written. Even once it runs
+  exactly; that rebuild was started again and has since passed the top's floorplan (the 80.894 um tile fits the 11.9 um channels), placement, tree, global and detailed route and the first three ECO rounds, and was in the fourth when these figures were written (eleven rounds of 25 to 40 minutes each, then the final stage, the views and both sign-off runs remain). Its detailed route left 4 markers that the ECO rounds' routes have kept so far: one net of the adder tree (`tree/net6779`) crosses tile 13 and steps down to M6 inside the tile's M6 obstruction (two shorts, two cut-spacing markers). The ECO rounds six, seven, eight and ten now pass their database on unchanged when they find nothing to do (`a87075b`), where they stopped the make before. Even once it runs
   through, it will not give final-21: its tile is placed and routed from
   today's netlist (its detailed route already differed from route-2's
   before), the committed top flow builds the tree on the corrected views,
@@ -175,7 +175,10 @@ Open:
   in branch wires of 100 to 150 um, which run up to 31 ps a net slower
   once routed than the M5 estimate that the balance step reads, while the
   registers' side is a chain of delay buffers with short wires. The
-  balance has to be judged on routed wires; that is not done yet. The offset also moves the flat
+  balance has to be judged on routed wires; that is not done yet. The
+  root's tile half also clocks 1,818 of the top's flip-flops, so delaying
+  the register tree alone breaks hold into them (a what-if on final-21:
+  gap +51.0 -> +21.8 ps, hold at FF +5.0 -> -17.6 ps without OCV). The offset also moves the flat
   run's input-port budgets, which the SDC places at the mean clock arrival
   of all registers: the flat run reads -33.9 ps on `lko_ready` into
   the link output's clock gate, which the hierarchical sign-off passes.
@@ -268,5 +271,8 @@ The back-end stages run one at a time as `make tile-cts`, `tile-grt`,
 changes.
 `make top-clock-probe PROBE_DB=... PROBE_SPEF=...|none PROBE_PINS='...'`
 prints the top's clock arrivals stage by stage on one database, with the
-balance step's DR-11 figures (a diagnosis, not a check). `python3 -m model.generate` rewrites the vectors, and
+balance step's DR-11 figures (a diagnosis, not a check).
+`make top-clock-whatif PROBE_DB=... PROBE_SPEF=... WHATIF_STEPS=N` times
+the top with its register tree clocked N delay buffers later, in one
+session without routing (a diagnosis, not a check). `python3 -m model.generate` rewrites the vectors, and
 `python3 -m pytest model` runs the model's tests.
