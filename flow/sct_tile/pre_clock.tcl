@@ -16,6 +16,70 @@ foreach group [$block getGroups] {
   }
 }
 
+# Constants behind an inverter or buffer
+# Synthesis of some netlists leaves a tie cell driving one inverter that
+# drives a read multiplexer's select of 193 loads (u_regfile/u_read_*/_1765_
+# in a rebuild from a clean checkout, where each such net reached 1.27 ns of
+# slew against 320 ps at sign-off). The net is constant, so no repair
+# buffers it, and the tie split below sees only the tie's own net. Each
+# inverter or buffer whose input is driven by a tie cell alone is replaced
+# by a tie cell of its output's value on its output net; chains of them
+# are taken one stage a round.
+proc tie_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {$driver ne ""} { return "" }
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} { return "" }
+  set master [[$driver getMaster] getName]
+  if {[string match TIEHI* $master]} { return [list $driver 1] }
+  if {[string match TIELO* $master]} { return [list $driver 0] }
+  return ""
+}
+set tie_hi [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L]
+set tie_lo [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
+if {$tie_hi eq "NULL" || $tie_lo eq "NULL"} { utl::error FLW 966 "No TIEHIx1 or TIELOx1 master" }
+set folded 0
+for {set round 0} {$round < 8} {incr round} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(INV|BUF)} $master]} continue
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    if {$in eq "NULL" || $out eq "NULL" || [llength [$out getBTerms]]} continue
+    set tie [tie_driver $in]
+    if {$tie eq ""} continue
+    lappend found [list $inst $in $out [expr {[string match INV* $master] ? ![lindex $tie 1] : [lindex $tie 1]}]]
+  }
+  if {![llength $found]} break
+  foreach entry $found {
+    lassign $entry inst in out value
+    set name [$inst getName]
+    set loads [llength [$out getITerms]]
+    lassign [$inst getLocation] x y
+    set tie [odb::dbInst_create $block [expr {$value ? $tie_hi : $tie_lo}] "${name}_const"]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    [$tie findITerm [expr {$value ? "H" : "L"}]] connect $out
+    # The tie that fed it goes too once it drives nothing
+    lassign [tie_driver $in] old_tie old_value
+    if {$old_tie ne "" && [llength [$in getITerms]] == 1} {
+      odb::dbInst_destroy $old_tie
+      odb::dbNet_destroy $in
+    }
+    utl::info FLW 967 "Constant $value behind $name ([expr {$loads - 1}] loads) now from a tie cell"
+    incr folded
+  }
+}
+utl::info FLW 968 "$folded inverters or buffers of a constant replaced by tie cells"
+
 # One tie cell per load
 # Hierarchical synthesis leaves four constant nets of 877 loads each in the
 # register file's read multiplexers. Their slew (1.7 ns) breaks the limit,
