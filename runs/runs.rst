@@ -1189,7 +1189,7 @@ the runs that decided something are beside this table.
      - :doc:`top_signoff`
    * - clean-1
      - both
-     - ``make signoff`` in a clean clone: tile to its views, then the top's floorplan stopped (FLW-0960) on an 80.553 um tile; with the outline fixed, the tile was built again (same die and core as route-2, views 80.894 um), and the top passed its floorplan and placement; run on (commit ``f131c3c``, then ``a87075b`` for the ECO rounds' pass-through), it built the tree balanced on the views with wires (-0.2 ps), global route -40.0 ps setup / -23.8 ps hold, detailed route to 4 markers (shorts and cut spacing of tree/net6779 on M6 and V6 where it crosses tile 13), and the first three ECO rounds; routed, the tiles' flip-flops read 45.4 ps after the top's registers (DR-11, traced in :doc:`top_route`); it was in the fourth ECO round when recorded
+     - ``make signoff`` in a clean clone: tile to its views, then the top's floorplan stopped (FLW-0960) on an 80.553 um tile; with the outline fixed, the tile was built again (same die and core as route-2, views 80.894 um), and the top passed its floorplan and placement; run on (commit ``f131c3c``, then ``a87075b`` for the ECO rounds' pass-through), it built the tree balanced on the views with wires (-0.2 ps), global route -40.0 ps setup / -23.8 ps hold, detailed route to 4 markers (shorts and cut spacing of tree/net6779 on M6 and V6 where it crosses tile 13), and the first three ECO rounds; routed, the tiles' flip-flops read 45.4 ps after the top's registers (DR-11, traced in :doc:`top_route`); the fourth and fifth ECO rounds left setup -11.7 ps and hold +5.0 ps in their own sessions and 1 route marker. A sign-off run of its tile (not recorded) failed electrical (776 slew pins behind inverters of a constant) and crossings (chain 7's end); both mended in ``7ef238b``, and the make was stopped in the sixth ECO round and started again from the tile's tree (:doc:`tile_route`)
      - -
      - -
      - -

@@ -186,3 +186,39 @@ clone's new floorplan has route-2's die and core exactly; its tile was
 built again to its views (80.894 um), and the top's floorplan and placement
 then passed in the clone, which was in the top's clock-tree stage when
 this was written. The signed-off layout (route-2) is not touched by this.
+
+The rebuilt tile's sign-off (clean-1)
+-------------------------------------
+
+A whole ``signoff run`` of the clean clone's rebuilt tile (commit
+``f131c3c``, 3 cores, its own out folder, not recorded) ended::
+
+   SIGNOFF FAIL sct_tile (not signed off): 25 passed; failed: crossings, electrical
+
+Timing met (setup +14.5 ps at SS, hold +9.0 ps at FF), as did DRC, LVS,
+routing, equivalence, the IR drop (0.19%) and the bench; power 3.57 mW.
+The two failures:
+
+- electrical: 776 pins over the 320 ps slew limit at every corner, the
+  worst 1.27 ns at ``u_regfile/u_read_a1/_3105_/A1``. Today's synthesised
+  netlist puts a tie cell in front of one inverter in each of the four
+  read multiplexers, and that inverter drives the multiplexer's select,
+  193 loads. The net is constant, so neither repair stage buffers it, and
+  the tie split before the tree (``pre_clock.tcl``) saw only the tie's
+  own one-load net. route-2's netlist did not have that shape.
+  ``pre_clock.tcl`` now replaces every inverter or buffer that a tie cell
+  alone drives by a tie of its output's value, before the split (commit
+  ``7ef238b``). Run on the clean clone's placed tile, it replaced the
+  four inverters and one more (a one-load constant in the status
+  crossing), and the tile then had 0 slew violations on placement
+  parasitics. That tile has not been built through the tree and routes
+  yet.
+- crossings: the rebuild's placement ends scan chain 7 on
+  ``u_ring.ring_out_data[3]``, and the configuration's entry for the
+  chain's end named route-2's ``ring_out_data[5]``. The entry now names
+  any ``u_ring`` flip-flop into ``scan_out[7]`` (``--only crossings``
+  passes with it on both the rebuilt tile and route-2).
+
+The clean clone's ``make signoff`` was stopped in the top's sixth ECO
+round and started again on ``7ef238b``: the tile is built again from its
+tree, and the top from its floorplan on the new views.

@@ -44,7 +44,7 @@ Open (details under "What is closed and what is open"): `make signoff`
 has not run whole from a clean checkout (a clean clone's run found that the
 tile's outline had drifted from the signed-off tile's and stopped at the
 top's floorplan; the outline is now fixed, and the rebuild has been
-started again; it has passed the top's tree, routing and three of its eleven ECO rounds but has not finished); DR-11, the tiles' flip-flops clocked
+started again; it passed the top's tree, routing and five of its eleven ECO rounds, and a sign-off run of its rebuilt tile then failed on two items that are now mended, so it was started a third time from the tile's tree and has not finished); DR-11, the tiles' flip-flops clocked
 45 ps after the top's registers (flat run), which the top's own sign-off
 passes; the tile's flip-flop skew, 42.7 ps against the plan's 30 ps; the block's
 flop-to-flop skew in the flat run, 207.0 ps against the plan's 50 ps.
@@ -156,7 +156,7 @@ Open:
   today's synthesised netlist gives an 80.553 um tile, where route-2 and the
   top's floorplan are 80.894 um. The outline is now fixed (`5a56252`), and
   the clean clone's rebuild of the tile gives route-2's die and core
-  exactly; that rebuild was started again and has since passed the top's floorplan (the 80.894 um tile fits the 11.9 um channels), placement, tree, global and detailed route and the first three ECO rounds, and was in the fourth when these figures were written (eleven rounds of 25 to 40 minutes each, then the final stage, the views and both sign-off runs remain). Its detailed route left 4 markers that the ECO rounds' routes have kept so far: one net of the adder tree (`tree/net6779`) crosses tile 13 and steps down to M6 inside the tile's M6 obstruction (two shorts, two cut-spacing markers). The ECO rounds six, seven, eight and ten now pass their database on unchanged when they find nothing to do (`a87075b`), where they stopped the make before. Even once it runs
+  exactly; that rebuild was started again and passed the top's floorplan (the 80.894 um tile fits the 11.9 um channels), placement, tree, global and detailed route and five of the eleven ECO rounds. A sign-off run of its rebuilt tile (not recorded) then failed two items: electrical, 776 pins over the slew limit behind four inverters of a constant that today's synthesis puts in the register file's read multiplexers (193 loads each; the tile's pre-tree step now turns such inverters into tie cells), and crossings, whose entry for the end of chain 7 named route-2's last flip-flop (it now names any ring flip-flop). The make was started a third time on commit `7ef238b`, from the tile's tree; the top follows on the new views (eleven ECO rounds of 5 to 40 minutes each, the final stage, the views and both sign-off runs). Its first detailed route had left 4 markers on one adder-tree net that steps down to M6 inside tile 13's obstruction (1 left after the third ECO round). The ECO rounds six, seven, eight and ten now pass their database on unchanged when they find nothing to do (`a87075b`), where they stopped the make before. Even once it runs
   through, it will not give final-21: its tile is placed and routed from
   today's netlist (its detailed route already differed from route-2's
   before), the committed top flow builds the tree on the corrected views,
