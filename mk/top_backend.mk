@@ -286,9 +286,9 @@ $(TOP_WORK)/eco9.odb: $(TOP_STAMPS)/eco9.sha256
 # Tenth repair round (eco10.tcl): a delay buffer (ECO10_DELAY_CELL) at the
 # clock pin of each flip-flop whose data input is under ECO10_SETUP_WANT at
 # SS, if its hold at FF is at least ECO10_HOLD_MIN and the paths it
-# launches have ECO10_OUT_SETUP_MIN of setup; the round stops if a hold
-# would fall under ECO10_HOLD_KEEP. Settings in settings/eco10.args, as for
-# eco2.
+# launches have ECO10_OUT_SETUP_MIN of setup; a flip-flop whose hold would
+# fall under ECO10_HOLD_KEEP loses its buffer again, and with none left the
+# input is passed on. Settings in settings/eco10.args, as for eco2.
 TOP_ECO10_ARGS := ECO10_SETUP_WANT=10 ECO10_HOLD_MIN=12 ECO10_HOLD_KEEP=4 ECO10_OUT_SETUP_MIN=100 \
   ECO10_DELAY_CELL=BUFx2_ASAP7_75t_SL
 $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO10_ARGS)' > $(TOP_WORK)/settings/eco10.args.new && \
@@ -366,6 +366,18 @@ top-clock-probe:
 	@test -s "$(PROBE_DB)" || { echo "top-clock-probe: PROBE_DB '$(PROBE_DB)' is not a file"; exit 1; }
 	$(TOP_ORFS) NUM_CORES=1 FLOW_VARIANT=probe run RUN_SCRIPT=$(CURDIR)/scripts/clock_path_probe.tcl \
 	  RUN_LOG_NAME_STEM=clock_probe PROBE_DB=$(PROBE_DB) PROBE_SPEF=$(PROBE_SPEF) PROBE_PINS='$(PROBE_PINS)'
+
+# Clock sink arrivals on extracted wires against placement estimates under
+# several clock wire settings, a diagnosis and no check
+# (scripts/clock_rc_fit.tcl):
+#   make top-clock-rcfit PROBE_DB=file.odb PROBE_SPEF=file.spef RC_SETTINGS='layer:M5 rc:0.05:0.14'
+RC_SETTINGS ?= layer:M5 layer:M4 layer:M3 layer:M2 rc:0.0514:0.1445
+.PHONY: top-clock-rcfit
+top-clock-rcfit:
+	@test -s "$(PROBE_DB)" || { echo "top-clock-rcfit: PROBE_DB '$(PROBE_DB)' is not a file"; exit 1; }
+	@test -s "$(PROBE_SPEF)" || { echo "top-clock-rcfit: PROBE_SPEF '$(PROBE_SPEF)' is not a file"; exit 1; }
+	$(TOP_ORFS) NUM_CORES=1 FLOW_VARIANT=probe run RUN_SCRIPT=$(CURDIR)/scripts/clock_rc_fit.tcl \
+	  RUN_LOG_NAME_STEM=clock_rcfit PROBE_DB=$(PROBE_DB) PROBE_SPEF=$(PROBE_SPEF) RC_SETTINGS='$(RC_SETTINGS)'
 
 # The register tree clocked later by WHATIF_STEPS delay buffers, in one
 # session and without routing: the DR-11 gap and the worst slack by path

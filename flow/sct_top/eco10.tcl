@@ -20,7 +20,8 @@
 #    clock pin, beside the register, and drives that pin alone. Its
 #    delay is read at once with the new nets unwired: a register whose
 #    hold at FF would fall under ECO10_HOLD_KEEP, or whose setup would
-#    not rise, stops the round.
+#    not rise, gets its clock pin back on the leaf and loses its buffer.
+#    With none kept, the input database is passed on.
 # 3. The buffers are legalised with every other cell held in place; the
 #    leaf net and the buffer's output net are routed in guides from the
 #    leaf's old wire, joined to each pin, with no global route.
@@ -369,17 +370,45 @@ foreach entry $chosen {
 }
 # The new nets are unwired here: their wire is short, and the leaf's
 # extracted wire still stands for the leaf
-set stop 0
-foreach entry $buffers {
-  lassign $entry bname leaf_name inst cell in_setup in_hold out_setup
-  lassign [slacks $cell] new_setup new_hold new_out
-  utl::info FLW 1412 "ECO10: $bname on [$inst getName]/CLK from $leaf_name: setup [ps $in_setup] -> [ps $new_setup] ps, hold at FF [ps $in_hold] -> [ps $new_hold] ps, setup of the paths it launches [ps $out_setup] -> [ps $new_out] ps"
-  if {$new_hold < $hold_keep || $new_setup <= $in_setup} {
-    utl::warn FLW 1413 "ECO10: [$inst getName]: hold at FF would be [ps $new_hold] ps (keep [ps $hold_keep]), setup [ps $in_setup] -> [ps $new_setup] ps"
-    incr stop
-  }
+# A register whose buffer fails is given back its clock pin on the leaf,
+# and the buffer and its net are removed. The rest are read again until a
+# reading takes none out, since a buffer removed changes its neighbours'
+# slacks (on eco9 of final-21, tree/level_e2[86] read 14.8 ps of hold at
+# FF with the buffers of its three neighbours in, 6.9 ps without them).
+proc take_back {entry} {
+  lassign $entry bname leaf_name inst
+  set buffer [$::block findInst $bname]
+  set ck [$inst findITerm CLK]
+  set out_net [$ck getNet]
+  $ck disconnect
+  $ck connect [$::block findNet $leaf_name]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
 }
-if {$stop} { utl::error FLW 1414 "ECO10: $stop registers would lose hold or gain no setup" }
+for {set pass 1} {[llength $buffers]} {incr pass} {
+  set kept {}
+  set dropped 0
+  foreach entry $buffers {
+    lassign $entry bname leaf_name inst cell in_setup in_hold out_setup
+    lassign [slacks $cell] new_setup new_hold new_out
+    utl::info FLW 1412 "ECO10: $bname on [$inst getName]/CLK from $leaf_name: setup [ps $in_setup] -> [ps $new_setup] ps, hold at FF [ps $in_hold] -> [ps $new_hold] ps, setup of the paths it launches [ps $out_setup] -> [ps $new_out] ps"
+    if {$new_hold < $hold_keep || $new_setup <= $in_setup} {
+      utl::warn FLW 1413 "ECO10: [$inst getName]: hold at FF would be [ps $new_hold] ps (keep [ps $hold_keep]), setup [ps $in_setup] -> [ps $new_setup] ps; its buffer is taken out"
+      take_back $entry
+      incr dropped
+    } else {
+      lappend kept $entry
+    }
+  }
+  set buffers $kept
+  if {!$dropped} break
+  utl::info FLW 1431 "ECO10: reading $pass took $dropped buffers out, [llength $buffers] kept"
+}
+if {![llength $buffers]} {
+  utl::info FLW 1432 "ECO10: no buffer kept; input database passed on unchanged"
+  file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
+  exit
+}
 
 # ---------------------------------------------------------------------------
 # 3. Legalise the buffers; guides from the leaves' old wires

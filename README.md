@@ -274,5 +274,9 @@ prints the top's clock arrivals stage by stage on one database, with the
 balance step's DR-11 figures (a diagnosis, not a check).
 `make top-clock-whatif PROBE_DB=... PROBE_SPEF=... WHATIF_STEPS=N` times
 the top with its register tree clocked N delay buffers later, in one
-session without routing (a diagnosis, not a check). `python3 -m model.generate` rewrites the vectors, and
+session without routing (a diagnosis, not a check).
+`make top-clock-rcfit PROBE_DB=... PROBE_SPEF=... RC_SETTINGS='layer:M5 ...'`
+compares the clock sinks' arrivals on extracted wires with the placement
+estimate under each clock wire setting, tile pins and flip-flops apart
+(a diagnosis, not a check). `python3 -m model.generate` rewrites the vectors, and
 `python3 -m pytest model` runs the model's tests.
