@@ -531,9 +531,14 @@ crossed, ring reads of ERRORS, JOBS and SCRATCH return zero. The tiles'
 STATUS and PASSES keep their last copy until a fresh one crosses.
 
 ``ring_rst_n`` alone clears the ring nodes and their RINGSTAT bits. Beats that
-enter while the ring is in reset are lost, and ``ring_out_valid`` is low. A
-packet that starts within 4 ``ring_clk`` cycles after ``ring_rst_n`` rises may
-be lost.
+enter while the ring is in reset are lost, and ``ring_out_valid`` is low. The
+nodes count beats through the reset, so a host that keeps its framing needs no
+gap, and ``ring_out`` restarts at a beat 0. After ``ring_rst_n`` rises, a node
+turns every packet away until a register copy taken after the rise has
+crossed, so a packet that starts within 11 ``ring_clk`` cycles after the rise
+may be lost or turned away. While ``rst_n`` holds the ``clk`` domain in reset,
+node 16 serves packets after that time, but the tiles turn them away until
+their first copy after the ``clk`` domain's reset has crossed.
 
 Either reset also clears both halves of every handshake between the two
 domains. A write or a register copy that is crossing is then dropped, never

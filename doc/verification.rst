@@ -458,6 +458,13 @@ testbenches drive them on their own, from the interface description: each
 reset alone and both together at the minimum length, in mid-frame, in each
 cycle of a ring register transfer and followed by an access in the first
 cycle after it, with the outcome that the interface gives for each case.
+The top's ``ring_reset`` run holds ``ring_rst_n`` low for 64 ns inside a
+stream of 40 back-to-back reads at each of the six beats of a packet, and
+requires whole packets on ``ring_out``, every read that starts 12 or more
+``ring_clk`` cycles after the rise served, and SCRATCH unchanged. It then reads
+ERRORS across a ring reset in which OPCODE was set, and a tile's PASSES across
+a ring reset in which ``rst_n`` cleared them, with beat 0 at each edge 5 to 16
+after the rise: a read that is served returns the value after the reset.
 
 The RTL's own assertions (operand pairing, hazards, the challenge and
 round-sum latencies) hold once their module has seen its reset: each module

@@ -87,6 +87,7 @@ module sct_tile
   logic [30:0] write1_data;
 
   logic [18:0] copy;
+  logic copy_arrived;
 
   logic [ENTRIES-1:0] pending;
   logic [ENTRIES-1:0] pending_set;
@@ -229,7 +230,7 @@ module sct_tile
     .src_dropped (),
     .dst_clk     (ring_clk),
     .dst_rst_n   (ring_rst_n),
-    .dst_valid   (),
+    .dst_valid   (copy_arrived),
     .dst_data    (copy)
   );
 
@@ -241,6 +242,7 @@ module sct_tile
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
+    .copy_arrived   (copy_arrived),
     .copy_state     (copy[2:0]),
     .copy_passes    (copy[18:3])
   );

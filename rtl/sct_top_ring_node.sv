@@ -77,9 +77,11 @@ module sct_top_ring_node
 
   // While rst_n holds the clk side, its registers are zero but no copy can
   // cross, so reads return zero until the first copy taken after the reset.
-  // A ring reset alone keeps the last copy.
+  // After ring_rst_n the node serves no packet until a copy taken after the
+  // ring reset has crossed, or while the clk side is in reset.
   logic core_running;
   logic copy_valid;
+  logic copy_fresh;
   logic [ERR_BITS+47:0] shown;
 
   sct_sync core_reset_seen (
@@ -98,6 +100,14 @@ module sct_top_ring_node
   end
 
   assign shown = copy_valid ? copy : '0;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      copy_fresh <= 1'b0;
+    end else if (copy_arrived || !core_running) begin
+      copy_fresh <= 1'b1;
+    end
+  end
 
   // ring stream
   logic [2:0] beat;
@@ -118,8 +128,10 @@ module sct_top_ring_node
   logic cross_start;
   logic to_scratch;
 
+  // beat count, restarted by every gap in the stream and by nothing else, so
+  // that the node leaves its reset in step with the host's packets
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n || !ring_in_valid) begin
+    if (!ring_in_valid) begin
       beat <= 3'd0;
     end else if (beat == 3'd5) begin
       beat <= 3'd0;
@@ -132,7 +144,7 @@ module sct_top_ring_node
   // that finds the crossing busy is turned away whatever register it names.
   // A packet right behind a write meets that write as it starts to cross.
   assign head = ring_in_valid && beat == 3'd0;
-  assign named = head && ring_in_data[4:0] == TOP_NODE && !ring_in_data[6];
+  assign named = head && copy_fresh && ring_in_data[4:0] == TOP_NODE && !ring_in_data[6];
   assign bounce = named && ring_in_data[7] && (crossing_busy || cross_start);
 
   always_ff @(posedge ring_clk) begin
@@ -218,14 +230,14 @@ module sct_top_ring_node
   assign write_scratch = write_word[32];
   assign write_data = write_word[31:0];
 
-  // output stage
+  // output stage; after the reset the stream restarts at a beat 0
   assign byte_index = 2'(beat - 3'd2);
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= ring_in_valid && (ring_out_valid || beat == 3'd0);
     end
   end
 

@@ -19,6 +19,9 @@ module sct_top_tb;
   localparam int BURST_PACKETS = 32;
   localparam int BURST_BEATS = 6 * BURST_PACKETS;
   localparam logic [31:0] ID_VALUE = 32'h5343_0000 + ENTRIES;
+  // A packet whose beat 0 is sampled at this ring_clk edge after ring_rst_n
+  // rises, or later, is served (interface, Resets).
+  localparam int RING_SERVE_EDGE = 12;
 
   // input record kinds
   localparam int KIND_END = 0;
@@ -488,10 +491,12 @@ module sct_top_tb;
     ring_low_history[slot] = ring_rst_n !== 1'b1;
     ring_edges <= ring_edges + 1;
 
-    if (ring_checking && ring_edges > RING_NODES + 8) begin
+    // After ring_rst_n rises the nodes leave their reset within 4 edges and
+    // restart the stream at the next beat 0, up to 5 beats later.
+    if (ring_checking && ring_edges > RING_NODES + 12) begin
       from = ring_edges + 1 - RING_NODES;
       disturbed = 1'b0;
-      for (int n = from - 5; n <= ring_edges + 1; n++) disturbed |= ring_low_history[n % RING_HISTORY];
+      for (int n = from - 10; n <= ring_edges + 1; n++) disturbed |= ring_low_history[n % RING_HISTORY];
       if (!disturbed && ring_out_history[slot][8] !== ring_in_history[from % RING_HISTORY][8])
         fail($sformatf("ring: ring_out_valid %b, %0d ring cycles after ring_in_valid %b", ring_out_history[slot][8],
                        RING_NODES, ring_in_history[from % RING_HISTORY][8]));
@@ -709,6 +714,7 @@ module sct_top_tb;
     logic [4:0] node;
     logic [7:0] address;
     bit write;
+    realtime start_time;
 
     forever begin
       @(negedge ring_clk);
@@ -739,6 +745,7 @@ module sct_top_tb;
       if (!background_on) continue;
       ring_acquire();
       background_busy = 1'b1;
+      start_time = $realtime;
       ring_transfer(beats, length, 1'b1, came_out, outs, last_beat_time);
       background_busy = 1'b0;
       ring_lock = 1'b0;
@@ -748,7 +755,9 @@ module sct_top_tb;
       if (length < 6 || beats[0][6] || node > 5'd16) continue;
 
       // Near a reset of the clk side a node may leave the packet undone.
-      unsure = $realtime - clk_low_time < 40.0 * ring_period_ns;
+      // After ring_rst_n a node turns packets away until its first fresh copy.
+      unsure = $realtime - clk_low_time < 40.0 * ring_period_ns ||
+               start_time - ring_low_time < real'(RING_SERVE_EDGE + 1) * ring_period_ns;
       if (!done && !unsure)
         fail($sformatf("ring: packet %h %h came out with the done bit clear", beats[0], beats[1]));
       if (!done || write) continue;
@@ -1358,6 +1367,219 @@ module sct_top_tb;
     end
   endtask
 
+  // Ring resets inside a stream of packets and against the register copies
+
+  int served_earliest = 1000;
+  int refused_latest = 0;
+
+  // Judges one packet of a stream whose beat 0 was sampled at edge slot,
+  // rise_slot being the first edge at which ring_rst_n was high again.
+  function automatic void judge_stream_packet(input ring_beats_t beats, input int slot, input int fall_slot,
+                                              input int rise_slot, input string what);
+    ring_beats_t outs;
+    bit whole;
+    bit done;
+    logic [31:0] value;
+    int edge_after;
+    whole = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      outs[i] = ring_out_history[(slot + RING_NODES + i) % RING_HISTORY][7:0];
+      if (ring_out_history[(slot + RING_NODES + i) % RING_HISTORY][8] !== 1'b1) whole = 1'b0;
+    end
+    edge_after = slot - rise_slot + 1;
+    if (slot + 5 + RING_NODES < fall_slot || edge_after >= RING_SERVE_EDGE) begin
+      if (!whole) begin
+        fail($sformatf("%s: packet at edge %0d after the rise did not come out whole", what, edge_after));
+        return;
+      end
+    end
+    if (!whole) return;
+    judge_packet(beats, outs, 0, 6, done, value);
+    if (done && beats[0][7] == 1'b0 && beats[0][4:0] == 5'd16 && beats[1] == REG_ID && value !== ID_VALUE)
+      fail($sformatf("%s: ID read %h", what, value));
+    if (slot >= rise_slot && done && edge_after < served_earliest) served_earliest = edge_after;
+    if (slot >= rise_slot && !done && edge_after > refused_latest) refused_latest = edge_after;
+    if ((slot + 5 + RING_NODES < fall_slot || edge_after >= RING_SERVE_EDGE) && !done)
+      fail($sformatf("%s: packet at edge %0d after the rise came out with the done bit clear", what, edge_after));
+  endfunction
+
+  // SCRATCH is written, then 40 reads of ID are sent back to back with
+  // ring_in_valid high throughout, and ring_rst_n is held low for 64 ns in
+  // the middle of the stream at one phase against the packets. Every packet
+  // that starts at edge RING_SERVE_EDGE after the rise or later is served as
+  // the read it is, the stream leaves ring_out in whole packets, and SCRATCH
+  // keeps its value.
+  task automatic ring_reset_stream(input int phase);
+    localparam int PACKETS = 40;
+    ring_beats_t beats;
+    logic [7:0] stream [6];
+    int first;
+    int fall_slot;
+    int rise_slot;
+    int slot;
+    int start;
+    logic [31:0] kept;
+    string what;
+
+    what = $sformatf("ring reset in a stream, phase %0d", phase);
+    kept = 32'hdfea_a9af ^ (32'(phase) << 4);
+    ring_write(5'd16, REG_SCRATCH, kept);
+    expect_register(5'd16, REG_SCRATCH, kept, "SCRATCH before the stream");
+    ring_wait(8);
+    stream = '{8'h10, REG_ID, 8'h90, 8'h03, 8'haa, 8'hbb};
+    packet_beats(beats, 5'd16, 1'b0, REG_ID, 32'hbbaa_0390);
+    ring_acquire();
+    first = ring_edges + 1;
+    fall_slot = -1;
+    rise_slot = -1;
+    fork
+      begin
+        for (int i = 0; i < 6 * PACKETS; i++) begin
+          ring_in_valid <= 1'b1;
+          ring_in_data <= stream[i % 6];
+          @(negedge ring_clk);
+        end
+        ring_in_valid <= 1'b0;
+        ring_in_data <= 8'h00;
+      end
+      begin
+        // the reset falls during beat (phase) of packet 12, at a random point of the cycle
+        repeat (6 * 12 + phase) @(negedge ring_clk);
+        #(0.001 * real'(below(main_random, 900)) * ring_period_ns);
+        fall_slot = ring_edges + 1;
+        ring_rst_n = 1'b0;
+        #(real'(RESET_RING_CYCLES) * ring_period_ns);
+        rise_slot = ring_edges + 1;
+        ring_rst_n = 1'b1;
+      end
+    join
+    ring_wait(RING_NODES + 4);
+    ring_lock = 1'b0;
+
+    // ring_out is valid only in whole packets from the rise on
+    for (int n = rise_slot; n < first + 6 * PACKETS; n++) begin
+      slot = (n + RING_NODES) % RING_HISTORY;
+      if (ring_out_history[slot][8] === 1'b1 && ring_out_history[(slot + RING_HISTORY - 1) % RING_HISTORY][8] !== 1'b1
+          && (n - first) % 6 != 0)
+        fail($sformatf("%s: ring_out_valid restarts at beat %0d of a packet", what, (n - first) % 6));
+    end
+    for (int p = 0; p < PACKETS; p++) begin
+      start = first + 6 * p;
+      if (start + 5 >= fall_slot && start < rise_slot) continue;
+      judge_stream_packet(beats, start, fall_slot, rise_slot, what);
+    end
+    expect_register(5'd16, REG_SCRATCH, kept, "SCRATCH after a ring reset in a stream of reads");
+    expect_register(5'd16, REG_RINGSTAT, 32'h0, "RINGSTAT after a ring reset in a stream of reads");
+    expect_register(5'd16, REG_ERRORS, 32'h0, "ERRORS after a ring reset in a stream of reads");
+  endtask
+
+  // ring_rst_n is held low for 60 ring_clk cycles. During it, rst_n is pulsed
+  // if clear_core is set, or else an OPCODE error is raised on the link (a
+  // parser that rst_n has put in its search state would ignore it). One read
+  // of node, address is sent whose beat 0 is sampled at edge point after
+  // ring_rst_n rises, with ring_in_valid low before it.
+  task automatic copy_reset_read(input int point, input logic [4:0] node, input logic [7:0] address,
+                                 input bit clear_core, output bit done, output logic [31:0] value);
+    ring_beats_t beats;
+    ring_beats_t outs;
+    realtime fall_time;
+    int rise_slot;
+    int first;
+    bit whole;
+    ring_acquire();
+    fall_time = $realtime;
+    ring_rst_n = 1'b0;
+    ring_wait(6);
+    if (clear_core) begin
+      @(negedge clk);
+      apply_reset(RESET_CLK);
+    end
+    repeat (20) @(negedge clk);
+    if (!clear_core) begin
+      send_beat(header(8'h3c, 8'h00, 8'h00, 9'd0), 1'b1);
+      lki_valid <= 1'b0;
+      lki_last <= 1'b0;
+    end
+    while ($realtime - fall_time < 60.0 * ring_period_ns) @(negedge ring_clk);
+    #(0.001 * real'(below(main_random, 900)) * ring_period_ns);
+    rise_slot = ring_edges + 1;
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    while (ring_edges + 1 < rise_slot + point - 1) @(negedge ring_clk);
+    packet_beats(beats, node, 1'b0, address, 32'h0);
+    first = ring_edges + 1;
+    for (int i = 0; i < 6; i++) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= beats[i];
+      @(negedge ring_clk);
+    end
+    ring_in_valid <= 1'b0;
+    ring_in_data <= 8'h00;
+    ring_wait(RING_NODES + 2);
+    ring_lock = 1'b0;
+    if (first - rise_slot + 1 != point) fail($sformatf("copy reset read: beat 0 at edge %0d, meant %0d",
+                                                       first - rise_slot + 1, point));
+    whole = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      outs[i] = ring_out_history[(first + RING_NODES + i) % RING_HISTORY][7:0];
+      if (ring_out_history[(first + RING_NODES + i) % RING_HISTORY][8] !== 1'b1) whole = 1'b0;
+    end
+    done = 1'b0;
+    value = '0;
+    if (!whole) fail($sformatf("copy reset read at edge %0d: the packet did not come out whole", point));
+    else judge_packet(beats, outs, 0, 6, done, value);
+    if (point >= RING_SERVE_EDGE && !done)
+      fail($sformatf("copy reset read at edge %0d: node %0d register %h turned away", point, node, address));
+    if (done && point < served_earliest) served_earliest = point;
+    if (!done && point > refused_latest) refused_latest = point;
+  endtask
+
+  // For each edge 5 to 16 after the rise of ring_rst_n, one read of ERRORS
+  // across a ring reset in which OPCODE was set, and one read of a tile's
+  // PASSES across a ring reset in which rst_n cleared them: a read that is served
+  // returns the register as it is after the reset, never the copy from before.
+  task automatic ring_reset_copies();
+    int tile;
+    bit done;
+    logic [31:0] value;
+    int served;
+    served = 0;
+    for (int point = 5; point <= 16; point++) begin
+      run_scenario("chip_t1", 1'b0);
+      scenario = $sformatf("copy reset read at edge %0d", point);
+      tile = -1;
+      for (int t = 0; t < TILES && tile < 0; t++)
+        if (expected_passes[(point + t) % TILES] != 0) tile = (point + t) % TILES;
+      if (tile < 0) begin
+        fail("copy reset read: the scenario left no tile with passes");
+        return;
+      end
+      copy_reset_read(point, 5'd16, REG_ERRORS, 1'b0, done, value);
+      if (done) served++;
+      if (done && value !== 32'(1) << ERR_OPCODE)
+        fail($sformatf("%s: ERRORS read %h after an opcode error during ring_rst_n", scenario, value));
+      expect_register(5'd16, REG_ERRORS, 32'(1) << ERR_OPCODE, "ERRORS after an opcode error");
+      copy_reset_read(point, 5'(tile), REG_PASSES, 1'b1, done, value);
+      if (done) served++;
+      if (done && value !== 32'h0)
+        fail($sformatf("%s: tile %0d PASSES read %0d after rst_n cleared them during ring_rst_n", scenario, tile, value));
+      expect_register(5'(tile), REG_PASSES, 32'h0, "PASSES after rst_n");
+      expect_register(5'd16, REG_ERRORS, 32'h0, "ERRORS after rst_n");
+    end
+    $display("copy reset reads: %0d of 24 served", served);
+  endtask
+
+  task automatic ring_reset_run();
+    @(negedge clk);
+    apply_reset(RESET_BOTH);
+    ring_checking = 1'b1;
+    scenario = "ring reset in a stream";
+    for (int phase = 0; phase < 6; phase++) ring_reset_stream(phase);
+    ring_reset_copies();
+    $display("ring resets: packets served from edge %0d after ring_rst_n rose, the last turned away at edge %0d",
+             served_earliest, refused_latest);
+  endtask
+
   task automatic reset_run();
     int order [4];
     int swap;
@@ -1452,6 +1674,8 @@ module sct_top_tb;
       register_run();
     end else if (test == "reset") begin
       reset_run();
+    end else if (test == "ring_reset") begin
+      ring_reset_run();
     end else begin
       if (case_list.size() == 0) fail("no +case given");
       random_gaps = stress;
