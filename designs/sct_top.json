@@ -78,8 +78,7 @@
       "+test=reset +reset=clk +seed=3",
       "+test=reset +reset=ring +seed=4",
       "+test=reset +reset=both +seed=5",
-      "+test=registers +seed=6",
-      "+test=ring_reset +seed=7"
+      "+test=registers +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

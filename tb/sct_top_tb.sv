@@ -1653,6 +1653,104 @@ module sct_top_tb;
     crossing_sweep(reset_kind);
   endtask
 
+`ifdef LATENCY_PROBE
+  // Latency probe for scripts/latency_report.sh. It reads registers inside
+  // the RTL's tiles, so it is built only for that report, never at gate
+  // level. At the falling edge after clk edge n it sees what edge n loaded.
+  //   challenge: chl_valid sampled at edge X (edge 1) to the edge at which a
+  //     tile's two multiplier operand registers both hold the value;
+  //   round sum: a tile's last accumulate of a round is the edge before its
+  //     ps_ registers load the round's sums (ps_ <= sum_ in the datapath, at
+  //     an edge with partial_load high and merge_load low before it), and
+  //     the figure runs from the latest such edge over all tiles to the edge
+  //     that loads the rsum_ port register;
+  //   merge: from the edge that sampled the job's last accepted challenge on
+  //     chl_ (its spine register is loaded one edge later), or from the edge
+  //     that accepted the last beat of the previous MERGED frame (merged_sent
+  //     is registered one edge later) if that is later, to the edge at which
+  //     the job's MERGED request is pushed, after its merge words are written.
+  int probe_edge = 0;
+  int probe_chl_edge [$];
+  logic [30:0] probe_chl_value [$];
+  int probe_last_accumulate = -1;
+  int probe_chl_min = 1 << 30;
+  int probe_chl_max = -1;
+  int probe_chl_count = 0;
+  int probe_rsum_min = 1 << 30;
+  int probe_rsum_max = -1;
+  int probe_rsum_count = 0;
+  int probe_accepted_challenge = -1;
+  int probe_merged_accepted = -1;
+  int probe_merge_max [5] = '{default: -1};
+  int probe_merge_count [5] = '{default: 0};
+
+  always @(posedge clk) probe_edge <= probe_edge + 1;
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && chl_valid === 1'b1) begin
+      probe_chl_edge.push_back(probe_edge);
+      probe_chl_value.push_back(chl_data);
+      if (probe_chl_edge.size() > 16) begin
+        void'(probe_chl_edge.pop_front());
+        void'(probe_chl_value.pop_front());
+      end
+    end
+    if (rst_n === 1'b1 && dut.tile_chl_valid === 1'b1) probe_accepted_challenge = probe_edge - 1;
+    if (rst_n === 1'b1 && dut.merged_sent === 1'b1) probe_merged_accepted = probe_edge - 1;
+    if (rst_n === 1'b1 && dut.merged_push === 1'b1 && probe_accepted_challenge >= 0 && dut.merged_log_size <= 4) begin
+      int from;
+      from = probe_accepted_challenge > probe_merged_accepted ? probe_accepted_challenge : probe_merged_accepted;
+      probe_merge_count[dut.merged_log_size]++;
+      if (probe_edge + 1 - from > probe_merge_max[dut.merged_log_size])
+        probe_merge_max[dut.merged_log_size] = probe_edge + 1 - from;
+    end
+    if (rst_n === 1'b1 && rsum_valid === 1'b1 && probe_last_accumulate >= 0) begin
+      probe_rsum_count++;
+      if (probe_edge - probe_last_accumulate < probe_rsum_min) probe_rsum_min = probe_edge - probe_last_accumulate;
+      if (probe_edge - probe_last_accumulate > probe_rsum_max) probe_rsum_max = probe_edge - probe_last_accumulate;
+    end
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : g_probe
+    logic [30:0] x0_seen = '0;
+    logic [30:0] x1_seen = '0;
+    logic partial_before = 1'b0;
+    logic merge_before = 1'b0;
+
+    always @(negedge clk) begin
+      logic [30:0] x0;
+      logic [30:0] x1;
+      int latency;
+      x0 = dut.g_tile[t].tile.u_datapath.mul0_x;
+      x1 = dut.g_tile[t].tile.u_datapath.mul1_x;
+      if (rst_n === 1'b1 && x0 === x1 && (x0 !== x0_seen || x1 !== x1_seen)) begin
+        for (int i = probe_chl_value.size() - 1; i >= 0; i--) begin
+          latency = probe_edge - probe_chl_edge[i] + 1;
+          if (probe_chl_value[i] === x0 && latency <= 16) begin
+            probe_chl_count++;
+            if (latency < probe_chl_min) probe_chl_min = latency;
+            if (latency > probe_chl_max) probe_chl_max = latency;
+            break;
+          end
+        end
+      end
+      if (rst_n === 1'b1 && partial_before && !merge_before && probe_edge - 1 > probe_last_accumulate)
+        probe_last_accumulate = probe_edge - 1;
+      x0_seen = x0;
+      x1_seen = x1;
+      partial_before = dut.g_tile[t].tile.u_datapath.partial_load === 1'b1;
+      merge_before = dut.g_tile[t].tile.u_datapath.merge_load === 1'b1;
+    end
+  end
+
+  final begin
+    $display("LATENCY challenge samples %0d min %0d max %0d", probe_chl_count, probe_chl_min, probe_chl_max);
+    $display("LATENCY round_sum samples %0d min %0d max %0d", probe_rsum_count, probe_rsum_min, probe_rsum_max);
+    for (int n = 0; n <= 4; n++)
+      $display("LATENCY merge T %0d samples %0d max %0d", 1 << n, probe_merge_count[n], probe_merge_max[n]);
+  end
+`endif
+
   initial begin : main
     #0.002;
     main_random ^= 64'(seed) * 64'h2545_f491_4f6c_dd1d;
@@ -1672,6 +1770,7 @@ module sct_top_tb;
 
     if (test == "registers") begin
       register_run();
+      ring_reset_run();
     end else if (test == "reset") begin
       reset_run();
     end else if (test == "ring_reset") begin
