@@ -44,11 +44,17 @@ Views
    * - SDC
      - ``func`` and ``shift`` for each level, as used for sign-off
    * - reports
-     - final threshold-voltage mix of each level, the challenge and
-       round-sum latencies, timing and static IR drop
+     - final threshold-voltage mix of each level (``sct_tile_vt_mix.txt``,
+       ``sct_top_vt_mix.txt``, from the physical report of the level's final
+       database), and the block's challenge and round-sum latencies
+       (``sct_top_latency.txt``, from ``scripts/latency_report.sh``, which
+       names the commit and bench runs that measured them)
 
-``make handoff`` collects these views of both levels under
-``build/handoff/``. The corners are SS (0.63 V, 100 C), TT and FF. Timing is signed off at SS and
+``make handoff`` collects exactly these views under ``build/handoff/``, one
+folder a level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and both
+SDC files of each level, each level's Vt mix, and the latency report with the
+top. Timing and static IR drop are reported by the sign-off runs, not
+collected here. The corners are SS (0.63 V, 100 C), TT and FF. Timing is signed off at SS and
 FF with a 5% OCV derate.
 
 Clocks

@@ -1,13 +1,13 @@
 # Landing checks, run by .ci/run: model, benches and mutants at both levels,
-# the four-state reset check, the tile through global placement with its
+# the latency report, the four-state reset check, the tile through global placement with its
 # floorplan, scan and constraint checks, and the early sign-off of each level.
 
 SIGNOFF_CORES ?= 8
 CHECK_OUT := $(BUILD)/check
 
-.PHONY: check check-model check-function check-assertions check-xprop check-tile-flow check-scan check-early
+.PHONY: check check-model check-function check-assertions check-latency check-xprop check-tile-flow check-scan check-early
 
-check: check-model check-function check-assertions check-xprop check-tile-flow check-scan check-early
+check: check-model check-function check-assertions check-latency check-xprop check-tile-flow check-scan check-early
 	@echo "check: every landing check passed"
 
 # reference model and its vectors
@@ -26,6 +26,10 @@ check-assertions:
 	scripts/bench_assert.sh sct_tile $(CHECK_OUT)/assert/sct_tile
 	scripts/bench_assert.sh sct_top $(CHECK_OUT)/assert/sct_top
 	scripts/bench_assert_selftest.sh
+
+# the challenge and round-sum latencies against their budgets, and the
+# report fails on smaller budgets
+check-latency: latency-report latency-selftest
 
 # no unknown control output after reset, and the check fails on a bad copy
 check-xprop:
