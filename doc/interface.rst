@@ -141,7 +141,8 @@ Link frames
 A frame is one header beat followed by zero or more data beats. The beat that
 carries ``lki_last`` (or ``lko_last``) ends the frame. A beat moves when valid
 and ready are both high at a rising edge of ``clk``. ``lki_ready`` may be low
-for any number of cycles, and ``lko_valid`` may be low between beats of one
+for any number of cycles; outside reset, it is low only while a job load or
+merge holds the buffer. ``lko_valid`` may be low between beats of one
 frame. Once ``lko_valid`` is high it stays high, with the beat unchanged,
 until the beat is accepted.
 
@@ -214,8 +215,10 @@ A header passes its check when the marker is right and the opcode is WRITE,
 READ or RUN. A beat that is parsed as a header and fails the check sets
 ``HEADER`` (wrong marker) or ``OPCODE`` (right marker, other opcode), and the
 parser drops it and every beat after it up to and including the next beat
-with ``lki_last``. A header that passes the check is then checked for its
-fields, in this order, and a failing frame is dropped the same way.
+with ``lki_last``, which is the header itself when it carries ``lki_last``.
+A header that passes the check is then checked for its fields, in this order,
+and a failing frame is dropped the same way. Only the first failing check
+sets its bit.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +280,9 @@ the N/G words that follow. The tag identifies the job on ``rsum_`` and
 
 The block has two job slots. A RUN takes a free slot and holds it until the
 last beat of its MERGED frame has been accepted on ``lko_``. While a slot is
-held, a WRITE that overlaps its range is dropped with ``CONFLICT``. Ranges of
+held, a WRITE that overlaps its range is dropped with ``CONFLICT``. A RUN or
+WRITE header accepted at the edge at which the last beat of a MERGED frame is
+accepted finds the slot and its range free. Ranges of
 two jobs may overlap each other. Jobs run one at a time, in the order of their
 RUN headers. A queued job starts loading as soon as the previous job's merge
 words are written, whether or not that job's MERGED frame has been accepted,
@@ -317,9 +322,14 @@ Output frames
 
 DATA and MERGED frames leave in the order in which their requests were made.
 A READ makes its request when its header is accepted, and a job when its merge
-words are written. The READ queue holds four requests; a READ header that
+words are written. A job's merge words are written within 54 cycles after its
+last challenge is sampled, or after the previous MERGED frame is accepted if
+that is later (the design's timing at T = 16, the largest T; fewer cycles at
+smaller T). The READ queue holds four requests; a READ header that
 finds it full is dropped with ``OVERFLOW``. A READ holds its place in the
-queue from its header until the last beat of its DATA frame is accepted. The input side never waits for
+queue from its header until the last beat of its DATA frame is accepted; a
+READ header accepted at the edge at which the last beat of a DATA frame is
+accepted, or at the edge before it, finds that place free. The input side never waits for
 ``lko_ready``, so two blocks whose links feed each other cannot deadlock.
 
 A READ returns each word as it stands when it is read, which may be after
@@ -423,7 +433,8 @@ A packet is six beats with ``ring_in_valid`` high in consecutive cycles. Beats
 are counted from the first valid beat after a cycle with ``ring_in_valid``
 low, modulo six, so packets may follow each other with no gap. A run of valid
 beats that is not a multiple of six leaves its last packet cut, and the cut
-packet has no effect.
+packet has no effect, except that a cut write packet that names a busy node
+still sets ``RINGDROP``.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +460,9 @@ effect within 16 ``ring_clk`` cycles. A node takes one such write at a time. Any
 write packet to it that arrives while the previous write is crossing, whatever
 register it names, leaves the done bit clear and sets ``RINGDROP`` in the
 node's ring-domain status, because the node must decide on beat 0, before it
-has seen the address. A read of a
+has seen the address. A write packet whose beat 0 comes 7 or more
+``ring_clk`` cycles after beat 5 of the node's last crossing write is taken;
+an earlier one is turned away. A read of a
 ``clk``-domain register returns a copy that is refreshed by handshake and is at
 most 16 ``ring_clk`` cycles old.
 
@@ -508,7 +521,8 @@ Tile registers (nodes 0 to 15):
      - bit 0 ``RINGDROP``, bit 1 ``XFERDROP`` (ring domain)
 
 Other addresses read as zero, and writes to them or to read-only registers are
-ignored but still set the done bit.
+ignored but still set the done bit. Bits above the named fields read as zero,
+and writes to them are ignored.
 
 Resets
 ------
@@ -524,10 +538,16 @@ enters its search state), both job slots and the queues, the sequencer, the
 tiles' pipelines and passes, the error bits, JOBS and SCRATCH. The buffer, the
 tiles' register files and pipeline data are not cleared. While the logic is in
 reset, ``lki_ready``, ``lko_valid`` and ``rsum_valid`` are low, and no
-challenge is taken. A frame cut by the reset is lost, on both links.
+challenge is taken. A frame cut by the reset is lost, on both links. Of a
+WRITE or a merge cut by ``rst_n``, each word may or may not have been
+written.
 
 While the ``clk`` domain is in reset, and until its first fresh copy has
-crossed, ring reads of ERRORS, JOBS and SCRATCH return zero. The tiles'
+crossed, ring reads of ERRORS, JOBS and SCRATCH return zero. While the ``clk``
+domain is in reset, node 16 turns away every write packet, RINGSTAT included,
+without setting ``RINGDROP``; reads are served. A write taken at beat 0 that
+cannot start to cross because the ``clk`` domain is in reset is dropped with
+``XFERDROP``. The tiles'
 STATUS and PASSES keep their last copy until a fresh one crosses.
 
 ``ring_rst_n`` alone clears the ring nodes and their RINGSTAT bits. Beats that
@@ -544,7 +564,8 @@ Either reset also clears both halves of every handshake between the two
 domains. A write or a register copy that is crossing is then dropped, never
 repeated, and the ring side sets ``XFERDROP`` if the write was not yet applied
 (unless the ring domain is itself in reset). A dropped copy is simply sent
-again.
+again. Both clocks must run while either reset is asserted. After that the
+core does not need ``ring_clk``.
 
 Tile ports
 ----------
