@@ -26,35 +26,37 @@ spine between the second and third rows, the SRAM column in the
 south-west slot, and the north-east corner left for the keep-out and the
 ring node.
 
-**Status.** Both levels are signed off, each by a whole `signoff run`
-recorded in `runs/signoff.csv`:
+**Status.** Not signed off. The design is signed off when one `make
+signoff` from a clean checkout gives `SIGNOFF PASS` at both levels and the
+project's scripts pass; that has not happened. Each miss stands as a row in
+`signoff/pending`:
 
-- `sct_tile`: `SIGNOFF PASS` (signoff-4: the routed tile route-2, the
-  layout of commit `d44422e` with the RTL of commit `fef1a89`, the feed
-  points of the top's 11.9 um channels, and the shift SDC of commit
-  `4bdd964`), setup +17.5 ps at SS, hold +5.1 ps.
-- `sct_top`: `SIGNOFF PASS` on final-20 (the tenth ECO round, commit
-  `a13dcba`), setup +10.0 ps at SS, hold +5.0 ps, 29 checks passing, and
-  `SIGNOFF PASS` again (setup +10.0 ps, hold +5.0 ps, 29 checks) on
-  final-21, which differs from final-20 by the two clock buffers without
-  loads that the eleventh ECO round (commit `ee6c2e6`) removed. The DRC
-  deck runs on 376 of the die's 1,880 windows, as signoff draws them.
+- `make-signoff`: the RTL of commit `c96a27c` (the ring nodes keep their beat
+  count through `ring_rst_n` and serve nothing until a register copy taken
+  after the ring reset has crossed) has not been laid out to the end. Its
+  rebuild of both levels from a clean clone (run1) is under way. The
+  layouts that passed `signoff` before (tile signoff-4, top final-20 and
+  final-21) are of the RTL before that commit, and the committed flow does
+  not rebuild them.
+- `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
+  (DR-11: the tiles' flip-flops are clocked 45.0 ps after the top's
+  registers; flat run of final-21).
+- `tile-flop-skew`: 42.7 ps in the tile against the plan's 30 ps.
+- `block-flop-skew`: 207.0 ps flop to flop across the block against the
+  plan's 50 ps.
 
-Open (details under "What is closed and what is open"): `make signoff`
-has not run whole from a clean checkout (a clean clone's run found that the
-tile's outline had drifted from the signed-off tile's and stopped at the
-top's floorplan; the outline is now fixed, and the rebuild has been
-started again; it passed the top's tree, routing and five of its eleven ECO rounds, and a sign-off run of its rebuilt tile then failed on two items that are now mended, so it was started a third time from the tile's tree and has not finished); DR-11, the tiles' flip-flops clocked
-45 ps after the top's registers (flat run), which the top's own sign-off
-passes; the tile's flip-flop skew, 42.7 ps against the plan's 30 ps; the block's
-flop-to-flop skew in the flat run, 207.0 ps against the plan's 50 ps.
+The figures below come from the last layouts that were built, on the RTL
+before `c96a27c`; each row names its run.
 
 ## Targets and measured figures
 
 Tile figures come from the routed tile of commit `d44422e` (route-2) and
 its sign-off run signoff-4 (RTL of `fef1a89`, shift SDC of `4bdd964`).
 Top figures come from final-21 and its whole sign-off run on the tile
-views written with wires. The top's flow scripts are those committed at
+views written with wires. The top's timing figures rest on the SRAM's
+typical-only view (the platform's `fakeram_256x64` Liberty, 0.7 V and 25 C
+only, loaded at SS and FF with a doubled derate, as the top's SDC says), so
+on the paths to and from the SRAMs they are estimates. The top's flow scripts are those committed at
 `5fe6933` to the route, at `835bae4` for extraction and finishing, at
 `c506193` for the first ECO round, at `b5c0def` for the second, at
 `26204bf` for the third, at `c64e336` for the fourth and fifth (the
@@ -76,8 +78,8 @@ with the functional SDC.
 | register-file read, address to operand register | 1 cycle | 1, asserted in RTL and checked by the tile bench's `ps_` timing | tile bench |
 | tile size | about 26,000 cells | 26,400 at synthesis, 33,385 routed with scan, tree and repair (`ENTRIES` = 32) | tile synth-1, signoff-1 |
 | top's own logic | about 13,000 cells | 31,107 at synthesis, 49,472 routed with scan, tree, repair and ECO | top synth-1, final-21 |
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps, top +10.0 ps, met (signed off); flat run +0.7 ps across tile boundaries, and -33.9 ps on input ports, whose budgets the flat run places 45 ps later (DR-11) | tile signoff-4, signoff of final-21, flat run of final-21 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +5.1 ps, top +5.0 ps in both modes at every corner, met (signed off); flat run met in both modes: +13.4 ps at SS and +4.6 ps at FF (inside the tiles in shift +36.3 / +12.4 ps, with the tile SDC's shift exceptions applied to each tile; -124.7 ps without them on final-20) | tile signoff-4, signoff of final-21, flat run of final-21 |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps, top +10.0 ps (an estimate on SRAM paths), met in those sign-off runs; flat run +0.7 ps across tile boundaries, and -33.9 ps on input ports, whose budgets the flat run places 45 ps later (DR-11) | tile signoff-4, signoff of final-21, flat run of final-21 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +5.1 ps, top +5.0 ps in both modes at every corner (an estimate on SRAM paths), met in those sign-off runs; flat run met in both modes: +13.4 ps at SS and +4.6 ps at FF (inside the tiles in shift +36.3 / +12.4 ps, with the tile SDC's shift exceptions applied to each tile; -124.7 ps without them on final-20) | tile signoff-4, signoff of final-21, flat run of final-21 |
 | tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat runs of final-3 to final-21, missed | tile route-2, flat runs |
 | top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 45.0 ps later than the top's on average at SS, missed: the tree was balanced on views without wires (0.2 ps apart on those at cts-6); -4.2 ps at the tree of a rebuild on the corrected views (placement parasitics) | flat run of final-21, top cts-6, rebuild cts |
 | clock skew flop to flop across the block | 50 ps (plan) | missed: at SS (late arrival) the top's own 5,425 flip-flops on `clk` spread over 207.0 ps (630.7 to 837.7 ps; 1st to 99th percentile 659.8 to 763.3 ps) and the tiles' 55,392 over 101.9 ps; at FF 153.8 and 97.7 ps. The widest groups at the top are the adder tree's registers (630.7 to 772.3 ps) and the reset registers (to 837.7 ps) | flat run of final-21 |
@@ -88,11 +90,11 @@ with the functional SDC.
 | tile utilisation, shape | 58%, near square | 65.4% routed (58% placed), 80.9 x 80.9 um die | tile route-2 |
 | top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
 | static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-4, signoff of final-21, `make check-ir-sum` |
-| coverage, lines and branches | 90% | tile 99.1% / 99.2%, top 99.5% / 99.1% | signoff coverage |
-| mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 18 | signoff mutants |
+| coverage, lines and branches | 90% | tile 99.2% / 99.3%, top 99.6% / 99.1% | signoff coverage, `make check-function` on the RTL of `c96a27c` |
+| mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 19 | signoff mutants, `make check-function` on the RTL of `c96a27c` |
 | scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-21, 12 of 12) | `make scan-final-tile`, `scan-final-top` |
 | routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-4, signoff of final-21 |
-| power | | tile 3.50 mW, top 98.38 mW with its 16 tiles, functional workload at TT | tile signoff-4, signoff of final-21 |
+| power | | tile 3.50 mW, top 98.38 mW with its 16 tiles, functional workload at TT (the SRAMs' share from their typical-only view, an estimate) | tile signoff-4, signoff of final-21 |
 | keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-21 |
 
 ## What is closed and what is open
@@ -113,7 +115,17 @@ Closed:
   inputs that the flow had rewired) and makes every RTL assertion wait for
   its module's first reset (gate-level simulation of the top stopped on a
   tile assertion from a random power-up state). Tile synthesis defines
-  `SYNTHESIS`, which hides the second change.
+  `SYNTHESIS`, which hides the second change. `c96a27c` mends the ring
+  nodes' reset at both levels: the beat count is kept through `ring_rst_n`
+  (a node had counted the next valid beat as beat 0 wherever the host was
+  in its packet), `ring_out` restarts at a beat 0, and no packet is served
+  until a register copy taken after the ring reset has crossed (copies from
+  before the reset had been served); the top bench's `registers` run tests
+  both (it fails on the RTL before the mends).
+- Latency report (`make latency-report`, in CI): challenge 4 cycles, round
+  sum 7 cycles, merge words at most 54 cycles after the last challenge at
+  T = 16, measured in RTL simulation of every top bench run by a probe in
+  the bench; it fails on smaller budgets (`make latency-selftest`).
 - Constraints for the `func` and `shift` modes at both levels, with the tile's
   port budgets derived from the top's paths; `signoff --early` passes at both
   levels. In shift, the tile's SDC takes the hold check from the other
@@ -124,22 +136,26 @@ Closed:
   (`runs/tile_signoff.rst`, signoff-4). These are exceptions between the
   two clocks; the argument for them is the cells' types and the chain
   lists, not a formal proof.
-- The tile, routed to GDS and signed off with `SIGNOFF PASS` (signoff-4,
+- `make handoff` collects under `build/handoff/`, one folder a level: GDS,
+  LEF, Liberty at SS, TT and FF (the top's written from its routed database
+  and wires one corner a session, on the tile views of the same corner),
+  netlist, SPEF, the SDC of each mode, the final Vt mix of each level and,
+  with the top, the latency report.
+
+Built before `c96a27c`, on the RTL before the ring-reset mends (records in
+`runs/`), and not rebuilt by the committed flow:
+
+- The tile, routed to GDS (route-2) with `SIGNOFF PASS` (signoff-4,
   recorded). Its views (LEF, and Liberty at SS, TT and FF, each written in
   a session of its own from the SDC without driving cells) are written
   from the routed wires since `a2fd499`; their input pins carry their
   routed net's capacitance and a 320 ps slew limit (`scripts/view_pins.py`).
   The tile's outline is fixed at route-2's 80.894 um square in its
-  configuration since `5a56252` (it had followed the synthesised area).
+  configuration since `5a56252`.
 - The top, routed to GDS with no routing violation (route-3, 11.9 um
-  channels), then eleven ECO rounds (`runs/top_route.rst`), signed off
-  whole with `SIGNOFF PASS`: final-20 and final-21 (recorded).
-  Gate-level simulation of the top (24 runs) passes inside those runs.
-- Hand-off views of both levels under `build/handoff/` (`make handoff`):
-  GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each
-  mode; the top's Liberty written from its routed database and wires one
-  corner a session, on the tile views of the same corner (written from
-  final-21).
+  channels), then eleven ECO rounds (`runs/top_route.rst`), with
+  `SIGNOFF PASS` on final-20 and final-21 (recorded), gate-level
+  simulation of the top (24 runs) passing inside those runs.
 - The project scripts, run on final-21, each seen to fail on a bad input:
   flat timing with a stitched SPEF and the tile SDC's pin exceptions
   applied to each tile instance (FLAT TIMING FAIL on one item, -33.9 ps at SS on input-port budgets, DR-11 below), scan flush of the final
@@ -149,19 +165,18 @@ Closed:
 
 Open:
 
-- `make signoff` from a clean checkout. Its tile part was run in a clean
-  clone and reached the views (records in `runs/tile_route.rst`); the top
-  part then stopped in the top's floorplan (FLW-0960, 12.24 um channels):
-  the tile's configuration sized its core by a utilisation of 58%, and
-  today's synthesised netlist gives an 80.553 um tile, where route-2 and the
-  top's floorplan are 80.894 um. The outline is now fixed (`5a56252`), and
-  the clean clone's rebuild of the tile gives route-2's die and core
-  exactly; that rebuild was started again and passed the top's floorplan (the 80.894 um tile fits the 11.9 um channels), placement, tree, global and detailed route and five of the eleven ECO rounds. A sign-off run of its rebuilt tile (not recorded) then failed two items: electrical, 776 pins over the slew limit behind four inverters of a constant that today's synthesis puts in the register file's read multiplexers (193 loads each; the tile's pre-tree step now turns such inverters into tie cells), and crossings, whose entry for the end of chain 7 named route-2's last flip-flop (it now names any ring flip-flop). The make was started a third time on commit `7ef238b`, from the tile's tree; the top follows on the new views (eleven ECO rounds of 5 to 40 minutes each, the final stage, the views and both sign-off runs). Its first detailed route had left 4 markers on one adder-tree net that steps down to M6 inside tile 13's obstruction (1 left after the third ECO round). The ECO rounds six, seven, eight and ten now pass their database on unchanged when they find nothing to do (`a87075b`), where they stopped the make before. Even once it runs
-  through, it will not give final-21: its tile is placed and routed from
-  today's netlist (its detailed route already differed from route-2's
-  before), the committed top flow builds the tree on the corrected views,
-  and the eleven ECO rounds were each chosen on the previous round's
-  results in the build folder. Its result has to be signed off on its own.
+- `make signoff` from a clean checkout, on the RTL of `c96a27c`: started
+  as run1 on a clean clone; until it has passed, nothing is signed off. It
+  will not give final-21: the tile is placed and routed from today's
+  netlist, the top's tree is built on the corrected views, and the eleven
+  ECO rounds were each chosen on the previous round's results of the
+  earlier build, so they may find other work or none (rounds six, seven,
+  eight and ten pass their database on unchanged when they find nothing to
+  do, and round ten takes back a buffer that would break hold). An earlier
+  clean rebuild's detailed route left markers on an adder-tree net that
+  the global router had guided on M3 across tile 13's obstruction (1 left
+  after its third ECO round); the committed flow has no step against that
+  yet.
 - DR-11: in the flat run of final-21 the tiles' flip-flops are clocked
   45.0 ps after the top's registers at SS on average, where the tree's
   balance step had them 0.2 ps apart at cts-6: that step read the tiles'
@@ -244,16 +259,16 @@ The test command, run by CI:
 
 It runs the model tests and checks that the vectors are current, both benches
 with coverage and mutants through `signoff run --only lock,design,bench,coverage,mutants`,
-both benches again with the RTL's assertions enabled, the four-state reset
-check, the tile's flow through global placement with the floorplan, scan and
+both benches again with the RTL's assertions enabled, the latency report and
+its self-test, the four-state reset check, the tile's flow through global placement with the floorplan, scan and
 constraint checks, the scan shift simulation, and `signoff run --early` at
 both levels. Each project check has a self-test that shows it failing on a bad
 input.
 
 Outside CI, `make signoff` rebuilds the tile to GDS and its views, then the
 top on them, writes the hand-off views of both levels under `build/handoff/`
-(`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC
-of each mode), runs `signoff` at both levels and then the project's scripts:
+(`make handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC
+of each mode, the Vt mix of each level and the latency report), runs `signoff` at both levels and then the project's scripts:
 
 | target | what it runs |
 |---|---|
@@ -263,6 +278,7 @@ of each mode), runs `signoff` at both levels and then the project's scripts:
 | `flat-timing`, `flat-timing-selftest` | both netlists, stitched SPEF, func and shift at SS and FF, the tile SDC's exceptions on tile pins applied to each tile instance, skew and insertion delay flop to flop (`scripts/flat_timing.py`, `scripts/spef_stitch.py`) |
 | `scan-final-tile`, `scan-final-top`, `scan-final-selftest` | flush of every chain of the final netlists (`scripts/scan_shift.py`) |
 | `check-xprop` | four-state reset simulation in Icarus |
+| `latency-report`, `latency-selftest` | challenge, round-sum and merge latencies in RTL simulation of the top bench (`scripts/latency_report.sh`) |
 
 The back-end stages run one at a time as `make tile-cts`, `tile-grt`,
 `tile-route`, `tile-eco`, `tile-final`, `tile-final-views`, and `top-synth`,
