@@ -1198,3 +1198,14 @@ the runs that decided something are beside this table.
      - -
      - -
      - :doc:`tile_route`
+   * - run1
+     - both
+     - ``make signoff`` in a clean clone of ``c96a27c`` (the ring-reset mends; flow files as at ``cfadd27``): the tile to its views (detailed route 0 markers in 67 minutes on 6 threads, its ECO round routed again to 0), and a sign-off run of that tile, not recorded: every check passed but ``record`` (cell area 3,931.7 against 4,053.1 um2 and power 3.733 against 3.501 mW recorded for signoff-4), setup +9.8 ps, hold +9.1 ps; the top placed, treed and routed to 0 markers, its first two ECO rounds routed to 0 markers; the third ECO round (input: setup +2.1 ps, hold +3.9 ps in its own session) crashed OpenROAD with signal 11 in ``grt::GlobalRouter::addDirtyNet`` under ``repair_timing``'s Vt swap, which stopped the make (:doc:`ring_reset`)
+     - +9.8 (tile)
+     - 0
+     - +9.1 (tile)
+     - -
+     - 0
+     - 30,131 (tile)
+     - 3,932 (tile)
+     - :doc:`ring_reset`

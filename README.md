@@ -34,7 +34,13 @@ project's scripts pass; that has not happened. Each miss stands as a row in
 - `make-signoff`: the RTL of commit `c96a27c` (the ring nodes keep their beat
   count through `ring_rst_n` and serve nothing until a register copy taken
   after the ring reset has crossed) has not been laid out to the end. Its
-  rebuild of both levels from a clean clone (run1) is under way. The
+  rebuild of both levels from a clean clone (run1, `make signoff` on that
+  commit) routed the tile (0 markers; a sign-off run of it, not recorded,
+  passed every check but `record`, whose cell area and power differ from
+  signoff-4's) and routed the top with 0 markers through its first two ECO
+  rounds, then stopped: OpenROAD crashed (signal 11 in
+  `grt::GlobalRouter::addDirtyNet` under `repair_timing`'s Vt swap) in the
+  third ECO round, whose input read setup +2.1 ps and hold +3.9 ps. The
   layouts that passed `signoff` before (tile signoff-4, top final-20 and
   final-21) are of the RTL before that commit, and the committed flow does
   not rebuild them.
@@ -165,8 +171,9 @@ Built before `c96a27c`, on the RTL before the ring-reset mends (records in
 
 Open:
 
-- `make signoff` from a clean checkout, on the RTL of `c96a27c`: started
-  as run1 on a clean clone; until it has passed, nothing is signed off. It
+- `make signoff` from a clean checkout, on the RTL of `c96a27c`: run1 on a
+  clean clone stopped in the top's third ECO round on an OpenROAD crash
+  (above; `runs/runs.rst`); until a run has passed, nothing is signed off. It
   will not give final-21: the tile is placed and routed from today's
   netlist, the top's tree is built on the corrected views, and the eleven
   ECO rounds were each chosen on the previous round's results of the
