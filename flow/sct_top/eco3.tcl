@@ -29,6 +29,16 @@
 #    of the slew limit taken to SLVT. A swap that leaves hold under
 #    ECO3_HOLD_KEEP is undone.
 #
+# 4. The nets whose pins or drawn masters changed lose their wires and are
+#    routed again by the detailed router; with no wire removed and no net
+#    joined, the database is written as it is, without a detailed route.
+#
+# repair_timing runs inside an incremental global route, as in eco.tcl and
+# eco2.tcl: outside one, this OpenROAD stops on its first swap (signal 11
+# in grt::GlobalRouter::addDirtyNet, from odb::dbInst::swapMaster; run1,
+# make signoff on c96a27c). The joined nets' guides are made after the
+# incremental route ends, so that it cannot replace them.
+#
 # Parasitics: the SPEF extracted from eco2.odb (eco_extract.tcl) for the
 # nets that stay; a joined net is given the capacitance of its expected
 # wire with set_load, as the second round gives its new nets.
@@ -168,11 +178,24 @@ proc gcell_index {grid value} {
   set i [lsearch -bisect -integer $grid $value]
   return [expr {max(0, min($i, [llength $grid] - 2))}]
 }
+# The guides are planned here and made once the incremental global
+# route of step 3 has ended (make_planned_guides)
+set ::planned_guides [dict create]
 proc guide {net layer i0 j0 i1 j1} {
-  set l [$::tech findLayer $layer]
-  set box [odb::new_Rect [lindex $::gx [expr {min($i0, $i1)}]] [lindex $::gy [expr {min($j0, $j1)}]] \
-    [lindex $::gx [expr {max($i0, $i1) + 1}]] [lindex $::gy [expr {max($j0, $j1) + 1}]]]
-  odb::dbGuide_create $net $l $l $box 0
+  dict lappend ::planned_guides [$net getName] [list $layer $i0 $j0 $i1 $j1]
+}
+proc make_planned_guides {} {
+  dict for {name boxes} $::planned_guides {
+    set net [$::block findNet $name]
+    $net clearGuides
+    foreach b $boxes {
+      lassign $b layer i0 j0 i1 j1
+      set l [$::tech findLayer $layer]
+      set box [odb::new_Rect [lindex $::gx [expr {min($i0, $i1)}]] [lindex $::gy [expr {min($j0, $j1)}]] \
+        [lindex $::gx [expr {max($i0, $i1) + 1}]] [lindex $::gy [expr {max($j0, $j1) + 1}]]]
+      odb::dbGuide_create $net $l $l $box 0
+    }
+  }
 }
 set tiles {}
 foreach inst [$block getInsts] {
@@ -252,7 +275,6 @@ foreach net $joined {
     }
   }
   if {$ti eq ""} { utl::error FLW 967 "ECO3: no M7 column clear of the straps near [$net getName]'s driver" }
-  $net clearGuides
   set rows [lmap p $points { lindex $p 1 }]
   set j0 [tcl::mathfunc::min {*}$rows]
   set j1 [tcl::mathfunc::max {*}$rows]
@@ -294,6 +316,9 @@ set vt_before [dict create]
 foreach inst [$block getInsts] {
   dict set vt_before [$inst getName] [[$inst getMaster] getName]
 }
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO3_SETUP_MARGIN) -sequence vt_swap -skip_last_gasp -verbose
 
 # The drivers of pins within ECO3_SLEW_MARGIN of the limit, to SLVT
@@ -354,6 +379,8 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 974 "ECO3: $swapped cells swapped to another threshold voltage, $undone swaps undone"
 utl::info FLW 975 "ECO3 after the swaps: [timing_line]"
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
+make_planned_guides
 
 # ---------------------------------------------------------------------------
 # 4. Route what changed
@@ -369,6 +396,12 @@ utl::info FLW 976 "ECO3: wires of $touched more nets removed, [llength $joined] 
 
 if {[info exists ::env(ECO3_PLAN_ONLY)] && $::env(ECO3_PLAN_ONLY)} {
   utl::warn FLW 977 "ECO3: ECO3_PLAN_ONLY is set; database written unrouted"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+if {$touched == 0 && [llength $joined] == 0} {
+  utl::info FLW 1510 "ECO3: no wire removed and no net joined; written without a detailed route"
   write_db $::env(ECO_OUTPUT)
   exit
 }

@@ -30,7 +30,8 @@
 #    routed again by the detailed router alone, in route guides made from
 #    their old wires (a repeater's output net from the wire of the net it
 #    took over) and joined to each pin, so that they keep their old
-#    course; each is checked for a detour.
+#    course; each is checked for a detour. With no wire removed and no
+#    new net, the database is written without a detailed route.
 #
 # Parasitics: the SPEF extracted from eco3.odb (eco_extract.tcl), read
 # again once the repeaters stand, so that the two nets of each repeater
@@ -410,6 +411,13 @@ set vt_before [dict create]
 foreach inst [$block getInsts] {
   dict set vt_before [$inst getName] [[$inst getMaster] getName]
 }
+# repair_timing runs inside an incremental global route, as in eco.tcl and
+# eco2.tcl: outside one, this OpenROAD stops on its first change (signal
+# 11 in grt::GlobalRouter::addDirtyNet; run1, make signoff on c96a27c,
+# in eco3.tcl). The route ends before step 4 makes its own guides.
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO4_SETUP_MARGIN) -sequence $::env(ECO4_SEQUENCE) -skip_last_gasp -verbose
 set undone 0
 foreach inst [$block getInsts] {
@@ -442,6 +450,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source $::env(SCT_BLOCK_DIR)/hold_place.tcl
 place_hold_buffers_at_loads $masters
 utl::info FLW 1010 "ECO4 after hold repair: [timing_line]"
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
 # ---------------------------------------------------------------------------
 # 4. Legalise the new cells only, then route the nets that changed
@@ -515,6 +524,15 @@ utl::info FLW 1013 "ECO4: wires of $touched touched nets removed; $guided_new ne
 
 if {[info exists ::env(ECO4_PLAN_ONLY)] && $::env(ECO4_PLAN_ONLY)} {
   utl::warn FLW 1014 "ECO4: ECO4_PLAN_ONLY is set; database written unrouted"
+  write_db $::env(ECO_OUTPUT)
+  exit
+}
+
+if {$touched == 0 && $guided_new == 0} {
+  utl::info FLW 1511 "ECO4: no wire removed and no new net; written without a detailed route"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
   write_db $::env(ECO_OUTPUT)
   exit
 }
