@@ -74,4 +74,80 @@ four-state reset check passes, and ``make check-function`` on ``c96a27c``
 gave tile lines and branches 99.2% and 99.3%, mutants 26 of 30 and 19 of 20
 control, and top 99.6% and 99.1%, 27 of 30 and 19 of 20.
 
-Layout of both levels on this RTL: run1 (see :doc:`runs`).
+Layout of both levels on this RTL
+---------------------------------
+
+run1: ``make signoff`` in a clean clone of ``c96a27c`` (flow scripts as at
+``cfadd27``), on 6 threads for the tile's stages and 12 for the top's.
+
+Tile. Placed, treed and routed from the new netlist (detailed route 0
+markers in 67 minutes; its ECO round routed again to 0), then its views,
+each corner in a session of its own. The recorded sign-off of that tile,
+signoff-5 (``signoff run signoff/sct_tile.toml -j 3 --record`` from the
+project root, about 15 minutes), excerpt::
+
+   PASS  slack        30 of 30 items passed, 258 s
+   PASS  ir           2 of 2 items passed, 665 s
+   PASS  drc          3 of 3 items passed, 841 s
+   figures: bench_pair_cycles=1 synth_cells=26027 die_area_um2=6543.8 core_area_um2=6194.5 cell_area_um2=3931.7 wire_length_um=1.4199e+05 power_mw=3.7332 period_ns=1 setup_slack_ns=0.009803 hold_slack_ns=0.009059 timed_endpoints=14354 exceptions=9 excepted_endpoints=74 max_delays_ns=5
+   SIGNOFF PASS sct_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +9.8 ps at SS (``u_control/load_step[1]`` into a register-file
+clock gate's enable), hold +9.1 ps at FF, IR drop 0.208% (VDD) and 0.173%
+(VSS), power 3.73 mW at TT (signoff-4 on the RTL before the mends: +17.5
+ps, +5.1 ps, 3.50 mW). ``make physical-tile`` on the same database: 30,131
+logic cells, 3,931.7 um2, 63.5% of the free area, Vt mix 51.0% LVT, 48.8%
+RVT, 0.2% SLVT by cells (PHYSICAL REPORT PASS); ``make scan-final-tile``:
+SCAN PASS, 8 of 8 chains (7 x 439, 436). The flow's final report reads
+the flip-flops' clock arrival at SS over 234.6 to 302.2 ps in ``func``
+(67.6 ps; 44.9 ps at FF), and over 283.4 to 289.2 ps in ``shift``, where
+OpenSTA passes no clock through a clock gate whose test enable is held at
+1: the spread is that of the register file's gated branches against the
+free ones (route-2 had 42.7 ps).
+
+Top. Placed, treed on the tile views with wires, routed to 0 markers, and
+its first two ECO rounds routed to 0 markers. The third round crashed
+OpenROAD (signal 11 in ``grt::GlobalRouter::addDirtyNet``, reached from
+``odb::dbInst::swapMaster`` under ``repair_timing``'s Vt swap) on its first
+swap. A trial session on the second round's database swapped cells with
+``swapMaster`` and inserted a buffer with ``insert_buffer`` without a
+crash; ``repair_timing`` alone sets up the global router's database
+callbacks, and outside an incremental global route the router has no nets
+for them. In ``9054c5f`` the third and fourth rounds' scripts (the fourth
+serves rounds five and nine too) run ``repair_timing`` inside
+``global_route -start_incremental`` and ``-end_incremental``, as rounds one
+and two do, and a round that removes no wire writes its database without a
+detailed route. The make went on from the third round (figures from each
+round's own session, setup at SS and hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - input
+     - work
+     - after
+   * - 3
+     - +2.1 / +3.9
+     - 9 cells to a faster Vt by ``repair_timing``, 13 slew drivers to SLVT;
+       no wire removed, so no detailed route
+     - +10.1 / +3.9
+   * - 4
+     - +10.0 / -28.4
+     - 30 repeaters at tile outputs (13 for setup, 17 for slew), 7 hold
+       buffers; routed to 0 markers
+     - +12.0 / +5.0
+   * - 5
+     - -4.6 / +3.6
+     - 5 repeaters at tile outputs, 11 cells resized or swapped; routed to 0
+       markers
+     - +11.8 / +5.1
+   * - 6
+     - +13.3 / +5.1, 5 slew pins
+     - 5 hold buffers at tile inputs, 8 nets taken up to M6 and M7; routed
+     - +14.6 / +4.8, 5 slew pins (extracted in its session)
+   * - 7
+     - +14.6 / +4.8, 5 slew pins
+     - 4 repeaters for slew
+     - (running when this was written)
+

@@ -13,9 +13,10 @@ the top.
 
 ![routed tile](doc/pictures/sct_tile_routed.png)
 
-The routed tile (route-2, drawn from its GDS, M3 to M6): register file in the
-middle, multipliers west and east, control and accumulators along the north
-pin edge, supply straps on M6.
+The routed tile (run1 on the RTL of `c96a27c`, drawn from its GDS by
+`make tile-final-picture`, M3 to M6): register file in the middle,
+multipliers west and east, control and accumulators along the north pin
+edge, supply straps on M6.
 
 ![routed top](doc/pictures/sct_top_routed.png)
 
@@ -31,33 +32,33 @@ signoff` from a clean checkout gives `SIGNOFF PASS` at both levels and the
 project's scripts pass; that has not happened. Each miss stands as a row in
 `signoff/pending`:
 
-- `make-signoff`: the RTL of commit `c96a27c` (the ring nodes keep their beat
-  count through `ring_rst_n` and serve nothing until a register copy taken
-  after the ring reset has crossed) has not been laid out to the end. Its
-  rebuild of both levels from a clean clone (run1, `make signoff` on that
-  commit) routed the tile (0 markers; a sign-off run of it, not recorded,
-  passed every check but `record`, whose cell area and power differ from
-  signoff-4's) and routed the top with 0 markers through its first two ECO
-  rounds, then stopped: OpenROAD crashed (signal 11 in
-  `grt::GlobalRouter::addDirtyNet` under `repair_timing`'s Vt swap) in the
-  third ECO round, whose input read setup +2.1 ps and hold +3.9 ps. The
-  layouts that passed `signoff` before (tile signoff-4, top final-20 and
-  final-21) are of the RTL before that commit, and the committed flow does
-  not rebuild them.
+- `make-signoff`: run1, `make signoff` on a clean clone of `c96a27c` (the
+  ring nodes keep their beat count through `ring_rst_n` and serve nothing
+  until a register copy taken after the ring reset has crossed), built the
+  tile, whose recorded sign-off run signoff-5 gave `SIGNOFF PASS` (setup
+  +9.8 ps, hold +9.1 ps). Its top routed to 0 markers through two ECO
+  rounds and stopped in the third on an OpenROAD crash (signal 11 in
+  `grt::GlobalRouter::addDirtyNet` under `repair_timing`), which `9054c5f`
+  avoids by running `repair_timing` inside an incremental global route, as
+  the first two rounds do; the make went on from there, and the top's
+  later rounds, finishing and sign-off had not all run when this was
+  written (`runs/ring_reset.rst`). The last top that passed `signoff`
+  (final-20 and final-21) is of the RTL before `c96a27c`.
 - `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
   (DR-11: the tiles' flip-flops are clocked 45.0 ps after the top's
   registers; flat run of final-21).
-- `tile-flop-skew`: 42.7 ps in the tile against the plan's 30 ps.
+- `tile-flop-skew`: 67.6 ps at SS in run1's tile against the plan's 30 ps.
 - `block-flop-skew`: 207.0 ps flop to flop across the block against the
   plan's 50 ps.
 
-The figures below come from the last layouts that were built, on the RTL
-before `c96a27c`; each row names its run.
+The tile's figures below come from run1 on the RTL of `c96a27c`; the
+top's from final-21, on the RTL before it. Each row names its run.
 
 ## Targets and measured figures
 
-Tile figures come from the routed tile of commit `d44422e` (route-2) and
-its sign-off run signoff-4 (RTL of `fef1a89`, shift SDC of `4bdd964`).
+Tile figures come from run1's tile (`make signoff` on a clean clone of
+`c96a27c`, flow scripts as at `cfadd27`) and its recorded sign-off run
+signoff-5, made from the project root on `9054c5f`.
 Top figures come from final-21 and its whole sign-off run on the tile
 views written with wires. The top's timing figures rest on the SRAM's
 typical-only view (the platform's `fakeram_256x64` Liberty, 0.7 V and 25 C
@@ -78,29 +79,29 @@ with the functional SDC.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, pairs per cycle per tile | 1.0 cycle a pair | 1.0 (`bench_pair_cycles`, tile and top) | signoff bench, both levels |
+| throughput, pairs per cycle per tile | 1.0 cycle a pair | 1.0 (`bench_pair_cycles`, tile and top) | tile signoff-5, signoff of final-21 |
 | challenge to every tile's multiplier operand | at most 4 cycles | 4, asserted in RTL | `make check-assertions` |
 | last tile accumulate to `rsum_` port | at most 7 cycles | 7, asserted in RTL | `make check-assertions` |
 | register-file read, address to operand register | 1 cycle | 1, asserted in RTL and checked by the tile bench's `ps_` timing | tile bench |
-| tile size | about 26,000 cells | 26,400 at synthesis, 33,385 routed with scan, tree and repair (`ENTRIES` = 32) | tile synth-1, signoff-1 |
+| tile size | about 26,000 cells | 26,027 at synthesis (signoff's count), 30,131 logic cells routed with scan, tree and repair (`ENTRIES` = 32) | tile signoff-5, `make physical-tile` on run1's tile |
 | top's own logic | about 13,000 cells | 31,107 at synthesis, 49,472 routed with scan, tree, repair and ECO | top synth-1, final-21 |
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +17.5 ps, top +10.0 ps (an estimate on SRAM paths), met in those sign-off runs; flat run +0.7 ps across tile boundaries, and -33.9 ps on input ports, whose budgets the flat run places 45 ps later (DR-11) | tile signoff-4, signoff of final-21, flat run of final-21 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +5.1 ps, top +5.0 ps in both modes at every corner (an estimate on SRAM paths), met in those sign-off runs; flat run met in both modes: +13.4 ps at SS and +4.6 ps at FF (inside the tiles in shift +36.3 / +12.4 ps, with the tile SDC's shift exceptions applied to each tile; -124.7 ps without them on final-20) | tile signoff-4, signoff of final-21, flat run of final-21 |
-| tile flip-flop skew | 30 ps (plan) | 42.7 ps at SS alone, 40.3 ps in the flat runs of final-3 to final-21, missed | tile route-2, flat runs |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +9.8 ps, top +10.0 ps (an estimate on SRAM paths), met in those sign-off runs; flat run +0.7 ps across tile boundaries, and -33.9 ps on input ports, whose budgets the flat run places 45 ps later (DR-11) | tile signoff-5, signoff of final-21, flat run of final-21 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +9.1 ps, top +5.0 ps in both modes at every corner (an estimate on SRAM paths), met in those sign-off runs; flat run met in both modes: +13.4 ps at SS and +4.6 ps at FF (inside the tiles in shift +36.3 / +12.4 ps, with the tile SDC's shift exceptions applied to each tile; -124.7 ps without them on final-20) | tile signoff-5, signoff of final-21, flat run of final-21 |
+| tile flip-flop skew | 30 ps (plan) | 67.6 ps at SS and 44.9 ps at FF in `func`, missed: the flip-flops behind clock gates spread against the free ones (5.8 ps among the flip-flops that `shift` clocks, where OpenSTA passes no clock through a gate held open); route-2 had 42.7 ps, and the flat runs of final-3 to final-21 40.3 ps | run1's tile, the flow's final report |
 | top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 45.0 ps later than the top's on average at SS, missed: the tree was balanced on views without wires (0.2 ps apart on those at cts-6); -4.2 ps at the tree of a rebuild on the corrected views (placement parasitics) | flat run of final-21, top cts-6, rebuild cts |
 | clock skew flop to flop across the block | 50 ps (plan) | missed: at SS (late arrival) the top's own 5,425 flip-flops on `clk` spread over 207.0 ps (630.7 to 837.7 ps; 1st to 99th percentile 659.8 to 763.3 ps) and the tiles' 55,392 over 101.9 ps; at FF 153.8 and 97.7 ps. The widest groups at the top are the adder tree's registers (630.7 to 772.3 ps) and the reset registers (to 837.7 ps) | flat run of final-21 |
 | port register skew, top | 50 ps | within 50 ps at SS, TT and FF, met | signoff of final-21 |
 | clock-pin slew at TT | 60 ps | every pin within 60 ps, met | signoff of final-21 |
-| slew at every pin, each corner | 320 ps (the views' limit) | met at both levels | signoff of final-21, tile signoff-4 |
-| SLVT share, each level | at most 35% | tile 0.3% of cells, top 2.88% (3.43% of area) of cells | tile signoff-2, `make physical-top` on final-21 |
-| tile utilisation, shape | 58%, near square | 65.4% routed (58% placed), 80.9 x 80.9 um die | tile route-2 |
+| slew at every pin, each corner | 320 ps (the views' limit) | met at both levels | signoff of final-21, tile signoff-5 |
+| SLVT share, each level | at most 35% | tile 0.2% of cells (0.2% of area), top 2.88% (3.43% of area) of cells | `make physical-tile` on run1's tile, `make physical-top` on final-21 |
+| tile utilisation, shape | 58%, near square | 63.5% of the free area routed, 80.9 x 80.9 um die | `make physical-tile` on run1's tile |
 | top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
 | static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-4, signoff of final-21, `make check-ir-sum` |
 | coverage, lines and branches | 90% | tile 99.2% / 99.3%, top 99.6% / 99.1% | signoff coverage, `make check-function` on the RTL of `c96a27c` |
 | mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 19 | signoff mutants, `make check-function` on the RTL of `c96a27c` |
-| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 434); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-21, 12 of 12) | `make scan-final-tile`, `scan-final-top` |
-| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-4, signoff of final-21 |
-| power | | tile 3.50 mW, top 98.38 mW with its 16 tiles, functional workload at TT (the SRAMs' share from their typical-only view, an estimate) | tile signoff-4, signoff of final-21 |
+| scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 436; run1); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-21, 12 of 12) | `make scan-final-tile` on run1's tile, `scan-final-top` |
+| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-5, signoff of final-21 |
+| power | | tile 3.73 mW, top 98.38 mW with its 16 tiles, functional workload at TT (the SRAMs' share from their typical-only view, an estimate) | tile signoff-5, signoff of final-21 |
 | keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-21 |
 
 ## What is closed and what is open
@@ -148,16 +149,21 @@ Closed:
   netlist, SPEF, the SDC of each mode, the final Vt mix of each level and,
   with the top, the latency report.
 
+- The tile on the RTL of `c96a27c`, built by run1 (`make signoff` on a
+  clean clone of that commit): routed to GDS with 0 markers, `SIGNOFF
+  PASS` in its recorded sign-off run signoff-5 (`runs/ring_reset.rst`),
+  PHYSICAL REPORT PASS and SCAN PASS (8 of 8 chains) on its final
+  database. Its views (LEF, and Liberty at SS, TT and FF, each written in
+  a session of its own from the SDC without driving cells) are written
+  from the routed wires; their input pins carry their routed net's
+  capacitance and a 320 ps slew limit (`scripts/view_pins.py`). The
+  tile's outline is fixed at an 80.894 um square in its configuration.
+
 Built before `c96a27c`, on the RTL before the ring-reset mends (records in
 `runs/`), and not rebuilt by the committed flow:
 
-- The tile, routed to GDS (route-2) with `SIGNOFF PASS` (signoff-4,
-  recorded). Its views (LEF, and Liberty at SS, TT and FF, each written in
-  a session of its own from the SDC without driving cells) are written
-  from the routed wires since `a2fd499`; their input pins carry their
-  routed net's capacitance and a 320 ps slew limit (`scripts/view_pins.py`).
-  The tile's outline is fixed at route-2's 80.894 um square in its
-  configuration since `5a56252`.
+- The tile of route-2, with `SIGNOFF PASS` in signoff-4; run1's tile
+  replaces it.
 - The top, routed to GDS with no routing violation (route-3, 11.9 um
   channels), then eleven ECO rounds (`runs/top_route.rst`), with
   `SIGNOFF PASS` on final-20 and final-21 (recorded), gate-level
