@@ -100,10 +100,34 @@ logic cells, 3,931.7 um2, 63.5% of the free area, Vt mix 51.0% LVT, 48.8%
 RVT, 0.2% SLVT by cells (PHYSICAL REPORT PASS); ``make scan-final-tile``:
 SCAN PASS, 8 of 8 chains (7 x 439, 436). The flow's final report reads
 the flip-flops' clock arrival at SS over 234.6 to 302.2 ps in ``func``
-(67.6 ps; 44.9 ps at FF), and over 283.4 to 289.2 ps in ``shift``, where
-OpenSTA passes no clock through a clock gate whose test enable is held at
-1: the spread is that of the register file's gated branches against the
-free ones (route-2 had 42.7 ps).
+(67.6 ps; 44.9 ps at FF; route-2 had 42.7 ps). A session on the final
+database with its SPEF, by the same measure, gives by gated branch (SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch (clock gate's output)
+     - flip-flops
+     - arrival (ps)
+   * - register-file entries (``entry_clk``)
+     - 1,984
+     - 269.5 to 302.2
+   * - multipliers (``multiply_clk``)
+     - 496
+     - 234.6 to 269.5
+   * - ``staging_clk``, ``issue_clk``, ``offset_clk``, ``sum_clk``,
+       ``partial_clk``, ``challenge_clk``
+     - 911
+     - 272.5 to 288.8
+   * - free (``clk_regs``)
+     - 71
+     - 283.4 to 289.2
+
+One multiplier register, ``u_datapath/u_mul0/product[28]``, hangs on an
+upper buffer of its branch (``clkbuf_3_2__f``) at 234.6 ps; the next is at
+259.7 ps, so without it the spread is 42.5 ps. In ``shift``, where OpenSTA
+passes no clock through a gate whose test enable is held at 1, the report
+reads 5.8 ps.
 
 Top. Placed, treed on the tile views with wires, routed to 0 markers, and
 its first two ECO rounds routed to 0 markers. The third round crashed

@@ -87,7 +87,7 @@ with the functional SDC.
 | top's own logic | about 13,000 cells | 31,107 at synthesis, 49,472 routed with scan, tree, repair and ECO | top synth-1, final-21 |
 | core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +9.8 ps, top +10.0 ps (an estimate on SRAM paths), met in those sign-off runs; flat run +0.7 ps across tile boundaries, and -33.9 ps on input ports, whose budgets the flat run places 45 ps later (DR-11) | tile signoff-5, signoff of final-21, flat run of final-21 |
 | hold at FF, 8 ps uncertainty | >= 0 | tile +9.1 ps, top +5.0 ps in both modes at every corner (an estimate on SRAM paths), met in those sign-off runs; flat run met in both modes: +13.4 ps at SS and +4.6 ps at FF (inside the tiles in shift +36.3 / +12.4 ps, with the tile SDC's shift exceptions applied to each tile; -124.7 ps without them on final-20) | tile signoff-5, signoff of final-21, flat run of final-21 |
-| tile flip-flop skew | 30 ps (plan) | 67.6 ps at SS and 44.9 ps at FF in `func`, missed: the flip-flops behind clock gates spread against the free ones (5.8 ps among the flip-flops that `shift` clocks, where OpenSTA passes no clock through a gate held open); route-2 had 42.7 ps, and the flat runs of final-3 to final-21 40.3 ps | run1's tile, the flow's final report |
+| tile flip-flop skew | 30 ps (plan) | 67.6 ps at SS and 44.9 ps at FF in `func`, missed: 3,391 of the 3,462 flip-flops (the lockup latch left out) sit behind clock gates, the multipliers' branch at 234.6 to 269.5 ps and the register file's entries at 269.5 to 302.2 ps, the 71 free ones within 283.4 to 289.2 ps; one multiplier register on an upper buffer of its branch makes the earliest arrival, and without it the spread is 42.5 ps; route-2 had 42.7 ps, and the flat runs of final-3 to final-21 40.3 ps | run1's tile, the flow's final report |
 | top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 45.0 ps later than the top's on average at SS, missed: the tree was balanced on views without wires (0.2 ps apart on those at cts-6); -4.2 ps at the tree of a rebuild on the corrected views (placement parasitics) | flat run of final-21, top cts-6, rebuild cts |
 | clock skew flop to flop across the block | 50 ps (plan) | missed: at SS (late arrival) the top's own 5,425 flip-flops on `clk` spread over 207.0 ps (630.7 to 837.7 ps; 1st to 99th percentile 659.8 to 763.3 ps) and the tiles' 55,392 over 101.9 ps; at FF 153.8 and 97.7 ps. The widest groups at the top are the adder tree's registers (630.7 to 772.3 ps) and the reset registers (to 837.7 ps) | flat run of final-21 |
 | port register skew, top | 50 ps | within 50 ps at SS, TT and FF, met | signoff of final-21 |
