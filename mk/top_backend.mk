@@ -231,7 +231,7 @@ $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO7_ARGS)' > $(TOP_WORK)/s
    mv $(TOP_WORK)/settings/eco7.args.new $(TOP_WORK)/settings/eco7.args); \
   rm -f $(TOP_WORK)/settings/eco7.args.new)
 
-$(TOP_STAMPS)/eco7.sha256: $(TOP_WORK)/eco6.odb flow/sct_top/eco7.tcl flow/sct_top/eco_extract.tcl \
+$(TOP_STAMPS)/eco7.sha256: $(TOP_WORK)/eco6.odb flow/sct_top/eco7.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_extract.tcl \
                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco7.args tile_backend_force
 	$(content_stamp)
 
@@ -255,7 +255,7 @@ $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO8_ARGS)' > $(TOP_WORK)/s
    mv $(TOP_WORK)/settings/eco8.args.new $(TOP_WORK)/settings/eco8.args); \
   rm -f $(TOP_WORK)/settings/eco8.args.new)
 
-$(TOP_STAMPS)/eco8.sha256: $(TOP_WORK)/eco7.odb flow/sct_top/eco8.tcl flow/sct_top/eco_extract.tcl \
+$(TOP_STAMPS)/eco8.sha256: $(TOP_WORK)/eco7.odb flow/sct_top/eco8.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_extract.tcl \
                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco8.args tile_backend_force
 	$(content_stamp)
 
@@ -296,7 +296,7 @@ $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO10_ARGS)' > $(TOP_WORK)/
    mv $(TOP_WORK)/settings/eco10.args.new $(TOP_WORK)/settings/eco10.args); \
   rm -f $(TOP_WORK)/settings/eco10.args.new)
 
-$(TOP_STAMPS)/eco10.sha256: $(TOP_WORK)/eco9.odb flow/sct_top/eco10.tcl flow/sct_top/eco_extract.tcl \
+$(TOP_STAMPS)/eco10.sha256: $(TOP_WORK)/eco9.odb flow/sct_top/eco10.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_extract.tcl \
                             flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco10.args tile_backend_force
 	$(content_stamp)
 
@@ -312,7 +312,7 @@ $(TOP_WORK)/eco10.odb: $(TOP_STAMPS)/eco10.sha256
 # nothing, but for the tree's dummy loads, are removed, and the nets that fed
 # them routed again in guides from their old wires. It needs no extraction
 # before it.
-$(TOP_STAMPS)/eco11.sha256: $(TOP_WORK)/eco10.odb flow/sct_top/eco11.tcl flow/sct_top/flow.sdc \
+$(TOP_STAMPS)/eco11.sha256: $(TOP_WORK)/eco10.odb flow/sct_top/eco11.tcl flow/sct_top/eco_route.tcl flow/sct_top/flow.sdc \
                             constraints/sct_top.func.sdc tile_backend_force
 	$(content_stamp)
 

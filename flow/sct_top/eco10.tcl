@@ -39,6 +39,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(SCT_BLOCK_DIR)/eco_route.tcl
 read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -474,7 +475,7 @@ if {[info exists ::env(ECO10_PLAN_ONLY)] && $::env(ECO10_PLAN_ONLY)} {
 
 # ---------------------------------------------------------------------------
 # 4. Detailed route, then the routed lengths
-detailed_route -output_drc $::env(REPORTS_DIR)/eco10_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco10_maze.log \
+eco_detailed_route -output_drc $::env(REPORTS_DIR)/eco10_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco10_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set unrouted 0
 foreach name $routed_again {

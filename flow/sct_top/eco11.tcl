@@ -23,6 +23,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(SCT_BLOCK_DIR)/eco_route.tcl
 read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -229,7 +230,7 @@ utl::info FLW 1506 "ECO11: [llength $removed] cells removed, [llength $routed_ag
 # 3. Fillers, detailed route, the routed lengths
 filler_placement $::env(FILL_CELLS)
 global_connect
-detailed_route -output_drc $::env(REPORTS_DIR)/eco11_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco11_maze.log \
+eco_detailed_route -output_drc $::env(REPORTS_DIR)/eco11_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco11_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 foreach name $routed_again {
   set net [$block findNet $name]

@@ -34,6 +34,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(SCT_BLOCK_DIR)/eco_route.tcl
 read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -545,7 +546,7 @@ if {[info exists ::env(ECO8_PLAN_ONLY)] && $::env(ECO8_PLAN_ONLY)} {
 
 # ---------------------------------------------------------------------------
 # 4. Detailed route, then the routed lengths
-detailed_route -output_drc $::env(REPORTS_DIR)/eco8_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco8_maze.log \
+eco_detailed_route -output_drc $::env(REPORTS_DIR)/eco8_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco8_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set detours 0
 set unrouted 0
