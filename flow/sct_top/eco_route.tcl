@@ -1,59 +1,117 @@
-# Detailed route of an ECO round, again after DRT-1231
+# Detailed route of an ECO round: again after DRT-1231, and no markers left
 #
 # On a routed top, an ECO round's detailed route can stop with DRT-1231
 # (a pin without an access point) on a pin whose net the round did not
 # touch: run1's seventh round stopped so on tree/level_e0[55]$_DFF_P_/SE
 # in its second optimisation pass. The router writes nothing to the
 # database before it ends, so the round's nets are still unrouted then.
-# eco_detailed_route runs detailed_route with the given arguments and,
-# when it stops with DRT-1231, takes the pin named in the router's
-# message, removes its net's wire, gives the net guides from that wire
-# (the calling script's wire_guides and make_guides), and runs it again,
-# up to ECO_ROUTE_RETRIES times (default 4). Any other error, or a pin it
-# cannot find, stops the round as before.
+# The same round, run again, ended its detailed route with 54 markers in
+# the spine's centre (shorts and cut spacing on M2, M6 and M7), held from
+# its second pass to its last, and wrote its database with them.
+#
+# eco_detailed_route runs detailed_route with the given arguments (which
+# must name -output_drc) and:
+# - when it stops with DRT-1231, takes the pin named in the router's
+#   message, removes its net's wire, gives the net guides from that wire
+#   (the calling script's wire_guides and make_guides), and runs it again;
+# - when it ends with markers in its -output_drc report, does the same for
+#   every signal net that a marker names, and runs it again;
+# each up to ECO_ROUTE_RETRIES more runs in all (default 4). Any other
+# error, a pin or net it cannot find, or markers after the last run stop
+# the round, so that no round writes a database with route markers.
 set ::eco_route_boxes [dict create]
+
+# Guides from a net's wire (kept from the first time the net is met), and
+# the wire removed
+proc eco_route_again {net why attempt} {
+  set boxes {}
+  if {[dict exists $::eco_route_boxes [$net getName]]} {
+    set boxes [dict get $::eco_route_boxes [$net getName]]
+  }
+  if {[$net getWire] ne "NULL"} {
+    set boxes [concat $boxes [wire_guides [$net getWire]]]
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set ::eco_route_boxes [$net getName] $boxes
+  set count [make_guides $net $boxes]
+  utl::warn FLW 1524 "ECO route: $why; net [$net getName] loses its wire and is routed again in $count guides from it (run [expr {$attempt + 2}])"
+}
+
+# Markers in a detailed_route -output_drc report, and the signal nets they name
+proc eco_route_markers {path} {
+  if {![file exists $path]} { utl::error FLW 1525 "ECO route: no marker report $path" }
+  set f [open $path]
+  set text [read $f]
+  close $f
+  set count [regexp -all {violation type:} $text]
+  set nets {}
+  foreach {match names} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    foreach {m name} [regexp -all -inline {net:(\S+)} $names] {
+      if {[lsearch -exact $nets $name] < 0} { lappend nets $name }
+    }
+  }
+  return [list $count $nets]
+}
+
 proc eco_detailed_route {args} {
   set retries 4
   if {[info exists ::env(ECO_ROUTE_RETRIES)]} { set retries $::env(ECO_ROUTE_RETRIES) }
+  set at [lsearch -exact $args -output_drc]
+  if {$at < 0} { utl::error FLW 1526 "ECO route: eco_detailed_route needs -output_drc" }
+  set report [lindex $args [expr {$at + 1}]]
   set block [ord::get_db_block]
   for {set attempt 0} {1} {incr attempt} {
+    file delete -force $report
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$args} result options]
     set text [utl::teeStringEnd]
-    if {!$failed} { return $result }
-    if {![string match *DRT-1231* $result] || $attempt >= $retries} {
-      return -options $options $result
+    if {$failed} {
+      if {![string match *DRT-1231* $result] || $attempt >= $retries} {
+        return -options $options $result
+      }
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+      if {![llength $pins]} {
+        utl::error FLW 1520 "ECO route: detailed_route stopped with DRT-1231, but no pin was read from its messages"
+      }
+      foreach {match name} $pins {
+        # The message may escape brackets in an instance name; the
+        # database is searched with and without the escapes
+        set cut [string last / $name]
+        set iname [string range $name 0 [expr {$cut - 1}]]
+        set inst [$block findInst $iname]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map [list "\\\[" "\[" "\\\]" "\]"] $iname]]
+        }
+        if {$inst eq "NULL"} { utl::error FLW 1521 "ECO route: instance of $name not found" }
+        set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+        if {$iterm eq "NULL"} { utl::error FLW 1522 "ECO route: pin $name not found" }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { utl::error FLW 1523 "ECO route: pin $name has no net" }
+        eco_route_again $net "DRT-1231 on $name" $attempt
+      }
+      continue
     }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $pins]} {
-      utl::error FLW 1520 "ECO route: detailed_route stopped with DRT-1231, but no pin was read from its messages"
+    lassign [eco_route_markers $report] count names
+    if {$count == 0} {
+      utl::info FLW 1527 "ECO route: no route markers (run [expr {$attempt + 1}])"
+      return $result
     }
-    foreach {match name} $pins {
-      # The message may escape brackets in an instance name; the database
-      # is searched with and without the escapes
-      set cut [string last / $name]
-      set iname [string range $name 0 [expr {$cut - 1}]]
-      set inst [$block findInst $iname]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map [list "\\\[" "\[" "\\\]" "\]"] $iname]]
+    if {$attempt >= $retries} {
+      utl::error FLW 1528 "ECO route: $count route markers left after [expr {$attempt + 1}] runs (see $report)"
+    }
+    set again 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map [list "\\\[" "\[" "\\\]" "\]"] $name]]
       }
-      if {$inst eq "NULL"} { utl::error FLW 1521 "ECO route: instance of $name not found" }
-      set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
-      if {$iterm eq "NULL"} { utl::error FLW 1522 "ECO route: pin $name not found" }
-      set net [$iterm getNet]
-      if {$net eq "NULL"} { utl::error FLW 1523 "ECO route: pin $name has no net" }
-      # A net met again keeps the guides taken from its first wire
-      set boxes {}
-      if {[dict exists $::eco_route_boxes [$net getName]]} {
-        set boxes [dict get $::eco_route_boxes [$net getName]]
-      }
-      if {[$net getWire] ne "NULL"} {
-        set boxes [concat $boxes [wire_guides [$net getWire]]]
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set ::eco_route_boxes [$net getName] $boxes
-      set count [make_guides $net $boxes]
-      utl::warn FLW 1524 "ECO route: DRT-1231 on $name; its net [$net getName] loses its wire and is routed again in $count guides from it (attempt [expr {$attempt + 2}])"
+      if {$net eq "NULL"} { utl::error FLW 1529 "ECO route: net $name of a marker not found" }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      eco_route_again $net "$count markers" $attempt
+      incr again
+    }
+    if {$again == 0} {
+      utl::error FLW 1530 "ECO route: $count route markers, none on a signal net (see $report)"
     }
   }
 }
