@@ -172,6 +172,33 @@ round's own session, setup at SS and hold at FF):
      - +14.6 / +4.8, 5 slew pins (extracted in its session)
    * - 7
      - +14.6 / +4.8, 5 slew pins
-     - 4 repeaters for slew
-     - (running when this was written)
+     - 4 repeaters for slew, 23 nets routed again (19 of them taken up to
+       M6 and M7); see below
+     - +15.3 / +4.5, 7 slew pins (extracted in its session)
+   * - 8
+     - +15.3 / +4.5, 7 slew pins
+     - 3 repeaters halfway along nets near the slew limit, 6 nets routed
+       again; the detailed route also cleared the seventh round's 54
+       markers (80 after its first pass, 0 after its second)
+     - +15.3 / +4.6, 0 slew pins (extracted in its session)
+
+The seventh round's detailed route first stopped with DRT-1231 (``Pin
+tree/level_e0[55]$_DFF_P_/SE does not have access point``, in its second
+optimisation pass, about 20 minutes in), on a scan-enable pin that the
+round had not touched. ``9dbc026`` routes rounds 7, 8, 10 and 11 through
+``eco_detailed_route`` (``flow/sct_top/eco_route.tcl``), which then takes
+that pin's net (``net7096``) off its wire, gives it guides from the wire
+and runs the route again. The second run finished, but with 54 markers in
+the spine's centre (around x = 163 to 190 um, y = 192 to 211 um: 29 cut
+spacing, 13 shorts, 9 end-of-line keep-out, 2 metal spacing, 1 end-of-line
+spacing on M2, M6 and M7, between nets such as ``ps_e0[316]``,
+``tree/_1223_``, ``net5070`` and ``net5382``), from its second pass to its
+sixtieth, and the round wrote its database with them: nothing in the round
+counted markers. The eighth round's route, which starts again from the
+database, cleared them. ``f8c33e4`` makes ``eco_detailed_route`` count the
+markers in the route's report, route the signal nets they name again in
+guides from their wires, and stop the round if markers remain after five
+runs; since the script changed, the make runs the seventh round again from
+the sixth round's database. The first attempt's seventh and eighth round
+databases were not used further.
 

@@ -1200,7 +1200,7 @@ the runs that decided something are beside this table.
      - :doc:`tile_route`
    * - run1
      - both
-     - ``make signoff`` in a clean clone of ``c96a27c`` (the ring-reset mends; flow files as at ``cfadd27``): the tile to its views (detailed route 0 markers in 67 minutes on 6 threads, its ECO round routed again to 0), and a sign-off run of that tile, not recorded: every check passed but ``record`` (cell area 3,931.7 against 4,053.1 um2 and power 3.733 against 3.501 mW recorded for signoff-4), setup +9.8 ps, hold +9.1 ps; the top placed, treed and routed to 0 markers, its first two ECO rounds routed to 0 markers; the third ECO round (input: setup +2.1 ps, hold +3.9 ps in its own session) crashed OpenROAD with signal 11 in ``grt::GlobalRouter::addDirtyNet`` under ``repair_timing``'s Vt swap, which stopped the make (:doc:`ring_reset`)
+     - ``make signoff`` in a clean clone of ``c96a27c`` (the ring-reset mends; flow files as at ``cfadd27``): the tile to its views (detailed route 0 markers in 67 minutes on 6 threads, its ECO round routed again to 0), and a sign-off run of that tile, not recorded: every check passed but ``record`` (cell area 3,931.7 against 4,053.1 um2 and power 3.733 against 3.501 mW recorded for signoff-4), setup +9.8 ps, hold +9.1 ps; the top placed, treed and routed to 0 markers, its first two ECO rounds routed to 0 markers; the third ECO round (input: setup +2.1 ps, hold +3.9 ps in its own session) crashed OpenROAD with signal 11 in ``grt::GlobalRouter::addDirtyNet`` under ``repair_timing``'s Vt swap, which stopped the make; with ``repair_timing`` inside an incremental global route (``9054c5f``) the make went on: round 3 (Vt swaps only, no route), rounds 4 to 6 routed to 0 markers, round 7 stopped on DRT-1231 and, once that pin's net was routed again (``9dbc026``), ended with 54 markers, which round 8's route cleared (session after extraction: setup +15.3 ps, hold +4.6 ps); with ``f8c33e4`` (markers routed again, a round with markers stops) the make was started again from round 7 (:doc:`ring_reset`)
      - +9.8 (tile)
      - 0
      - +9.1 (tile)
@@ -1208,4 +1208,15 @@ the runs that decided something are beside this table.
      - 0
      - 30,131 (tile)
      - 3,932 (tile)
+     - :doc:`ring_reset`
+   * - signoff-5
+     - sct_tile
+     - ``signoff run signoff/sct_tile.toml -j 3 --record`` from the project root on run1's tile: SIGNOFF PASS, 27 checks passed; IR drop 0.208% / 0.173%, power 3.73 mW at TT (:doc:`ring_reset`)
+     - +9.8
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 30,131
+     - 3,932
      - :doc:`ring_reset`

@@ -36,12 +36,16 @@ project's scripts pass; that has not happened. Each miss stands as a row in
   ring nodes keep their beat count through `ring_rst_n` and serve nothing
   until a register copy taken after the ring reset has crossed), built the
   tile, whose recorded sign-off run signoff-5 gave `SIGNOFF PASS` (setup
-  +9.8 ps, hold +9.1 ps). Its top routed to 0 markers through two ECO
-  rounds and stopped in the third on an OpenROAD crash (signal 11 in
-  `grt::GlobalRouter::addDirtyNet` under `repair_timing`), which `9054c5f`
-  avoids by running `repair_timing` inside an incremental global route, as
-  the first two rounds do; the make went on from there, and the top's
-  later rounds, finishing and sign-off had not all run when this was
+  +9.8 ps, hold +9.1 ps). Its top has not reached sign-off. It routed to 0
+  markers through two ECO rounds; then the third round crashed OpenROAD
+  (signal 11 in `grt::GlobalRouter::addDirtyNet` under `repair_timing`;
+  `9054c5f` runs `repair_timing` inside an incremental global route, as
+  the first two rounds do), the seventh round's detailed route stopped on
+  DRT-1231 (`9dbc026` routes again the net of the pin it names) and then
+  wrote its database with 54 markers (`f8c33e4` routes again the nets
+  that markers name and stops a round that keeps markers). With those
+  mends the make went on through round six and ran round seven again; the
+  later rounds, finishing and the top's sign-off had not run when this was
   written (`runs/ring_reset.rst`). The last top that passed `signoff`
   (final-20 and final-21) is of the RTL before `c96a27c`.
 - `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
@@ -177,19 +181,21 @@ Built before `c96a27c`, on the RTL before the ring-reset mends (records in
 
 Open:
 
-- `make signoff` from a clean checkout, on the RTL of `c96a27c`: run1 on a
-  clean clone stopped in the top's third ECO round on an OpenROAD crash
-  (above; `runs/runs.rst`); until a run has passed, nothing is signed off. It
-  will not give final-21: the tile is placed and routed from today's
-  netlist, the top's tree is built on the corrected views, and the eleven
-  ECO rounds were each chosen on the previous round's results of the
-  earlier build, so they may find other work or none (rounds six, seven,
-  eight and ten pass their database on unchanged when they find nothing to
-  do, and round ten takes back a buffer that would break hold). An earlier
-  clean rebuild's detailed route left markers on an adder-tree net that
-  the global router had guided on M3 across tile 13's obstruction (1 left
-  after its third ECO round); the committed flow has no step against that
-  yet.
+- `make signoff` from a clean checkout, on the RTL of `c96a27c`: run1's
+  tile is signed off (signoff-5); its top had run through its sixth ECO
+  round, and was in the seventh again, when this was written (above;
+  `runs/ring_reset.rst`); until both levels and the scripts have passed,
+  nothing is signed off. The top will not give final-21: the tile is placed
+  and routed from today's netlist, the top's tree is built on the
+  corrected views, and the eleven ECO rounds were each chosen on the
+  previous round's results of the earlier build, so they find other work
+  or none (rounds six, seven, eight and ten pass their database on
+  unchanged when they find nothing to do, and round ten takes back a
+  buffer that would break hold). Rounds 7, 8, 10 and 11 route through
+  `eco_detailed_route`, which routes again the net of a pin without access
+  (DRT-1231) and the nets that markers name, and stops the round if markers
+  remain; rounds 1 to 6 and 9 end on a plain detailed route, whose markers
+  only the next round's route or sign-off would see.
 - DR-11: in the flat run of final-21 the tiles' flip-flops are clocked
   45.0 ps after the top's registers at SS on average, where the tree's
   balance step had them 0.2 ps apart at cts-6: that step read the tiles'
