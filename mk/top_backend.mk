@@ -218,6 +218,17 @@ $(TOP_WORK)/eco6.odb: $(TOP_STAMPS)/eco6.sha256
 	mv $@.new $@
 	touch $@
 
+# A round whose detailed route ended with markers has written its database
+# with them and $@.new.markers (eco_route.tcl); that database is routed
+# again in a session of its own (eco_reroute.tcl), which stops on markers.
+define top_eco_reroute
+	if [ -e $@.new.markers ]; then \
+	  $(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_reroute.tcl RUN_LOG_NAME_STEM=$(1)_reroute \
+	    ECO_INPUT=$@.new ECO_OUTPUT=$@.rerouted ECO_REROUTE_NAME=$(2)_reroute && \
+	  mv $@.rerouted $@.new && rm -f $@.new.markers; \
+	fi
+endef
+
 # Seventh repair round (eco7.tcl): on the paths under ECO7_SETUP_WANT at
 # SS, up to ECO7_PATHS_PER_ENDPOINT to each endpoint, a repeater beside each
 # driver whose output slew on a long wire is ECO7_REPEAT_SLEW or more, and
@@ -231,15 +242,17 @@ $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO7_ARGS)' > $(TOP_WORK)/s
    mv $(TOP_WORK)/settings/eco7.args.new $(TOP_WORK)/settings/eco7.args); \
   rm -f $(TOP_WORK)/settings/eco7.args.new)
 
-$(TOP_STAMPS)/eco7.sha256: $(TOP_WORK)/eco6.odb flow/sct_top/eco7.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_extract.tcl \
+$(TOP_STAMPS)/eco7.sha256: $(TOP_WORK)/eco6.odb flow/sct_top/eco7.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/eco_extract.tcl \
                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco7.args tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco7.odb: $(TOP_STAMPS)/eco7.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_10_eco7_extract \
 	  ECO_INPUT=$(TOP_WORK)/eco6.odb ECO_SPEF=$(TOP_WORK)/eco7_input.spef
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco7.tcl RUN_LOG_NAME_STEM=5_10_eco7 \
 	  ECO_INPUT=$(TOP_WORK)/eco6.odb ECO_SPEF=$(TOP_WORK)/eco7_input.spef ECO_OUTPUT=$@.new $(TOP_ECO7_ARGS)
+	$(call top_eco_reroute,5_10_eco7,eco7)
 	mv $@.new $@
 	touch $@
 
@@ -255,15 +268,17 @@ $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO8_ARGS)' > $(TOP_WORK)/s
    mv $(TOP_WORK)/settings/eco8.args.new $(TOP_WORK)/settings/eco8.args); \
   rm -f $(TOP_WORK)/settings/eco8.args.new)
 
-$(TOP_STAMPS)/eco8.sha256: $(TOP_WORK)/eco7.odb flow/sct_top/eco8.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_extract.tcl \
+$(TOP_STAMPS)/eco8.sha256: $(TOP_WORK)/eco7.odb flow/sct_top/eco8.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/eco_extract.tcl \
                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco8.args tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco8.odb: $(TOP_STAMPS)/eco8.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_11_eco8_extract \
 	  ECO_INPUT=$(TOP_WORK)/eco7.odb ECO_SPEF=$(TOP_WORK)/eco8_input.spef
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco8.tcl RUN_LOG_NAME_STEM=5_11_eco8 \
 	  ECO_INPUT=$(TOP_WORK)/eco7.odb ECO_SPEF=$(TOP_WORK)/eco8_input.spef ECO_OUTPUT=$@.new $(TOP_ECO8_ARGS)
+	$(call top_eco_reroute,5_11_eco8,eco8)
 	mv $@.new $@
 	touch $@
 
@@ -296,15 +311,17 @@ $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO10_ARGS)' > $(TOP_WORK)/
    mv $(TOP_WORK)/settings/eco10.args.new $(TOP_WORK)/settings/eco10.args); \
   rm -f $(TOP_WORK)/settings/eco10.args.new)
 
-$(TOP_STAMPS)/eco10.sha256: $(TOP_WORK)/eco9.odb flow/sct_top/eco10.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_extract.tcl \
+$(TOP_STAMPS)/eco10.sha256: $(TOP_WORK)/eco9.odb flow/sct_top/eco10.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/eco_extract.tcl \
                             flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco10.args tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco10.odb: $(TOP_STAMPS)/eco10.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_13_eco10_extract \
 	  ECO_INPUT=$(TOP_WORK)/eco9.odb ECO_SPEF=$(TOP_WORK)/eco10_input.spef
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco10.tcl RUN_LOG_NAME_STEM=5_13_eco10 \
 	  ECO_INPUT=$(TOP_WORK)/eco9.odb ECO_SPEF=$(TOP_WORK)/eco10_input.spef ECO_OUTPUT=$@.new $(TOP_ECO10_ARGS)
+	$(call top_eco_reroute,5_13_eco10,eco10)
 	mv $@.new $@
 	touch $@
 
@@ -312,13 +329,15 @@ $(TOP_WORK)/eco10.odb: $(TOP_STAMPS)/eco10.sha256
 # nothing, but for the tree's dummy loads, are removed, and the nets that fed
 # them routed again in guides from their old wires. It needs no extraction
 # before it.
-$(TOP_STAMPS)/eco11.sha256: $(TOP_WORK)/eco10.odb flow/sct_top/eco11.tcl flow/sct_top/eco_route.tcl flow/sct_top/flow.sdc \
+$(TOP_STAMPS)/eco11.sha256: $(TOP_WORK)/eco10.odb flow/sct_top/eco11.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/flow.sdc \
                             constraints/sct_top.func.sdc tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco11.odb: $(TOP_STAMPS)/eco11.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco11.tcl RUN_LOG_NAME_STEM=5_14_eco11 \
 	  ECO_INPUT=$(TOP_WORK)/eco10.odb ECO_OUTPUT=$@.new
+	$(call top_eco_reroute,5_14_eco11,eco11)
 	mv $@.new $@
 	touch $@
 

@@ -1,4 +1,5 @@
-# Detailed route of an ECO round: again after DRT-1231, and no markers left
+# Detailed route of an ECO round: again after DRT-1231, and a new session
+# for route markers
 #
 # On a routed top, an ECO round's detailed route can stop with DRT-1231
 # (a pin without an access point) on a pin whose net the round did not
@@ -7,18 +8,24 @@
 # database before it ends, so the round's nets are still unrouted then.
 # The same round, run again, ended its detailed route with 54 markers in
 # the spine's centre (shorts and cut spacing on M2, M6 and M7), held from
-# its second pass to its last, and wrote its database with them.
+# its second pass to its last. Three more runs in the same session, after
+# the nets that the markers name had lost their wires, ended with the same
+# 54 markers, while the eighth round's route, in a session of its own on
+# a database with those markers, had none after its second pass.
 #
 # eco_detailed_route runs detailed_route with the given arguments (which
 # must name -output_drc) and:
 # - when it stops with DRT-1231, takes the pin named in the router's
 #   message, removes its net's wire, gives the net guides from that wire
-#   (the calling script's wire_guides and make_guides), and runs it again;
-# - when it ends with markers in its -output_drc report, does the same for
-#   every signal net that a marker names, and runs it again;
-# each up to ECO_ROUTE_RETRIES more runs in all (default 4). Any other
-# error, a pin or net it cannot find, or markers after the last run stop
-# the round, so that no round writes a database with route markers.
+#   (the calling script's wire_guides and make_guides), and runs it again,
+#   up to ECO_ROUTE_RETRIES more runs (default 4);
+# - when it ends with markers in its -output_drc report, warns and writes
+#   the report's path to $ECO_OUTPUT.markers, so that the round writes its
+#   database and the make routes it again in a new session
+#   (eco_reroute.tcl), which sets ::eco_route_markers_fatal: there,
+#   markers stop the stage, so that no round's database goes on with
+#   route markers.
+# Any other error, or a pin it cannot find, stops the round.
 set ::eco_route_boxes [dict create]
 
 # Guides from a net's wire (kept from the first time the net is met), and
@@ -60,6 +67,7 @@ proc eco_detailed_route {args} {
   if {$at < 0} { utl::error FLW 1526 "ECO route: eco_detailed_route needs -output_drc" }
   set report [lindex $args [expr {$at + 1}]]
   set block [ord::get_db_block]
+  file delete -force $::env(ECO_OUTPUT).markers
   for {set attempt 0} {1} {incr attempt} {
     file delete -force $report
     utl::teeStringBegin
@@ -96,22 +104,13 @@ proc eco_detailed_route {args} {
       utl::info FLW 1527 "ECO route: no route markers (run [expr {$attempt + 1}])"
       return $result
     }
-    if {$attempt >= $retries} {
-      utl::error FLW 1528 "ECO route: $count route markers left after [expr {$attempt + 1}] runs (see $report)"
+    if {[info exists ::eco_route_markers_fatal] && $::eco_route_markers_fatal} {
+      utl::error FLW 1528 "ECO route: $count route markers left after the route of a new session (see $report)"
     }
-    set again 0
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map [list "\\\[" "\[" "\\\]" "\]"] $name]]
-      }
-      if {$net eq "NULL"} { utl::error FLW 1529 "ECO route: net $name of a marker not found" }
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      eco_route_again $net "$count markers" $attempt
-      incr again
-    }
-    if {$again == 0} {
-      utl::error FLW 1530 "ECO route: $count route markers, none on a signal net (see $report)"
-    }
+    set f [open $::env(ECO_OUTPUT).markers w]
+    puts $f $report
+    close $f
+    utl::warn FLW 1531 "ECO route: $count route markers after run [expr {$attempt + 1}] (see $report); the database is to be routed again in a new session"
+    return $result
   }
 }
