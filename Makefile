@@ -134,8 +134,14 @@ top-synth: $(TOP_WORK)/synth.v
 top-floorplan: $(TOP_WORK)/floorplan.odb
 top-place: $(TOP_WORK)/placed.odb
 
-$(TOP_WORK)/synth.v: $(TOP_RTL) $(TOP_SETUP) $(TOP_SYNTH_HOOKS) $(TILE_VIEWS)/sct_tile.lef \
-                     $(TILE_VIEWS)/sct_tile_ss.lib $(TILE_VIEWS)/sct_tile_ff.lib
+# The top's stages take the tile's views by their content: views written
+# again with the same content (after a tile change that leaves its boundary
+# as it was) rerun nothing.
+$(TOP_WORK)/stamps/tile_views.sha256: $(TILE_VIEWS)/sct_tile.lef $(TILE_VIEWS)/sct_tile_ss.lib \
+                                      $(TILE_VIEWS)/sct_tile_ff.lib $(TILE_VIEWS)/sct_tile_tt.lib tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/synth.v: $(TOP_RTL) $(TOP_SETUP) $(TOP_SYNTH_HOOKS) $(TOP_WORK)/stamps/tile_views.sha256
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
