@@ -202,3 +202,77 @@ runs; since the script changed, the make runs the seventh round again from
 the sixth round's database. The first attempt's seventh and eighth round
 databases were not used further.
 
+
+Round 7 was run again with ``f8c33e4`` (make from the sixth round's
+database). Its route stopped on DRT-1231 as before, then ended its second
+run with the same 54 markers; three more runs in the same session, after
+the 23 nets that the markers name had lost their wires and got guides from
+them, ended with the same 54, and the round stopped with FLW-1528. So
+routing again in the same session does not clear them, while the eighth
+round's route, in a session of its own, had. ``bdbe32c`` makes
+``eco_detailed_route`` write ``$ECO_OUTPUT.markers`` when markers remain,
+and the make then routes the round's database again in a new session
+(``flow/sct_top/eco_reroute.tcl``), which stops on markers. The database
+that round 7 had written in its first full run (``9dbc026``, whose second
+route run ended with the same 54 markers as the ``f8c33e4`` run) was taken
+as the round's output, routed by ``eco_reroute.tcl`` (no markers after its
+first pass, about 12 minutes at 12 threads), and the round's content stamp
+was written for it; a make from a clean checkout runs the round and
+``eco_reroute.tcl`` in order. The make then went on (figures from each
+round's own session, setup at SS and hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - input
+     - work
+     - after
+   * - 8
+     - +15.3 / +4.5, 7 slew pins
+     - 3 repeaters halfway along nets near the slew limit, 6 nets routed
+       again; routed to 0 markers
+     - +15.3 / +4.6, 0 slew pins
+   * - 9
+     - +15.3 / +4.6
+     - hold repair only
+     - +15.3 / +5.1
+   * - 10
+     - +15.2 / +5.1
+     - no endpoint under 10 ps; database passed on unchanged
+     - +15.2 / +5.1
+   * - 11
+     - 
+     - stopped with FLW-1503: removing the unloaded clock buffers of
+       ``link_out/output_clk`` and ``clk_regs`` would leave
+       ``clknet_6_42__leaf_clk_regs`` with fewer than two pins, a case the
+       script does not handle
+     - not written
+
+Finishing, the top's views and its sign-off have not run on run1.
+
+Tile clock ECO (trial, not in the flow). ``flow/sct_tile/clock_eco.tcl``
+(``make tile-clock-eco``) puts delay cells between the clock net and the
+clock pin of each flip-flop that arrives more than 42.7 ps before the
+latest one at SS. On run1's tile it chose only
+``u_datapath/u_mul0/product[28]`` and put two ``BUFx2_ASAP7_75t_R`` before
+it (234.6 ps to 285.0 ps in its session, wires of the new nets not yet
+extracted), with the clock net ``clknet_3_2__leaf_u_datapath/multiply_clk``
+routed again in guides from its old wire. Three trials, in a copy of
+run1's tile build:
+
+- extraction in the same session before the route: the router's first pass
+  counted 833,440 markers (extraction reorders the database's wires, as
+  ``flow/sct_top/eco_extract.tcl`` records for the top);
+- the same, with every other net's guides cleared: the router reported
+  unvisited pins on many nets and OpenROAD stopped on a segmentation fault;
+- extraction in a session of its own (as the stage now stands): 456
+  markers after the first pass (322 metal spacing on M2, 134 on M1, 7
+  shorts, 2 cut spacing), unchanged in the second, and then DRT-1231 on
+  ``u_regfile/tables[1].entries[1].value[5]$_DFF_P_/SI``.
+
+``drt::check_drc`` on run1's routed tile (``eco.odb``, which signoff-5 passed)
+lists 317 markers of the router's own rules (216 end-of-line keep-out, 51
+metal spacing, 25 end-of-line spacing, 20 corner spacing, 5 minimum
+width); whether they are what keeps the stage's route from closing was not
+worked out. The tile's skew therefore stays at run1's 67.6 ps.

@@ -36,18 +36,16 @@ project's scripts pass; that has not happened. Each miss stands as a row in
   ring nodes keep their beat count through `ring_rst_n` and serve nothing
   until a register copy taken after the ring reset has crossed), built the
   tile, whose recorded sign-off run signoff-5 gave `SIGNOFF PASS` (setup
-  +9.8 ps, hold +9.1 ps). Its top has not reached sign-off. It routed to 0
-  markers through two ECO rounds; then the third round crashed OpenROAD
-  (signal 11 in `grt::GlobalRouter::addDirtyNet` under `repair_timing`;
-  `9054c5f` runs `repair_timing` inside an incremental global route, as
-  the first two rounds do), the seventh round's detailed route stopped on
-  DRT-1231 (`9dbc026` routes again the net of the pin it names) and then
-  wrote its database with 54 markers (`f8c33e4` routes again the nets
-  that markers name and stops a round that keeps markers). With those
-  mends the make went on through round six and ran round seven again; the
-  later rounds, finishing and the top's sign-off had not run when this was
-  written (`runs/ring_reset.rst`). The last top that passed `signoff`
-  (final-20 and final-21) is of the RTL before `c96a27c`.
+  +9.8 ps, hold +9.1 ps). Its top has not reached sign-off: with the mends
+  `9054c5f`, `9dbc026` and `bdbe32c` (a round whose route ends with markers
+  is routed again in a session of its own) the top went through ECO round
+  10 (setup +15.2 ps at SS, hold +5.1 ps at FF, no slew violation, in the
+  round's own session), and round 11 stopped with FLW-1503: removing the
+  unloaded clock buffers would leave `clknet_6_42__leaf_clk_regs` with
+  fewer than two pins, a case its script does not handle. Finishing, the
+  top's views and its sign-off have not run (`runs/ring_reset.rst`). The
+  last top that passed `signoff` (final-20 and final-21) is of the RTL
+  before `c96a27c`.
 - `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
   (DR-11: the tiles' flip-flops are clocked 45.0 ps after the top's
   registers; flat run of final-21).
@@ -100,7 +98,7 @@ with the functional SDC.
 | SLVT share, each level | at most 35% | tile 0.2% of cells (0.2% of area), top 2.88% (3.43% of area) of cells | `make physical-tile` on run1's tile, `make physical-top` on final-21 |
 | tile utilisation, shape | 58%, near square | 63.5% of the free area routed, 80.9 x 80.9 um die | `make physical-tile` on run1's tile |
 | top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
-| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.223% / 0.231%, top 1.41% / 1.91% (VDD / VSS), M8 and M9 straps every 10 um; sum 1.63% / 2.14%, met | tile signoff-4, signoff of final-21, `make check-ir-sum` |
+| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.208% / 0.173% (run1's tile, signoff-5), top 1.41% / 1.91% (VDD / VSS; final-21, signoff of final-21), M8 and M9 straps every 10 um; `make check-ir-sum` gave IR SUM PASS, 1.63% / 2.14%, on signoff-4's tile and final-21 and has not run on signoff-5's tile | tile signoff-5, signoff of final-21 |
 | coverage, lines and branches | 90% | tile 99.2% / 99.3%, top 99.6% / 99.1% | signoff coverage, `make check-function` on the RTL of `c96a27c` |
 | mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 19 | signoff mutants, `make check-function` on the RTL of `c96a27c` |
 | scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 436; run1); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-21, 12 of 12) | `make scan-final-tile` on run1's tile, `scan-final-top` |
@@ -216,7 +214,8 @@ Open:
   run's input-port budgets, which the SDC places at the mean clock arrival
   of all registers: the flat run reads -33.9 ps on `lko_ready` into
   the link output's clock gate, which the hierarchical sign-off passes.
-- The tile's flip-flop skew, 42.7 ps at SS against the plan's 30 ps.
+- The tile's flip-flop skew, 67.6 ps at SS in run1's tile against the plan's 30 ps
+  (the tile before the ring-reset mends, route-2, had 42.7 ps).
 - The block's flop-to-flop skew in the flat run, against the plan's 50 ps:
   the top's own flip-flops spread over 207.0 ps at SS and the tiles' over
   101.9 ps (final-21). The top's tree was built for sign-off's checks,
