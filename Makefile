@@ -134,14 +134,20 @@ top-synth: $(TOP_WORK)/synth.v
 top-floorplan: $(TOP_WORK)/floorplan.odb
 top-place: $(TOP_WORK)/placed.odb
 
-# The top's stages take the tile's views by their content: views written
-# again with the same content (after a tile change that leaves its boundary
-# as it was) rerun nothing.
+# The top takes the tile's views by their content. Synthesis maps only the
+# top's own logic, with the tile as a black box, so it waits on the tile's
+# abstract alone. Placement, the tree and the repair rounds read the views
+# as they stand when they run. A tile change that keeps its abstract reruns
+# the top's final stage (on the tile's GDS), its views and its sign-off,
+# which time the top on the new views.
+$(TOP_WORK)/stamps/tile_abstract.sha256: $(TILE_VIEWS)/sct_tile.lef tile_backend_force
+	$(content_stamp)
+
 $(TOP_WORK)/stamps/tile_views.sha256: $(TILE_VIEWS)/sct_tile.lef $(TILE_VIEWS)/sct_tile_ss.lib \
                                       $(TILE_VIEWS)/sct_tile_ff.lib $(TILE_VIEWS)/sct_tile_tt.lib tile_backend_force
 	$(content_stamp)
 
-$(TOP_WORK)/synth.v: $(TOP_RTL) $(TOP_SETUP) $(TOP_SYNTH_HOOKS) $(TOP_WORK)/stamps/tile_views.sha256
+$(TOP_WORK)/synth.v: $(TOP_RTL) $(TOP_SETUP) $(TOP_SYNTH_HOOKS) $(TOP_WORK)/stamps/tile_abstract.sha256
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $@

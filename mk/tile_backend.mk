@@ -47,12 +47,11 @@ define tile_stage_report
 	done
 endef
 
-.PHONY: tile-cts tile-grt tile-route tile-eco tile-clock-eco tile-final tile-final-views tile-final-picture
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-final-views tile-final-picture
 tile-cts: $(TILE_WORK)/cts.odb
 tile-grt: $(TILE_WORK)/grt.odb
 tile-route: $(TILE_WORK)/routed.odb
 tile-eco: $(TILE_WORK)/eco.odb
-tile-clock-eco: $(TILE_WORK)/clock_eco.odb
 tile-final: $(TILE_WORK)/final.odb
 tile-final-picture: $(TILE_WORK)/final.png
 
@@ -97,44 +96,25 @@ $(TILE_WORK)/routed.odb: $(TILE_STAMPS)/route.sha256
 	cp $(TILE_BACKEND_RESULTS)/5_route.odb $@
 	cp $(TILE_BACKEND_RESULTS)/5_route.sdc $(TILE_WORK)/routed.sdc
 
-# Repair on extracted parasitics, where the routed tile needs it
-$(TILE_STAMPS)/eco.sha256: $(TILE_WORK)/routed.odb flow/sct_tile/eco.tcl flow/sct_tile/flow.sdc \
-                           constraints/sct_tile.func.sdc tile_backend_force
+# Repair on extracted parasitics, where the routed tile needs it, with the
+# flip-flop skew repair (skew_repair.tcl) ahead of timing repair. Every
+# flip-flop is to arrive within TILE_SKEW_LIMIT ps of the latest one at SS
+# in this session, which leaves about 2 ps below the plan's 30 ps for the
+# change that the new cells' wires bring. Settings in settings/skew.args,
+# so that a change to them runs the stage again.
+TILE_SKEW_ARGS := TILE_SKEW_LIMIT=28 TILE_SKEW_CELL=BUFx2_ASAP7_75t_L
+$(shell mkdir -p $(TILE_WORK)/settings && echo '$(TILE_SKEW_ARGS)' > $(TILE_WORK)/settings/skew.args.new && \
+  (cmp -s $(TILE_WORK)/settings/skew.args.new $(TILE_WORK)/settings/skew.args || \
+   mv $(TILE_WORK)/settings/skew.args.new $(TILE_WORK)/settings/skew.args); \
+  rm -f $(TILE_WORK)/settings/skew.args.new)
+
+$(TILE_STAMPS)/eco.sha256: $(TILE_WORK)/routed.odb flow/sct_tile/eco.tcl flow/sct_tile/skew_repair.tcl flow/sct_tile/flow.sdc \
+                           constraints/sct_tile.func.sdc $(TILE_WORK)/settings/skew.args tile_backend_force
 	$(content_stamp)
 
 $(TILE_WORK)/eco.odb: $(TILE_STAMPS)/eco.sha256
 	$(TILE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=$(TILE_WORK)/routed.odb ECO_OUTPUT=$@.new
-	mv $@.new $@
-	touch $@
-
-# Clock ECO (clock_eco.tcl), not yet in the chain to the final database: its
-# trial on run1's tile stopped with DRT-1231 after its route kept 456
-# markers (runs/ring_reset.rst), so the final stage still takes eco.odb.
-# A chain of TILE_CLOCK_ECO_CELL cells at the
-# clock pin of each flip-flop that arrives more than TILE_CLOCK_ECO_SKEW ps
-# before the latest one at SS, until it arrives TILE_CLOCK_ECO_TARGET ps
-# before the latest (at most TILE_CLOCK_ECO_MAX_CELLS cells); the changed
-# nets routed again. TILE_CLOCK_ECO_SKEW is the tile's flip-flop skew of the
-# layout before the ring-reset mends, 42.7 ps at SS, which no later layout
-# may exceed. Settings in settings/clock_eco.args, so that a change to them
-# runs the stage again.
-TILE_CLOCK_ECO_ARGS := TILE_CLOCK_ECO_SKEW=42.7 TILE_CLOCK_ECO_TARGET=25 TILE_CLOCK_ECO_CELL=BUFx2_ASAP7_75t_R \
-  TILE_CLOCK_ECO_MAX_CELLS=4
-$(shell mkdir -p $(TILE_WORK)/settings && echo '$(TILE_CLOCK_ECO_ARGS)' > $(TILE_WORK)/settings/clock_eco.args.new && \
-  (cmp -s $(TILE_WORK)/settings/clock_eco.args.new $(TILE_WORK)/settings/clock_eco.args || \
-   mv $(TILE_WORK)/settings/clock_eco.args.new $(TILE_WORK)/settings/clock_eco.args); \
-  rm -f $(TILE_WORK)/settings/clock_eco.args.new)
-
-$(TILE_STAMPS)/clock_eco.sha256: $(TILE_WORK)/eco.odb flow/sct_tile/clock_eco.tcl flow/sct_top/eco_extract.tcl flow/sct_tile/flow.sdc \
-                                 constraints/sct_tile.func.sdc $(TILE_WORK)/settings/clock_eco.args tile_backend_force
-	$(content_stamp)
-
-$(TILE_WORK)/clock_eco.odb: $(TILE_STAMPS)/clock_eco.sha256
-	$(TILE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_clock_eco_extract \
-	  ECO_INPUT=$(TILE_WORK)/eco.odb ECO_SPEF=$(TILE_WORK)/clock_eco_input.spef
-	$(TILE_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_tile/clock_eco.tcl RUN_LOG_NAME_STEM=5_5_clock_eco \
-	  ECO_INPUT=$(TILE_WORK)/eco.odb ECO_SPEF=$(TILE_WORK)/clock_eco_input.spef ECO_OUTPUT=$@.new $(TILE_CLOCK_ECO_ARGS)
+	  ECO_INPUT=$(TILE_WORK)/routed.odb ECO_OUTPUT=$@.new $(TILE_SKEW_ARGS)
 	mv $@.new $@
 	touch $@
 

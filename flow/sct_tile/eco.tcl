@@ -28,21 +28,26 @@ set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 # Only a tile with something to repair goes on. Its wires are then routed
 # again whole: a detailed route on top of the old wires started with half a
 # million markers.
+source $::env(SCT_BLOCK_DIR)/skew_repair.tcl
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
-utl::info FLW 980 [format "ECO input: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-  $setup $hold $slews $caps]
-if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $caps == 0} {
+lassign [skew_range [skew_arrivals]] first last
+set spread [expr {$last - $first}]
+utl::info FLW 980 [format "ECO input: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, flip-flop skew %.1f ps" \
+  $setup $hold $slews $caps $spread]
+if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $caps == 0 && $spread <= $::env(TILE_SKEW_LIMIT)} {
   utl::info FLW 981 "ECO: nothing to repair"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   exit
 }
 
 # Repair
+# The clock cells go in first, so that timing repair sees the new arrivals.
 remove_fillers
 global_route -start_incremental
+repair_flop_skew $::env(TILE_SKEW_LIMIT) $::env(TILE_SKEW_CELL)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

@@ -8,13 +8,15 @@
 #
 # Here:
 # 1. Every buffer or inverter of the top whose output net has no load (no
-#    other instance pin and no port) is found, but for the clock tree's
-#    dummy loads (clkload*, 541 on final-20), which the tree builder puts
-#    there to balance its branches. None found: the database is written
-#    unchanged and the round ends.
-# 2. Each is removed with its output net; each net that fed one keeps its
-#    other pins and loses its wire, and gets guides from its old wire,
-#    joined to each pin, with no global route. No other net may change.
+#    other instance pin and no port), or only loads that are such buffers
+#    in turn, is found, but for the clock tree's dummy loads (clkload*, 541
+#    on final-20), which the tree builder puts there to balance its
+#    branches. None found: the database is written unchanged and the round
+#    ends.
+# 2. Each is removed with its output net; each remaining net that fed one
+#    keeps its other pins and loses its wire, and gets guides from its old
+#    wire, joined to each pin, with no global route. No other net may
+#    change.
 # 3. Fillers again, detailed route, the routed lengths; the database is
 #    written.
 # 4. The routed top is extracted in this session, and its setup at SS, hold
@@ -34,26 +36,37 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [format %.1f [expr {$value / double($::dbu)}]] }
 
 # ---------------------------------------------------------------------------
-# 1. Buffers and inverters without a load
+# 1. Buffers and inverters without a load, taken again until none is added
 set dangling {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
-  if {[string match clkload* [$inst getName]]} continue
-  set outputs {}
-  set inputs {}
-  foreach it [$inst getITerms] {
-    if {[$it getSigType] in {POWER GROUND}} continue
-    if {[$it isOutputSignal]} { lappend outputs $it } elseif {[$it isInputSignal]} { lappend inputs $it }
-  }
-  if {[llength $outputs] != 1 || [llength $inputs] != 1} continue
-  set out_net [[lindex $outputs 0] getNet]
-  set loads 0
-  if {$out_net ne "NULL"} {
-    set loads [expr {[llength [$out_net getITerms]] - 1 + [llength [$out_net getBTerms]]}]
-  }
-  if {$loads == 0} {
-    lappend dangling [list $inst [lindex $inputs 0] $out_net]
+set marked [dict create]
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    if {[string match clkload* [$inst getName]] || [dict exists $marked [$inst getName]]} continue
+    set outputs {}
+    set inputs {}
+    foreach it [$inst getITerms] {
+      if {[$it getSigType] in {POWER GROUND}} continue
+      if {[$it isOutputSignal]} { lappend outputs $it } elseif {[$it isInputSignal]} { lappend inputs $it }
+    }
+    if {[llength $outputs] != 1 || [llength $inputs] != 1} continue
+    set out_net [[lindex $outputs 0] getNet]
+    set loads 0
+    if {$out_net ne "NULL"} {
+      set loads [llength [$out_net getBTerms]]
+      foreach it [$out_net getITerms] {
+        set other [$it getInst]
+        if {$other ne $inst && ![dict exists $marked [$other getName]]} { incr loads }
+      }
+    }
+    if {$loads == 0} {
+      lappend dangling [list $inst [lindex $inputs 0] $out_net]
+      dict set marked [$inst getName] 1
+      set changed 1
+    }
   }
 }
 if {![llength $dangling]} {
@@ -191,18 +204,29 @@ remove_fillers
 # 2. Remove them; the nets that fed them lose their wires and get guides
 set fed [dict create]
 set removed {}
+set removed_nets [dict create]
+foreach entry $dangling {
+  lassign $entry inst input out_net
+  if {$out_net ne "NULL"} { dict set removed_nets [$out_net getName] 1 }
+}
+set input_names [dict create]
 foreach entry $dangling {
   lassign $entry inst input out_net
   set in_net [$input getNet]
-  set name [$inst getName]
-  set where [$inst getLocation]
-  set master [[$inst getMaster] getName]
-  if {$in_net ne "NULL" && ![dict exists $fed [$in_net getName]]} {
+  dict set input_names [$inst getName] [expr {$in_net eq "NULL" ? "none" : [$in_net getName]}]
+  if {$in_net ne "NULL" && ![dict exists $removed_nets [$in_net getName]] && ![dict exists $fed [$in_net getName]]} {
     dict set fed [$in_net getName] [wire_guides [$in_net getWire]]
   }
+}
+foreach entry $dangling {
+  lassign $entry inst input out_net
+  set name [$inst getName]
+  set in_name [dict get $input_names $name]
+  set where [$inst getLocation]
+  set master [[$inst getMaster] getName]
   odb::dbInst_destroy $inst
   if {$out_net ne "NULL"} { odb::dbNet_destroy $out_net }
-  utl::info FLW 1502 "ECO11: removed $name ($master at ([um [lindex $where 0]], [um [lindex $where 1]])), input net [expr {$in_net eq "NULL" ? "none" : [$in_net getName]}]"
+  utl::info FLW 1502 "ECO11: removed $name ($master at ([um [lindex $where 0]], [um [lindex $where 1]])), input net $in_name"
   lappend removed $name
 }
 set routed_again {}
