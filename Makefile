@@ -136,10 +136,10 @@ top-place: $(TOP_WORK)/placed.odb
 
 # The top takes the tile's views by their content. Synthesis maps only the
 # top's own logic, with the tile as a black box, so it waits on the tile's
-# abstract alone. Placement, the tree and the repair rounds read the views
-# as they stand when they run. A tile change that keeps its abstract reruns
-# the top's final stage (on the tile's GDS), its views and its sign-off,
-# which time the top on the new views.
+# abstract alone. Placement, the tree and the first eleven repair rounds
+# read the views as they stand when they run. A tile change that keeps its
+# abstract reruns the twelfth round, which re-times the top on the new
+# views and repairs what they move, and the stages after it.
 $(TOP_WORK)/stamps/tile_abstract.sha256: $(TILE_VIEWS)/sct_tile.lef tile_backend_force
 	$(content_stamp)
 

@@ -31,7 +31,7 @@ define top_stage_report
 	done
 endef
 
-.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-eco9 top-eco10 top-eco11 top-final top-views top-picture
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-eco9 top-eco10 top-eco11 top-eco12 top-final top-views top-picture
 top-cts: $(TOP_WORK)/cts.odb
 top-grt: $(TOP_WORK)/grt.odb
 top-route: $(TOP_WORK)/routed.odb
@@ -46,13 +46,13 @@ top-eco8: $(TOP_WORK)/eco8.odb
 top-eco9: $(TOP_WORK)/eco9.odb
 top-eco10: $(TOP_WORK)/eco10.odb
 top-eco11: $(TOP_WORK)/eco11.odb
+top-eco12: $(TOP_WORK)/eco12.odb
 top-final: $(TOP_WORK)/final.odb
 
 # Clock tree, with the SRAMs hung on the register tree and repair after it
 $(TOP_STAMPS)/cts.sha256: $(TOP_WORK)/placed.odb $(TOP_WORK)/settings/cts.mk flow/sct_top/pre_clock.tcl \
                           flow/sct_top/clock.tcl flow/sct_top/clock_balance.tcl flow/sct_top/port_balance.tcl \
                           flow/sct_top/flow.sdc constraints/sct_top.func.sdc flow/sct_top/setup.tcl \
-                          $(TILE_VIEWS)/sct_tile_ss.lib $(TILE_VIEWS)/sct_tile_ff.lib $(TILE_VIEWS)/sct_tile_tt.lib \
                           tile_backend_force
 	$(content_stamp)
 
@@ -341,13 +341,31 @@ $(TOP_WORK)/eco11.odb: $(TOP_STAMPS)/eco11.sha256
 	mv $@.new $@
 	touch $@
 
+# Twelfth repair round: eco4.tcl again, on the eleventh round's database,
+# its own extracted wires and the tile's views. The tree and the rounds
+# before it take the tile's views as they stand when they run; this round
+# waits on their content, so that a tile change that keeps its abstract
+# re-times the top here and repairs what it moves, without a new tree.
+$(TOP_STAMPS)/eco12.sha256: $(TOP_WORK)/eco11.odb flow/sct_top/eco4.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
+                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco4.args \
+                            $(TOP_WORK)/stamps/tile_views.sha256 tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco12.odb: $(TOP_STAMPS)/eco12.sha256
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_15_eco12_extract \
+	  ECO_INPUT=$(TOP_WORK)/eco11.odb ECO_SPEF=$(TOP_WORK)/eco12_input.spef
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco4.tcl RUN_LOG_NAME_STEM=5_15_eco12 \
+	  ECO_INPUT=$(TOP_WORK)/eco11.odb ECO_SPEF=$(TOP_WORK)/eco12_input.spef ECO_OUTPUT=$@.new $(TOP_ECO4_ARGS)
+	mv $@.new $@
+	touch $@
+
 # Final database, netlist, SPEF and GDS, with the tiles' GDS merged in
-$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco11.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
+$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco12.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
                             $(TILE_WORK)/final.gds tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sha256
-	cp $(TOP_WORK)/eco11.odb $(TOP_BACKEND_RESULTS)/5_route.odb
+	cp $(TOP_WORK)/eco12.odb $(TOP_BACKEND_RESULTS)/5_route.odb
 	cp $(TOP_WORK)/routed.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
 	$(TOP_BACKEND_ORFS) do-finish
 	$(TOP_BACKEND_ORFS) do-gds
