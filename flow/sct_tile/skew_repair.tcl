@@ -11,7 +11,9 @@
 # early after that gets delay cells at its clock pin. The new cells sit
 # beside the gate or the flip-flop and are legalised with the repair cells.
 # The new nets have no wires in this session, so their arrivals are a
-# little early; the final report's extraction is what counts.
+# little early; the final report's extraction is what counts. New nets and
+# cells take different names: with one stem for both, the final SPEF had
+# no parasitics for some of the new nets and the views stopped (FLW 991).
 
 # {pin slow_ps} of the flip-flop clock pins of clk, lockup latches left out
 proc skew_arrivals {} {
@@ -85,7 +87,7 @@ proc repair_flop_skew {limit cell} {
       set box [$gate getBBox]
       insert_buffer -buffer_cell $cell -load_pins [get_pins [$gate getName]/CLK] \
         -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-        -buffer_name skew_trim -net_name skew_trim
+        -buffer_name skew_trim -net_name skew_trim_net
       utl::info FLW 1553 [format "Skew repair: buffer ahead of %s, its branch at %.1f to %.1f ps" [$gate getName] $low $high]
       lappend moved [list $pins $high]
     }
@@ -115,7 +117,7 @@ proc repair_flop_skew {limit cell} {
     set cells 0
     while {$now < $last - $limit && $cells < 4} {
       insert_buffer -buffer_cell $cell -net [get_nets -of_objects $sta_pin] -load_pins [list $sta_pin] \
-        -location $location -buffer_name skew_delay -net_name skew_delay
+        -location $location -buffer_name skew_delay -net_name skew_delay_net
       incr cells
       sta::worst_slack_cmd max
       set now [expr {[dict get [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] clk slow] * 1e12}]
