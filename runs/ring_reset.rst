@@ -242,37 +242,142 @@ round's own session, setup at SS and hold at FF):
      - no endpoint under 10 ps; database passed on unchanged
      - +15.2 / +5.1
    * - 11
-     - 
-     - stopped with FLW-1503: removing the unloaded clock buffers of
-       ``link_out/output_clk`` and ``clk_regs`` would leave
-       ``clknet_6_42__leaf_clk_regs`` with fewer than two pins, a case the
-       script does not handle
-     - not written
+     - +15.2 / +5.1
+     - first stopped with FLW-1503: removing the unloaded clock buffers of
+       ``link_out/output_clk`` and ``clk_regs`` left
+       ``clknet_6_42__leaf_clk_regs`` with fewer than two pins (its one
+       load was ``wire7521``, a repeater that drives nothing). With
+       ``bbfff26`` a buffer whose only loads are removed buffers is removed
+       too: ``wire7521``, ``clk_local7573``, ``clk_local7574`` and the leaf
+       buffer ``clkbuf_6_42__f_clk_regs``; 2 nets routed again, 0 markers
+       in the first run
+     - +15.2 / +5.1, 0 slew pins (extracted in its session)
 
+Round 11 ran on the tile's views from before the skew repair below.
 Finishing, the top's views and its sign-off have not run on run1.
 
-Tile clock ECO (trial, not in the flow). ``flow/sct_tile/clock_eco.tcl``
-(``make tile-clock-eco``) puts delay cells between the clock net and the
-clock pin of each flip-flop that arrives more than 42.7 ps before the
-latest one at SS. On run1's tile it chose only
-``u_datapath/u_mul0/product[28]`` and put two ``BUFx2_ASAP7_75t_R`` before
-it (234.6 ps to 285.0 ps in its session, wires of the new nets not yet
-extracted), with the clock net ``clknet_3_2__leaf_u_datapath/multiply_clk``
-routed again in guides from its old wire. Three trials, in a copy of
-run1's tile build:
+Tile flip-flop skew
+-------------------
 
-- extraction in the same session before the route: the router's first pass
-  counted 833,440 markers (extraction reorders the database's wires, as
-  ``flow/sct_top/eco_extract.tcl`` records for the top);
-- the same, with every other net's guides cleared: the router reported
-  unvisited pins on many nets and OpenROAD stopped on a segmentation fault;
-- extraction in a session of its own (as the stage now stands): 456
-  markers after the first pass (322 metal spacing on M2, 134 on M1, 7
-  shorts, 2 cut spacing), unchanged in the second, and then DRT-1231 on
-  ``u_regfile/tables[1].entries[1].value[5]$_DFF_P_/SI``.
+A clock ECO on the routed tile (``flow/sct_tile/clock_eco.tcl`` at
+``f18164b``, ``make tile-clock-eco``, never in the chain to the final
+database) put two ``BUFx2_ASAP7_75t_R`` before
+``u_datapath/u_mul0/product[28]`` (234.6 to 285.0 ps in its session) and
+routed the changed nets again in guides. Its detailed route never closed,
+in three trials in a copy of run1's tile build: with extraction in the
+same session the router's first pass counted 833,440 markers; with every
+other net's guides cleared OpenROAD stopped on a segmentation fault; with
+extraction in a session of its own, 456 markers (M1 and M2 metal spacing)
+stayed through two passes and the route then stopped on DRT-1231.
+``drt::check_drc`` on run1's routed ``eco.odb`` lists 317 markers of the
+router's own rules, which signoff-5 had passed. The stage was removed in
+``bbfff26``.
 
-``drt::check_drc`` on run1's routed tile (``eco.odb``, which signoff-5 passed)
-lists 317 markers of the router's own rules (216 end-of-line keep-out, 51
-metal spacing, 25 end-of-line spacing, 20 corner spacing, 5 minimum
-width); whether they are what keeps the stage's route from closing was not
-worked out. The tile's skew therefore stays at run1's 67.6 ps.
+The repair now sits in the tile's ECO stage (``flow/sct_tile/skew_repair.tcl``,
+``bbfff26``), whose detailed route starts from guides anyway. On the routed
+tile's extracted wires it puts a buffer ahead of each clock gate whose
+branch starts more than ``TILE_SKEW_LIMIT`` before the latest flip-flop at
+SS, while that branch's own latest flip-flop stays at or below the latest,
+and then delay cells at each flip-flop still too early; timing repair
+follows. Sessions on run1's ``routed.odb`` with the stage's own SPEF
+(figures in the session, new nets without wires, setup at SS and hold at
+any corner before timing repair; 67.9 ps and +4.0 / -6.5 ps before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit (ps)
+     - gate buffers
+     - delay cells (flip-flops)
+     - spread (ps)
+     - setup / hold (ps)
+   * - 35
+     - 1 (multipliers)
+     - 1 (1)
+     - 33.2
+     - +4.0 / -6.5
+   * - 30
+     - 14
+     - 2 (1)
+     - 29.9
+     - +2.3 / -25.4
+   * - 28
+     - 22
+     - 43 (42)
+     - 25.8
+     - +2.3 / -9.3
+   * - 27
+     - 22
+     - 76 (75), with a fixed 20 ps step a buffer
+     - 25.5
+     - +2.3 / -9.3
+
+At 30 the issue branch (``issue_clk``, 272.5 to 283.1 ps) stays where it is
+and the spread rests on it; 28 takes in the register-file entries down to
+274 ps and the operand registers one by one. The make uses 28, which
+leaves about 2 ps below the plan's 30 ps for the wires of the new nets.
+The first make of the stage (``bbfff26``) inserted 207 hold buffers in its
+repair, routed to 0 markers (19 markers through passes 4 and 5, none after
+pass 6; about 60 minutes at 6 threads), and the flow's final report read::
+
+   setup_wns_ps 3.9
+   hold_wns_ps 5.3
+   clock_clk_slow_latency_ps 273.0 to 302.2
+   clock_clk_slow_skew_ps 29.2
+   clock_clk_fast_skew_ps 21.6
+
+The views then stopped on FLW-0991: 29 drivers of the new delay cells'
+nets were partially unannotated from the final SPEF, and one such net had
+no ``D_NET`` at all. ``insert_buffer`` had named cells and nets from one
+stem (``skew_delay``), so many nets carried the name of another delay
+cell, and the SPEF's name map held 41 names twice. ``3111978`` names the
+nets apart (``skew_delay_net``, ``skew_trim_net``), and the make ran the
+stage again.
+
+The second make of the stage (``3111978``) chose the same cells (22 gate
+buffers, 42 flip-flops with delay cells, 25.8 ps in its session), inserted
+207 hold buffers, routed to 0 markers in the same passes, and gave the
+same final report (29.2 ps at SS, 21.6 ps at FF; setup +3.9 ps, hold
++5.3 ps). Its views were written. ``make physical-tile``: 30,358 logic
+cells, 3,948.2 um2, 63.74% of the free area, 50.8% LVT, 49.0% RVT, 0.2%
+SLVT by cells (PHYSICAL REPORT PASS); ``make scan-final-tile``: SCAN PASS,
+8 of 8 chains. Its recorded sign-off, signoff-6 (``signoff run
+signoff/sct_tile.toml -j 12 --record`` from the project root, about 6
+minutes), excerpt::
+
+   PASS  slack        30 of 30 items passed, 76 s
+   PASS  drc          3 of 3 items passed, 303 s
+   PASS  ir           2 of 2 items passed, 334 s
+   figures: bench_pair_cycles=1 synth_cells=26027 die_area_um2=6543.8 core_area_um2=6194.5 cell_area_um2=3948.2 wire_length_um=1.4218e+05 power_mw=3.7848 period_ns=1 setup_slack_ns=0.003896 hold_slack_ns=0.004751 timed_endpoints=14354 exceptions=9 excepted_endpoints=74 max_delays_ns=5
+   SIGNOFF PASS sct_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+IR drop 0.213% (VDD) and 0.183% (VSS), power 3.78 mW at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run1's tile
+     - skew SS / FF (ps)
+     - setup / hold (ps)
+     - logic cells
+     - power (mW)
+   * - signoff-5 (before the repair)
+     - 67.6 / 44.9
+     - +9.8 / +9.1
+     - 30,131
+     - 3.73
+   * - signoff-6
+     - 29.2 / 21.6
+     - +3.9 / +4.8
+     - 30,358
+     - 3.78
+
+Setup fell by 5.9 ps and hold by 4.3 ps; which paths the repair moved
+was not traced.
+
+The new views do not leave the top's inputs as they were. The abstract
+LEF's obstructions start at y = 0.949 um, where they started at 1.021 um
+(the routed wires now reach lower), so the top's make runs again from
+synthesis; the top rebuilt on these views has not run. Not checked: how
+the top's tree and rounds would differ on them.
+

@@ -1200,7 +1200,7 @@ the runs that decided something are beside this table.
      - :doc:`tile_route`
    * - run1
      - both
-     - ``make signoff`` in a clean clone of ``c96a27c`` (the ring-reset mends; flow files as at ``cfadd27``): the tile to its views (detailed route 0 markers in 67 minutes on 6 threads, its ECO round routed again to 0), and a sign-off run of that tile, not recorded: every check passed but ``record`` (cell area 3,931.7 against 4,053.1 um2 and power 3.733 against 3.501 mW recorded for signoff-4), setup +9.8 ps, hold +9.1 ps; the top placed, treed and routed to 0 markers, its first two ECO rounds routed to 0 markers; the third ECO round (input: setup +2.1 ps, hold +3.9 ps in its own session) crashed OpenROAD with signal 11 in ``grt::GlobalRouter::addDirtyNet`` under ``repair_timing``'s Vt swap, which stopped the make; with ``repair_timing`` inside an incremental global route (``9054c5f``) the make went on: round 3 (Vt swaps only, no route), rounds 4 to 6 routed to 0 markers, round 7 stopped on DRT-1231 and, once that pin's net was routed again (``9dbc026``), ended with 54 markers, which round 8's route cleared (session after extraction: setup +15.3 ps, hold +4.6 ps); with ``f8c33e4`` (markers routed again, a round with markers stops) the make was started again from round 7 (:doc:`ring_reset`)
+     - ``make signoff`` in a clean clone of ``c96a27c`` (the ring-reset mends; flow files as at ``cfadd27``): the tile to its views (detailed route 0 markers in 67 minutes on 6 threads, its ECO round routed again to 0), and a sign-off run of that tile, not recorded: every check passed but ``record`` (cell area 3,931.7 against 4,053.1 um2 and power 3.733 against 3.501 mW recorded for signoff-4), setup +9.8 ps, hold +9.1 ps; the top placed, treed and routed to 0 markers, its first two ECO rounds routed to 0 markers; the third ECO round (input: setup +2.1 ps, hold +3.9 ps in its own session) crashed OpenROAD with signal 11 in ``grt::GlobalRouter::addDirtyNet`` under ``repair_timing``'s Vt swap, which stopped the make; with ``repair_timing`` inside an incremental global route (``9054c5f``) the make went on: round 3 (Vt swaps only, no route), rounds 4 to 6 routed to 0 markers, round 7 stopped on DRT-1231 and, once that pin's net was routed again (``9dbc026``), ended with 54 markers, which round 8's route cleared (session after extraction: setup +15.3 ps, hold +4.6 ps); with ``f8c33e4`` (markers routed again, a round with markers stops) the make was started again from round 7; rounds 7 to 10 then passed, round 11 stopped with FLW-1503 and passed with ``bbfff26`` (+15.2 ps, +5.1 ps, 0 markers); the tile's ECO stage was run again with the skew repair (signoff-6), whose abstract differs, so the top is to be built again from synthesis (:doc:`ring_reset`)
      - +9.8 (tile)
      - 0
      - +9.1 (tile)
@@ -1219,4 +1219,15 @@ the runs that decided something are beside this table.
      - 0
      - 30,131
      - 3,932
+     - :doc:`ring_reset`
+   * - signoff-6
+     - sct_tile
+     - run1's tile with its ECO stage run again with the flip-flop skew repair (``3111978``; flip-flop skew 29.2 ps at SS in the flow's final report, 67.6 before), ``signoff run signoff/sct_tile.toml -j 12 --record`` from the project root: SIGNOFF PASS, 27 checks passed; IR drop 0.213% / 0.183%, power 3.78 mW at TT (:doc:`ring_reset`)
+     - +3.9
+     - 0
+     - +4.8
+     - -
+     - 0
+     - 30,358
+     - 3,948
      - :doc:`ring_reset`

@@ -1,18 +1,18 @@
 name,figure,value
 sct_tile,bench_pair_cycles,1
-sct_tile,cell_area_um2,3931.67
+sct_tile,cell_area_um2,3948.22
 sct_tile,core_area_um2,6194.46
 sct_tile,die_area_um2,6543.84
 sct_tile,excepted_endpoints,74
 sct_tile,exceptions,9
-sct_tile,hold_slack_ns,0.009059
+sct_tile,hold_slack_ns,0.004751
 sct_tile,max_delays_ns,5
 sct_tile,period_ns,1
-sct_tile,power_mw,3.73324
-sct_tile,setup_slack_ns,0.009803
+sct_tile,power_mw,3.78485
+sct_tile,setup_slack_ns,0.003896
 sct_tile,synth_cells,26027
 sct_tile,timed_endpoints,14354
-sct_tile,wire_length_um,141992
+sct_tile,wire_length_um,142180
 sct_top,bench_pair_cycles,1
 sct_top,cell_area_um2,7270.33
 sct_top,core_area_um2,181090

@@ -13,7 +13,8 @@ the top.
 
 ![routed tile](doc/pictures/sct_tile_routed.png)
 
-The routed tile (run1 on the RTL of `c96a27c`, drawn from its GDS by
+The routed tile (run1 on the RTL of `c96a27c`, its ECO stage run again
+with the flip-flop skew repair of `3111978`, drawn from its GDS by
 `make tile-final-picture`, M3 to M6): register file in the middle,
 multipliers west and east, control and accumulators along the north pin
 edge, supply straps on M6.
@@ -35,21 +36,21 @@ project's scripts pass; that has not happened. Each miss stands as a row in
 - `make-signoff`: run1, `make signoff` on a clean clone of `c96a27c` (the
   ring nodes keep their beat count through `ring_rst_n` and serve nothing
   until a register copy taken after the ring reset has crossed), built the
-  tile, whose recorded sign-off run signoff-5 gave `SIGNOFF PASS` (setup
-  +9.8 ps, hold +9.1 ps). Its top has not reached sign-off: with the mends
-  `9054c5f`, `9dbc026` and `bdbe32c` (a round whose route ends with markers
-  is routed again in a session of its own) the top went through ECO round
-  10 (setup +15.2 ps at SS, hold +5.1 ps at FF, no slew violation, in the
-  round's own session), and round 11 stopped with FLW-1503: removing the
-  unloaded clock buffers would leave `clknet_6_42__leaf_clk_regs` with
-  fewer than two pins, a case its script does not handle. Finishing, the
-  top's views and its sign-off have not run (`runs/ring_reset.rst`). The
-  last top that passed `signoff` (final-20 and final-21) is of the RTL
-  before `c96a27c`.
+  tile, and its ECO stage was run again with the flip-flop skew repair
+  (`3111978`); that tile's recorded sign-off run signoff-6 gave `SIGNOFF
+  PASS` (setup +3.9 ps, hold +4.8 ps). Its top has not reached sign-off.
+  On the tile's earlier views it went through ECO round 11 (`bbfff26`:
+  four buffers that drive nothing removed, routed to 0 markers, setup
+  +15.2 ps at SS and hold +5.1 ps at FF in the round's own session). The
+  repaired tile's abstract differs from the one the top was built on (the
+  obstructions' lower edge moved from 1.021 to 0.949 um), so the top's
+  make starts again from synthesis, on the new views; that has not run.
+  Finishing, the top's views and its sign-off have not run on run1
+  (`runs/ring_reset.rst`). The last top that passed `signoff` (final-20
+  and final-21) is of the RTL before `c96a27c`.
 - `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
   (DR-11: the tiles' flip-flops are clocked 45.0 ps after the top's
   registers; flat run of final-21).
-- `tile-flop-skew`: 67.6 ps at SS in run1's tile against the plan's 30 ps.
 - `block-flop-skew`: 207.0 ps flop to flop across the block against the
   plan's 50 ps.
 
@@ -59,8 +60,9 @@ top's from final-21, on the RTL before it. Each row names its run.
 ## Targets and measured figures
 
 Tile figures come from run1's tile (`make signoff` on a clean clone of
-`c96a27c`, flow scripts as at `cfadd27`) and its recorded sign-off run
-signoff-5, made from the project root on `9054c5f`.
+`c96a27c`, flow scripts as at `cfadd27` up to the route and as at
+`3111978` from the ECO stage on) and its recorded sign-off run signoff-6,
+made from the project root on `3111978`.
 Top figures come from final-21 and its whole sign-off run on the tile
 views written with wires. The top's timing figures rest on the SRAM's
 typical-only view (the platform's `fakeram_256x64` Liberty, 0.7 V and 25 C
@@ -74,36 +76,37 @@ lines), at `0ecccd2` for the sixth and seventh (whose runs read those
 scripts but for the comment lines that say what the detailed router
 moved), at `e9f5308` for the eighth and ninth, at `a13dcba` for the
 tenth and at `ee6c2e6` for the eleventh (whose run eco11-1 read the
-script of that commit but for the order of its closing report); the
+script of that commit but for the order of its closing report; run1's
+round 11 ran the script of `bbfff26`); the
 views at `a2fd499`. A row that names an older run says so (records in
 `runs/`). Placement figures use estimated parasitics and ideal clocks,
 with the functional SDC.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput, pairs per cycle per tile | 1.0 cycle a pair | 1.0 (`bench_pair_cycles`, tile and top) | tile signoff-5, signoff of final-21 |
+| throughput, pairs per cycle per tile | 1.0 cycle a pair | 1.0 (`bench_pair_cycles`, tile and top) | tile signoff-6, signoff of final-21 |
 | challenge to every tile's multiplier operand | at most 4 cycles | 4, asserted in RTL | `make check-assertions` |
 | last tile accumulate to `rsum_` port | at most 7 cycles | 7, asserted in RTL | `make check-assertions` |
 | register-file read, address to operand register | 1 cycle | 1, asserted in RTL and checked by the tile bench's `ps_` timing | tile bench |
-| tile size | about 26,000 cells | 26,027 at synthesis (signoff's count), 30,131 logic cells routed with scan, tree and repair (`ENTRIES` = 32) | tile signoff-5, `make physical-tile` on run1's tile |
+| tile size | about 26,000 cells | 26,027 at synthesis (signoff's count), 30,358 logic cells routed with scan, tree, skew and timing repair (`ENTRIES` = 32) | tile signoff-6, `make physical-tile` on run1's tile |
 | top's own logic | about 13,000 cells | 31,107 at synthesis, 49,472 routed with scan, tree, repair and ECO | top synth-1, final-21 |
-| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +9.8 ps, top +10.0 ps (an estimate on SRAM paths), met in those sign-off runs; flat run +0.7 ps across tile boundaries, and -33.9 ps on input ports, whose budgets the flat run places 45 ps later (DR-11) | tile signoff-5, signoff of final-21, flat run of final-21 |
-| hold at FF, 8 ps uncertainty | >= 0 | tile +9.1 ps, top +5.0 ps in both modes at every corner (an estimate on SRAM paths), met in those sign-off runs; flat run met in both modes: +13.4 ps at SS and +4.6 ps at FF (inside the tiles in shift +36.3 / +12.4 ps, with the tile SDC's shift exceptions applied to each tile; -124.7 ps without them on final-20) | tile signoff-5, signoff of final-21, flat run of final-21 |
-| tile flip-flop skew | 30 ps (plan) | 67.6 ps at SS and 44.9 ps at FF in `func`, missed: 3,391 of the 3,462 flip-flops (the lockup latch left out) sit behind clock gates, the multipliers' branch at 234.6 to 269.5 ps and the register file's entries at 269.5 to 302.2 ps, the 71 free ones within 283.4 to 289.2 ps; one multiplier register on an upper buffer of its branch makes the earliest arrival, and without it the spread is 42.5 ps; route-2 had 42.7 ps, and the flat runs of final-3 to final-21 40.3 ps | run1's tile, the flow's final report |
+| core clock at SS, 5% OCV, 30 ps setup uncertainty | WNS >= 0 | tile +3.9 ps, top +10.0 ps (an estimate on SRAM paths), met in those sign-off runs; flat run +0.7 ps across tile boundaries, and -33.9 ps on input ports, whose budgets the flat run places 45 ps later (DR-11) | tile signoff-6, signoff of final-21, flat run of final-21 |
+| hold at FF, 8 ps uncertainty | >= 0 | tile +4.8 ps, top +5.0 ps in both modes at every corner (an estimate on SRAM paths), met in those sign-off runs; flat run met in both modes: +13.4 ps at SS and +4.6 ps at FF (inside the tiles in shift +36.3 / +12.4 ps, with the tile SDC's shift exceptions applied to each tile; -124.7 ps without them on final-20) | tile signoff-6, signoff of final-21, flat run of final-21 |
+| tile flip-flop skew | 30 ps (plan) | 29.2 ps at SS (273.0 to 302.2 ps) and 21.6 ps at FF in `func`, met: the ECO stage's skew repair put a buffer ahead of 22 clock gates and a delay cell at 42 flip-flops (67.9 ps on the routed tile before it) | run1's tile, the flow's final report |
 | top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 45.0 ps later than the top's on average at SS, missed: the tree was balanced on views without wires (0.2 ps apart on those at cts-6); -4.2 ps at the tree of a rebuild on the corrected views (placement parasitics) | flat run of final-21, top cts-6, rebuild cts |
 | clock skew flop to flop across the block | 50 ps (plan) | missed: at SS (late arrival) the top's own 5,425 flip-flops on `clk` spread over 207.0 ps (630.7 to 837.7 ps; 1st to 99th percentile 659.8 to 763.3 ps) and the tiles' 55,392 over 101.9 ps; at FF 153.8 and 97.7 ps. The widest groups at the top are the adder tree's registers (630.7 to 772.3 ps) and the reset registers (to 837.7 ps) | flat run of final-21 |
 | port register skew, top | 50 ps | within 50 ps at SS, TT and FF, met | signoff of final-21 |
 | clock-pin slew at TT | 60 ps | every pin within 60 ps, met | signoff of final-21 |
-| slew at every pin, each corner | 320 ps (the views' limit) | met at both levels | signoff of final-21, tile signoff-5 |
+| slew at every pin, each corner | 320 ps (the views' limit) | met at both levels | signoff of final-21, tile signoff-6 |
 | SLVT share, each level | at most 35% | tile 0.2% of cells (0.2% of area), top 2.88% (3.43% of area) of cells | `make physical-tile` on run1's tile, `make physical-top` on final-21 |
-| tile utilisation, shape | 58%, near square | 63.5% of the free area routed, 80.9 x 80.9 um die | `make physical-tile` on run1's tile |
+| tile utilisation, shape | 58%, near square | 63.7% of the free area routed, 80.9 x 80.9 um die | `make physical-tile` on run1's tile |
 | top outline, channels | about 1.2:1, channels at most 12 um | 464.0 x 394.3 um (1.18:1), 11.9 um channels | top place-10 |
-| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.208% / 0.173% (run1's tile, signoff-5), top 1.41% / 1.91% (VDD / VSS; final-21, signoff of final-21), M8 and M9 straps every 10 um; `make check-ir-sum` gave IR SUM PASS, 1.63% / 2.14%, on signoff-4's tile and final-21 and has not run on signoff-5's tile | tile signoff-5, signoff of final-21 |
+| static IR drop | 3% per rail over both levels (shares 0.5% tile, 2.5% top) | tile 0.213% / 0.183% (run1's tile, signoff-6), top 1.41% / 1.91% (VDD / VSS; final-21, signoff of final-21), M8 and M9 straps every 10 um; `make check-ir-sum` gave IR SUM PASS, 1.63% / 2.14%, on signoff-4's tile and final-21 and has not run on signoff-6's tile | tile signoff-6, signoff of final-21 |
 | coverage, lines and branches | 90% | tile 99.2% / 99.3%, top 99.6% / 99.1% | signoff coverage, `make check-function` on the RTL of `c96a27c` |
 | mutants, all and control | 26 of 30, 14 of 20 | tile 26 / 19, top 27 / 19 | signoff mutants, `make check-function` on the RTL of `c96a27c` |
 | scan chains | 8 per tile, 4 own at the top | tile: 8 chains (7 x 439, 436; run1); top: 12 chains (7 x 7,024, 6,944, 4 x 1,404); all flush in the final netlists (top: final-21, 12 of 12) | `make scan-final-tile` on run1's tile, `scan-final-top` |
-| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-5, signoff of final-21 |
-| power | | tile 3.73 mW, top 98.38 mW with its 16 tiles, functional workload at TT (the SRAMs' share from their typical-only view, an estimate) | tile signoff-5, signoff of final-21 |
+| routing, DRC, LVS | clean | clean at both levels (the top's DRC deck runs on 376 of the die's 1,880 windows, drawn by signoff) | tile signoff-6, signoff of final-21 |
+| power | | tile 3.78 mW, top 98.38 mW with its 16 tiles, functional workload at TT (the SRAMs' share from their typical-only view, an estimate) | tile signoff-6, signoff of final-21 |
 | keep-out | no cells, no wiring below M6 | empty (no cell, no M1 to M5 wire or strap) | `make physical-top` on final-21 |
 
 ## What is closed and what is open
@@ -152,8 +155,9 @@ Closed:
   with the top, the latency report.
 
 - The tile on the RTL of `c96a27c`, built by run1 (`make signoff` on a
-  clean clone of that commit): routed to GDS with 0 markers, `SIGNOFF
-  PASS` in its recorded sign-off run signoff-5 (`runs/ring_reset.rst`),
+  clean clone of that commit, its ECO stage run again with the flip-flop
+  skew repair): routed to GDS with 0 markers, `SIGNOFF PASS` in its
+  recorded sign-off run signoff-6 (`runs/ring_reset.rst`),
   PHYSICAL REPORT PASS and SCAN PASS (8 of 8 chains) on its final
   database. Its views (LEF, and Liberty at SS, TT and FF, each written in
   a session of its own from the SDC without driving cells) are written
@@ -180,20 +184,21 @@ Built before `c96a27c`, on the RTL before the ring-reset mends (records in
 Open:
 
 - `make signoff` from a clean checkout, on the RTL of `c96a27c`: run1's
-  tile is signed off (signoff-5); its top had run through its sixth ECO
-  round, and was in the seventh again, when this was written (above;
-  `runs/ring_reset.rst`); until both levels and the scripts have passed,
-  nothing is signed off. The top will not give final-21: the tile is placed
-  and routed from today's netlist, the top's tree is built on the
-  corrected views, and the eleven ECO rounds were each chosen on the
+  tile is signed off (signoff-6); its top is to be built again from
+  synthesis on that tile's views (above; `runs/ring_reset.rst`); until
+  both levels and the scripts have passed, nothing is signed off. The top
+  will not give final-21: the eleven ECO rounds were each chosen on the
   previous round's results of the earlier build, so they find other work
   or none (rounds six, seven, eight and ten pass their database on
   unchanged when they find nothing to do, and round ten takes back a
-  buffer that would break hold). Rounds 7, 8, 10 and 11 route through
-  `eco_detailed_route`, which routes again the net of a pin without access
-  (DRT-1231) and the nets that markers name, and stops the round if markers
-  remain; rounds 1 to 6 and 9 end on a plain detailed route, whose markers
-  only the next round's route or sign-off would see.
+  buffer that would break hold). Round 12 (`eco4.tcl` again) is the stage
+  that waits on the content of the tile's timing views, so a tile change
+  that keeps its abstract re-times the top there without a new tree.
+  Rounds 7, 8, 10 and 11 route through `eco_detailed_route`, which routes
+  again the net of a pin without access (DRT-1231) and the nets that
+  markers name, and stops the round if markers remain; rounds 1 to 6, 9
+  and 12 end on a plain detailed route, whose markers only the next
+  round's route or sign-off would see.
 - DR-11: in the flat run of final-21 the tiles' flip-flops are clocked
   45.0 ps after the top's registers at SS on average, where the tree's
   balance step had them 0.2 ps apart at cts-6: that step read the tiles'
@@ -214,8 +219,6 @@ Open:
   run's input-port budgets, which the SDC places at the mean clock arrival
   of all registers: the flat run reads -33.9 ps on `lko_ready` into
   the link output's clock gate, which the hierarchical sign-off passes.
-- The tile's flip-flop skew, 67.6 ps at SS in run1's tile against the plan's 30 ps
-  (the tile before the ring-reset mends, route-2, had 42.7 ps).
 - The block's flop-to-flop skew in the flat run, against the plan's 50 ps:
   the top's own flip-flops spread over 207.0 ps at SS and the tiles' over
   101.9 ps (final-21). The top's tree was built for sign-off's checks,
@@ -301,7 +304,7 @@ of each mode, the Vt mix of each level and the latency report), runs `signoff` a
 The back-end stages run one at a time as `make tile-cts`, `tile-grt`,
 `tile-route`, `tile-eco`, `tile-final`, `tile-final-views`, and `top-synth`,
 `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`,
-`top-eco2` to `top-eco11`, `top-final`, `top-views`. Each reruns only when the content of its inputs
+`top-eco2` to `top-eco12`, `top-final`, `top-views`. Each reruns only when the content of its inputs
 changes.
 `make top-clock-probe PROBE_DB=... PROBE_SPEF=...|none PROBE_PINS='...'`
 prints the top's clock arrivals stage by stage on one database, with the
