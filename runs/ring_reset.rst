@@ -381,3 +381,47 @@ LEF's obstructions start at y = 0.949 um, where they started at 1.021 um
 synthesis; the top rebuilt on these views has not run. Not checked: how
 the top's tree and rounds would differ on them.
 
+
+run2: the same make on a new machine
+------------------------------------
+
+run2: ``make signoff`` in a clean clone of ``35326d7`` (the skew repair
+in the tile's ECO stage, round 12 of the top), started on a machine
+whose build folder held nothing.
+
+Tile. Every stage gave run1's figures: the ECO stage's input read setup
++4.0 ps, hold -6.5 ps and a flip-flop skew of 67.9 ps, the skew repair
+chose the same gate buffers and delay cells, and the flow's final report
+read setup +3.9 ps, hold +5.3 ps and 29.2 ps at SS. The abstract's
+obstructions start at y = 0.949 um, as in run1's repaired tile. ``make
+physical-tile``: 30,358 logic cells, 63.74% (PHYSICAL REPORT PASS);
+``make scan-final-tile``: SCAN PASS, 8 of 8. Its recorded sign-off,
+signoff-7 (``signoff run signoff/sct_tile.toml -j 3 --record`` from the
+project root, about 13 minutes), excerpt::
+
+   PASS  slack        30 of 30 items passed, 251 s
+   PASS  ir           2 of 2 items passed, 592 s
+   PASS  drc          3 of 3 items passed, 734 s
+   figures: bench_pair_cycles=1 synth_cells=26027 die_area_um2=6543.8 core_area_um2=6194.5 cell_area_um2=3948.2 wire_length_um=1.4218e+05 power_mw=3.7848 period_ns=1 setup_slack_ns=0.003896 hold_slack_ns=0.004751 timed_endpoints=14354 exceptions=9 excepted_endpoints=74 max_delays_ns=5
+   SIGNOFF PASS sct_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Top, on these views. The tree's balance step put the mean register
+arrival of ``clk`` at 690.3 ps at SS; repair after the tree left setup
++30.0 ps and hold +4.5 ps in its session, and the stage report read
+-18.3 ps and +4.5 ps. Global route: setup -21.7 ps, hold +5.0 ps in
+``func``. Detailed route: 0 markers in 47 minutes on 12 threads. The
+first ECO round (``eco.tcl``) read setup -32.1 ps, hold -29.5 ps and 63
+slew misses on the extracted wires, buffered one clock pin, gave a
+16-load constant net its own ties, placed 294 hold buffers and reached
+setup +5.4 ps and hold +5.0 ps before routing; its detailed route then
+stopped::
+
+   [ERROR DRT-1231] Pin ring_node/copy_crossing/held_data\[5\]$_DFFE_PP_/SE does not have access point
+   Error: eco.tcl, 160 DRT-1231
+
+The pin's net is not one of the 282 whose wires the round removed.
+``eco.tcl`` runs ``detailed_route`` itself; rounds 7, 8, 10 and 11 run it
+through ``eco_route.tcl``, which after DRT-1231 routes the named pin's
+net again and retries. The make stopped there, and rounds 1 to 12, the
+top's finishing, views, sign-off, the project's scripts on it and ``make
+handoff`` have not run on this RTL.

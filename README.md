@@ -33,29 +33,32 @@ signoff` from a clean checkout gives `SIGNOFF PASS` at both levels and the
 project's scripts pass; that has not happened. Each miss stands as a row in
 `signoff/pending`:
 
-- `make-signoff`: run1, `make signoff` on a clean clone of `c96a27c` (the
-  ring nodes keep their beat count through `ring_rst_n` and serve nothing
-  until a register copy taken after the ring reset has crossed), built the
-  tile, and its ECO stage was run again with the flip-flop skew repair
-  (`3111978`); that tile's recorded sign-off run signoff-6 gave `SIGNOFF
-  PASS` (setup +3.9 ps, hold +4.8 ps). Its top has not reached sign-off.
-  On the tile's earlier views it went through ECO round 11 (`bbfff26`:
-  four buffers that drive nothing removed, routed to 0 markers, setup
-  +15.2 ps at SS and hold +5.1 ps at FF in the round's own session). The
-  repaired tile's abstract differs from the one the top was built on (the
-  obstructions' lower edge moved from 1.021 to 0.949 um), so the top's
-  make starts again from synthesis, on the new views; that has not run.
-  Finishing, the top's views and its sign-off have not run on run1
-  (`runs/ring_reset.rst`). The last top that passed `signoff` (final-20
-  and final-21) is of the RTL before `c96a27c`.
+- `make-signoff`: no signed-off top carries the ring-reset mends of
+  `c96a27c`; the last top that passed `signoff` (final-20 and final-21)
+  is built on the RTL before them. run2, `make signoff` on a clean clone
+  of `35326d7`, built the tile to the same result as run1's repaired tile
+  (flip-flop skew 29.2 ps at SS, setup +3.9 ps, hold +5.3 ps in the
+  flow's final report), and that tile's recorded sign-off run signoff-7
+  gave `SIGNOFF PASS` with signoff-6's figures (setup +3.9 ps, hold +4.8
+  ps). run2's top was synthesised, placed, treed, globally routed (setup
+  -21.7 ps, hold +5.0 ps) and routed to 0 markers on the repaired tile's
+  views; the make then stopped in the first ECO round, whose detailed
+  route ended with DRT-1231 (a pin without an access point, on
+  `ring_node/copy_crossing/held_data[5]$_DFFE_PP_/SE`, a net the round
+  did not touch). `flow/sct_top/eco.tcl` calls the router directly,
+  without the retry that `eco_route.tcl` gives rounds 7, 8, 10 and 11.
+  The top's ECO rounds, finishing, views and sign-off, the project's
+  scripts on it and `make handoff` have not run on the mended RTL
+  (`runs/ring_reset.rst`).
 - `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
   (DR-11: the tiles' flip-flops are clocked 45.0 ps after the top's
   registers; flat run of final-21).
 - `block-flop-skew`: 207.0 ps flop to flop across the block against the
   plan's 50 ps.
 
-The tile's figures below come from run1 on the RTL of `c96a27c`; the
-top's from final-21, on the RTL before it. Each row names its run.
+The tile's figures below come from run1 on the RTL of `c96a27c` (run2
+and signoff-7 gave the same); the top's from final-21, on the RTL
+before it. Each row names its run.
 
 ## Targets and measured figures
 
