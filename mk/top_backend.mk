@@ -92,15 +92,18 @@ $(TOP_WORK)/routed.odb: $(TOP_STAMPS)/route.sha256
 
 # Repair on extracted parasitics, where the routed top needs it
 $(TOP_STAMPS)/eco.sha256: $(TOP_WORK)/routed.odb flow/sct_top/eco.tcl flow/sct_top/eco_extract.tcl flow/sct_top/tie_spread.tcl \
+                          flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/eco_guides.tcl \
                           flow/sct_top/clock_eco.tcl flow/sct_top/hold_place.tcl flow/sct_top/flow.sdc \
                           constraints/sct_top.func.sdc tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco.odb: $(TOP_STAMPS)/eco.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_INPUT=$(TOP_WORK)/routed.odb ECO_SPEF=$(TOP_WORK)/eco_input.spef
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=$(TOP_WORK)/routed.odb ECO_SPEF=$(TOP_WORK)/eco_input.spef ECO_OUTPUT=$@.new
+	$(call top_eco_reroute,5_4_eco,eco)
 	mv $@.new $@
 	touch $@
 

@@ -4,6 +4,8 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
+source $::env(SCT_BLOCK_DIR)/eco_route.tcl
+source $::env(SCT_BLOCK_DIR)/eco_guides.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
@@ -156,7 +158,12 @@ utl::info FLW 982 "ECO: wires of $touched touched nets removed"
 # an hour on them.
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+# A pin without an access point (DRT-1231), on a net that the round did
+# not touch, stopped run2's first round: eco_detailed_route (eco_route.tcl)
+# routes that net again from its old wire and runs the router again, and a
+# route that ends with markers is routed again in a session of its own.
+eco_guides_init
+eco_detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
