@@ -45,9 +45,10 @@ project's scripts pass; that has not happened. Each miss stands as a row in
   views; the make then stopped in the first ECO round, whose detailed
   route ended with DRT-1231 (a pin without an access point, on
   `ring_node/copy_crossing/held_data[5]$_DFFE_PP_/SE`, a net the round
-  did not touch). `flow/sct_top/eco.tcl` calls the router directly,
-  without the retry that `eco_route.tcl` gives rounds 7, 8, 10 and 11.
-  The top's ECO rounds, finishing, views and sign-off, the project's
+  did not touch). With `365b5d7` round 1 routes through `eco_route.tcl`'s retry: it
+  routed that net again, ended with 60 markers, and its reroute session
+  ended with none; round 2 was routing when the session stopped. The
+  top's later ECO rounds, finishing, views and sign-off, the project's
   scripts on it and `make handoff` have not run on the mended RTL
   (`runs/ring_reset.rst`).
 - `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
