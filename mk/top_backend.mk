@@ -121,15 +121,17 @@ $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO2_ARGS)' > $(TOP_WORK)/s
    mv $(TOP_WORK)/settings/eco2.args.new $(TOP_WORK)/settings/eco2.args); \
   rm -f $(TOP_WORK)/settings/eco2.args.new)
 
-$(TOP_STAMPS)/eco2.sha256: $(TOP_WORK)/eco.odb flow/sct_top/eco2.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
+$(TOP_STAMPS)/eco2.sha256: $(TOP_WORK)/eco.odb flow/sct_top/eco2.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/eco_guides.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco2.args tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco2.odb: $(TOP_STAMPS)/eco2.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \
 	  ECO_INPUT=$(TOP_WORK)/eco.odb ECO_SPEF=$(TOP_WORK)/eco2_input.spef
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2 \
 	  ECO_INPUT=$(TOP_WORK)/eco.odb ECO_SPEF=$(TOP_WORK)/eco2_input.spef ECO_OUTPUT=$@.new $(TOP_ECO2_ARGS)
+	$(call top_eco_reroute,5_5_eco2,eco2)
 	mv $@.new $@
 	touch $@
 
@@ -143,15 +145,17 @@ $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO3_ARGS)' > $(TOP_WORK)/s
    mv $(TOP_WORK)/settings/eco3.args.new $(TOP_WORK)/settings/eco3.args); \
   rm -f $(TOP_WORK)/settings/eco3.args.new)
 
-$(TOP_STAMPS)/eco3.sha256: $(TOP_WORK)/eco2.odb flow/sct_top/eco3.tcl flow/sct_top/eco_extract.tcl \
+$(TOP_STAMPS)/eco3.sha256: $(TOP_WORK)/eco2.odb flow/sct_top/eco3.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/eco_guides.tcl flow/sct_top/eco_extract.tcl \
                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco3.args tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco3.odb: $(TOP_STAMPS)/eco3.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract \
 	  ECO_INPUT=$(TOP_WORK)/eco2.odb ECO_SPEF=$(TOP_WORK)/eco3_input.spef
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco3.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
 	  ECO_INPUT=$(TOP_WORK)/eco2.odb ECO_SPEF=$(TOP_WORK)/eco3_input.spef ECO_OUTPUT=$@.new $(TOP_ECO3_ARGS)
+	$(call top_eco_reroute,5_6_eco3,eco3)
 	mv $@.new $@
 	touch $@
 
@@ -167,15 +171,17 @@ $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO4_ARGS)' > $(TOP_WORK)/s
    mv $(TOP_WORK)/settings/eco4.args.new $(TOP_WORK)/settings/eco4.args); \
   rm -f $(TOP_WORK)/settings/eco4.args.new)
 
-$(TOP_STAMPS)/eco4.sha256: $(TOP_WORK)/eco3.odb flow/sct_top/eco4.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
+$(TOP_STAMPS)/eco4.sha256: $(TOP_WORK)/eco3.odb flow/sct_top/eco4.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco4.args tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco4.odb: $(TOP_STAMPS)/eco4.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco4_extract \
 	  ECO_INPUT=$(TOP_WORK)/eco3.odb ECO_SPEF=$(TOP_WORK)/eco4_input.spef
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco4.tcl RUN_LOG_NAME_STEM=5_7_eco4 \
 	  ECO_INPUT=$(TOP_WORK)/eco3.odb ECO_SPEF=$(TOP_WORK)/eco4_input.spef ECO_OUTPUT=$@.new $(TOP_ECO4_ARGS)
+	$(call top_eco_reroute,5_7_eco4,eco4)
 	mv $@.new $@
 	touch $@
 
@@ -184,15 +190,17 @@ $(TOP_WORK)/eco4.odb: $(TOP_STAMPS)/eco4.sha256
 # reads its new repeater nets as lumped capacitance; this pass starts from
 # their routed and extracted wires, so it sizes against the resistance that
 # the fourth round could not see.
-$(TOP_STAMPS)/eco5.sha256: $(TOP_WORK)/eco4.odb flow/sct_top/eco4.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
+$(TOP_STAMPS)/eco5.sha256: $(TOP_WORK)/eco4.odb flow/sct_top/eco4.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco4.args tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco5.odb: $(TOP_STAMPS)/eco5.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_8_eco5_extract \
 	  ECO_INPUT=$(TOP_WORK)/eco4.odb ECO_SPEF=$(TOP_WORK)/eco5_input.spef
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco4.tcl RUN_LOG_NAME_STEM=5_8_eco5 \
 	  ECO_INPUT=$(TOP_WORK)/eco4.odb ECO_SPEF=$(TOP_WORK)/eco5_input.spef ECO_OUTPUT=$@.new $(TOP_ECO4_ARGS)
+	$(call top_eco_reroute,5_8_eco5,eco5)
 	mv $@.new $@
 	touch $@
 
@@ -209,15 +217,17 @@ $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO6_ARGS)' > $(TOP_WORK)/s
    mv $(TOP_WORK)/settings/eco6.args.new $(TOP_WORK)/settings/eco6.args); \
   rm -f $(TOP_WORK)/settings/eco6.args.new)
 
-$(TOP_STAMPS)/eco6.sha256: $(TOP_WORK)/eco5.odb flow/sct_top/eco6.tcl flow/sct_top/eco_extract.tcl \
+$(TOP_STAMPS)/eco6.sha256: $(TOP_WORK)/eco5.odb flow/sct_top/eco6.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/eco_extract.tcl \
                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco6.args tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco6.odb: $(TOP_STAMPS)/eco6.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_9_eco6_extract \
 	  ECO_INPUT=$(TOP_WORK)/eco5.odb ECO_SPEF=$(TOP_WORK)/eco6_input.spef
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco6.tcl RUN_LOG_NAME_STEM=5_9_eco6 \
 	  ECO_INPUT=$(TOP_WORK)/eco5.odb ECO_SPEF=$(TOP_WORK)/eco6_input.spef ECO_OUTPUT=$@.new $(TOP_ECO6_ARGS)
+	$(call top_eco_reroute,5_9_eco6,eco6)
 	mv $@.new $@
 	touch $@
 
@@ -289,15 +299,17 @@ $(TOP_WORK)/eco8.odb: $(TOP_STAMPS)/eco8.sha256
 # the eighth round's database and its own extracted wires, as the fifth
 # round did on the fourth's: with the long wires cut, what is left on the
 # failing paths is gates that sizing and threshold-voltage swaps can speed.
-$(TOP_STAMPS)/eco9.sha256: $(TOP_WORK)/eco8.odb flow/sct_top/eco4.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
+$(TOP_STAMPS)/eco9.sha256: $(TOP_WORK)/eco8.odb flow/sct_top/eco4.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
                            flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco4.args tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco9.odb: $(TOP_STAMPS)/eco9.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_12_eco9_extract \
 	  ECO_INPUT=$(TOP_WORK)/eco8.odb ECO_SPEF=$(TOP_WORK)/eco9_input.spef
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco4.tcl RUN_LOG_NAME_STEM=5_12_eco9 \
 	  ECO_INPUT=$(TOP_WORK)/eco8.odb ECO_SPEF=$(TOP_WORK)/eco9_input.spef ECO_OUTPUT=$@.new $(TOP_ECO4_ARGS)
+	$(call top_eco_reroute,5_12_eco9,eco9)
 	mv $@.new $@
 	touch $@
 
@@ -349,16 +361,18 @@ $(TOP_WORK)/eco11.odb: $(TOP_STAMPS)/eco11.sha256
 # before it take the tile's views as they stand when they run; this round
 # waits on their content, so that a tile change that keeps its abstract
 # re-times the top here and repairs what it moves, without a new tree.
-$(TOP_STAMPS)/eco12.sha256: $(TOP_WORK)/eco11.odb flow/sct_top/eco4.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
+$(TOP_STAMPS)/eco12.sha256: $(TOP_WORK)/eco11.odb flow/sct_top/eco4.tcl flow/sct_top/eco_route.tcl flow/sct_top/eco_reroute.tcl flow/sct_top/eco_extract.tcl flow/sct_top/hold_place.tcl \
                             flow/sct_top/flow.sdc constraints/sct_top.func.sdc $(TOP_WORK)/settings/eco4.args \
                             $(TOP_WORK)/stamps/tile_views.sha256 tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/eco12.odb: $(TOP_STAMPS)/eco12.sha256
+	rm -f $@.new.markers
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_15_eco12_extract \
 	  ECO_INPUT=$(TOP_WORK)/eco11.odb ECO_SPEF=$(TOP_WORK)/eco12_input.spef
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco4.tcl RUN_LOG_NAME_STEM=5_15_eco12 \
 	  ECO_INPUT=$(TOP_WORK)/eco11.odb ECO_SPEF=$(TOP_WORK)/eco12_input.spef ECO_OUTPUT=$@.new $(TOP_ECO4_ARGS)
+	$(call top_eco_reroute,5_15_eco12,eco12)
 	mv $@.new $@
 	touch $@
 

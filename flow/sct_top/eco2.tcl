@@ -34,6 +34,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(SCT_BLOCK_DIR)/eco_route.tcl
+source $::env(SCT_BLOCK_DIR)/eco_guides.tcl
 read_db $::env(ECO_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -749,7 +751,11 @@ if {[info exists ::env(ECO2_PLAN_ONLY)] && $::env(ECO2_PLAN_ONLY)} {
 }
 
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/eco2_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco2_maze.log \
+# Through eco_route.tcl: after DRT-1231 the pin's net is routed again from
+# its old wire and the router run again, and a route that ends with
+# markers is routed again in a session of its own (the make, eco_reroute.tcl).
+eco_guides_init
+eco_detailed_route -output_drc $::env(REPORTS_DIR)/eco2_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco2_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 # Routed length of each net that the round routed, against its pins'
 # spread: a long detour shows here before sign-off reads it
