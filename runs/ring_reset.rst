@@ -422,6 +422,18 @@ stopped::
 The pin's net is not one of the 282 whose wires the round removed.
 ``eco.tcl`` runs ``detailed_route`` itself; rounds 7, 8, 10 and 11 run it
 through ``eco_route.tcl``, which after DRT-1231 routes the named pin's
-net again and retries. The make stopped there, and rounds 1 to 12, the
-top's finishing, views, sign-off, the project's scripts on it and ``make
-handoff`` have not run on this RTL.
+net again and retries. The make stopped there.
+
+With ``365b5d7`` round 1 routes through ``eco_route.tcl`` (with the
+guide procedures of ``eco11.tcl``, in ``eco_guides.tcl``), and the make
+routes a round that ends with markers again in a session of its own
+(``eco_reroute.tcl``). The round, run again on the same routed database,
+met DRT-1231 on the same pin; its route removed that pin's net's wire
+(``net7026``), gave the net guides from it and ran the router again,
+which ended with 60 markers. The reroute session ended with none.
+The round's session read setup +5.4 ps and hold +5.0 ps after its route
+(``FLW-0983``, on the repair's parasitics, not extracted again). Round 2
+was routing when the session stopped, and its log was not read; the
+build folder did not outlast the machine. ``2e6a590`` routes rounds 2 to
+6, 9 and 12 the same way, so that DRT-1231 stops none of them and none
+passes route markers on.

@@ -34,23 +34,24 @@ project's scripts pass; that has not happened. Each miss stands as a row in
 `signoff/pending`:
 
 - `make-signoff`: no signed-off top carries the ring-reset mends of
-  `c96a27c`; the last top that passed `signoff` (final-20 and final-21)
-  is built on the RTL before them. run2, `make signoff` on a clean clone
-  of `35326d7`, built the tile to the same result as run1's repaired tile
-  (flip-flop skew 29.2 ps at SS, setup +3.9 ps, hold +5.3 ps in the
-  flow's final report), and that tile's recorded sign-off run signoff-7
-  gave `SIGNOFF PASS` with signoff-6's figures (setup +3.9 ps, hold +4.8
-  ps). run2's top was synthesised, placed, treed, globally routed (setup
-  -21.7 ps, hold +5.0 ps) and routed to 0 markers on the repaired tile's
-  views; the make then stopped in the first ECO round, whose detailed
-  route ended with DRT-1231 (a pin without an access point, on
+  `c96a27c`; the last top that finished and passed `signoff` (final-20
+  and final-21) is built on the RTL of `fef1a89`. run2, `make signoff`
+  on a clean clone of `35326d7`, built the tile to the same result as
+  run1's repaired tile (flip-flop skew 29.2 ps at SS, setup +3.9 ps, hold
+  +5.3 ps in the flow's final report), and that tile's recorded sign-off
+  run signoff-7 gave `SIGNOFF PASS` with signoff-6's figures (setup +3.9
+  ps, hold +4.8 ps). run2's top was synthesised, placed, treed, globally
+  routed (setup -21.7 ps, hold +5.0 ps) and routed to 0 markers on the
+  repaired tile's views. Its first ECO round stopped in detailed route on
+  DRT-1231 (a pin without an access point, on
   `ring_node/copy_crossing/held_data[5]$_DFFE_PP_/SE`, a net the round
-  did not touch). With `365b5d7` round 1 routes through `eco_route.tcl`'s retry: it
-  routed that net again, ended with 60 markers, and its reroute session
-  ended with none; round 2 was routing when the session stopped. The
-  top's later ECO rounds, finishing, views and sign-off, the project's
-  scripts on it and `make handoff` have not run on the mended RTL
-  (`runs/ring_reset.rst`).
+  did not touch); run again with `365b5d7` (round 1 through
+  `eco_route.tcl`'s retry) it routed that net again, ended with 60
+  markers, and its reroute session ended with none. The make stopped in
+  round 2 with the session, and run2's build folder did not outlast its
+  machine. The top's ECO rounds 2 to 12, finishing, views and sign-off,
+  the project's scripts on it and `make handoff` have not run on the
+  mended RTL (`runs/ring_reset.rst`).
 - `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
   (DR-11: the tiles' flip-flops are clocked 45.0 ps after the top's
   registers; flat run of final-21).
@@ -58,8 +59,8 @@ project's scripts pass; that has not happened. Each miss stands as a row in
   plan's 50 ps.
 
 The tile's figures below come from run1 on the RTL of `c96a27c` (run2
-and signoff-7 gave the same); the top's from final-21, on the RTL
-before it. Each row names its run.
+and signoff-7 gave the same); the top's from final-21, on the RTL of
+`fef1a89`. Each row names its run.
 
 ## Targets and measured figures
 
@@ -169,7 +170,7 @@ Closed:
   capacitance and a 320 ps slew limit (`scripts/view_pins.py`). The
   tile's outline is fixed at an 80.894 um square in its configuration.
 
-Built before `c96a27c`, on the RTL before the ring-reset mends (records in
+Built on the RTL of `fef1a89`, before the ring-reset mends (records in
 `runs/`), and not rebuilt by the committed flow:
 
 - The tile of route-2, with `SIGNOFF PASS` in signoff-4; run1's tile
