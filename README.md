@@ -199,11 +199,11 @@ Open:
   buffer that would break hold). Round 12 (`eco4.tcl` again) is the stage
   that waits on the content of the tile's timing views, so a tile change
   that keeps its abstract re-times the top there without a new tree.
-  Rounds 7, 8, 10 and 11 route through `eco_detailed_route`, which routes
-  again the net of a pin without access (DRT-1231) and the nets that
-  markers name, and stops the round if markers remain; rounds 1 to 6, 9
-  and 12 end on a plain detailed route, whose markers only the next
-  round's route or sign-off would see.
+  Every round that routes does so through `eco_detailed_route`
+  (`eco_route.tcl`), which routes again the net of a pin without access
+  (DRT-1231); a round whose route ends with markers is routed again in a
+  session of its own (`eco_reroute.tcl`), and markers left there stop the
+  make.
 - DR-11: in the flat run of final-21 the tiles' flip-flops are clocked
   45.0 ps after the top's registers at SS on average, where the tree's
   balance step had them 0.2 ps apart at cts-6: that step read the tiles'
