@@ -158,10 +158,10 @@ utl::info FLW 982 "ECO: wires of $touched touched nets removed"
 # an hour on them.
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 
-# A pin without an access point (DRT-1231), on a net that the round did
-# not touch, stopped run2's first round: eco_detailed_route (eco_route.tcl)
-# routes that net again from its old wire and runs the router again, and a
-# route that ends with markers is routed again in a session of its own.
+# eco_detailed_route (eco_route.tcl): after a pin without an access point
+# (DRT-1231), also on a net that the round did not touch, that net is routed
+# again from its old wire and the router run again; a route that ends with
+# markers is routed again in a session of its own.
 eco_guides_init
 eco_detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1

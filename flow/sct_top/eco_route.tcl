@@ -3,15 +3,11 @@
 #
 # On a routed top, an ECO round's detailed route can stop with DRT-1231
 # (a pin without an access point) on a pin whose net the round did not
-# touch: run1's seventh round stopped so on tree/level_e0[55]$_DFF_P_/SE
-# in its second optimisation pass. The router writes nothing to the
-# database before it ends, so the round's nets are still unrouted then.
-# The same round, run again, ended its detailed route with 54 markers in
-# the spine's centre (shorts and cut spacing on M2, M6 and M7), held from
-# its second pass to its last. Three more runs in the same session, after
-# the nets that the markers name had lost their wires, ended with the same
-# 54 markers, while the eighth round's route, in a session of its own on
-# a database with those markers, had none after its second pass.
+# touch; the router writes nothing to the database before it ends, so the
+# round's nets are still unrouted then. Route markers that a route holds
+# from its second pass to its last in one session have cleared in a
+# session of their own on the database with those markers (records of the
+# top's routes).
 #
 # eco_detailed_route runs detailed_route with the given arguments (which
 # must name -output_drc) and:
