@@ -1233,7 +1233,7 @@ the runs that decided something are beside this table.
      - :doc:`ring_reset`
    * - run2
      - both
-     - ``make signoff`` in a clean clone of ``35326d7`` on a new machine: the tile to its views with the same figures as run1's repaired tile (route 0 markers in 62 minutes on 6 threads; ECO input setup +4.0 ps, hold -6.5 ps, skew 67.9 ps; the same 22 gate buffers and delay cells; final report setup +3.9 ps, hold +5.3 ps, skew 29.2 ps at SS, 0 markers), ``make physical-tile`` (30,358 logic cells, 63.74%, PASS) and ``make scan-final-tile`` (8 of 8, PASS); the top synthesised, placed, treed (setup -18.3 ps, hold +4.5 ps), globally routed (-21.7 ps, +5.0 ps) and routed to 0 markers in 47 minutes on 12 threads; its first ECO round (input -32.1 ps, -29.5 ps; after repair +5.4 ps, +5.0 ps with 294 hold buffers) stopped in detailed route on DRT-1231 (``ring_node/copy_crossing/held_data[5]$_DFFE_PP_/SE``, a pin of a net the round did not touch), which stopped the make (:doc:`ring_reset`)
+     - ``make signoff`` in a clean clone of ``35326d7`` on a new machine: the tile to its views with the same figures as run1's repaired tile (route 0 markers in 62 minutes on 6 threads; ECO input setup +4.0 ps, hold -6.5 ps, skew 67.9 ps; the same 22 gate buffers and delay cells; final report setup +3.9 ps, hold +5.3 ps, skew 29.2 ps at SS, 0 markers), ``make physical-tile`` (30,358 logic cells, 63.74%, PASS) and ``make scan-final-tile`` (8 of 8, PASS); the top synthesised, placed, treed (setup -18.3 ps, hold +4.5 ps), globally routed (-21.7 ps, +5.0 ps) and routed to 0 markers in 47 minutes on 12 threads; its first ECO round (input -32.1 ps, -29.5 ps; after repair +5.4 ps, +5.0 ps with 294 hold buffers) stopped in detailed route on DRT-1231 (``ring_node/copy_crossing/held_data[5]$_DFFE_PP_/SE``, a pin of a net the round did not touch), which stopped the make; run again with ``365b5d7`` the round routed that net again and ended with 60 markers, none after its reroute session; the make stopped in round 2 with the session (:doc:`ring_reset`)
      - +3.9 (tile)
      - 0
      - +5.3 (tile)
