@@ -44,16 +44,28 @@ tile-synth: $(TILE_WORK)/synth.v
 tile-floorplan: $(TILE_WORK)/floorplan.odb
 tile-place: $(TILE_WORK)/placed.odb
 
-$(TILE_WORK)/synth.v: $(TILE_RTL) $(TILE_SETUP) $(TILE_SYNTH_HOOKS)
+# The front stages wait on content stamps (content_stamp, mk/tile_backend.mk),
+# as the back end does, so that a checkout laid anew reruns none of them.
+$(TILE_WORK)/stamps/synth.sha256: $(TILE_RTL) $(TILE_SETUP) $(TILE_SYNTH_HOOKS) tile_backend_force
+	$(content_stamp)
+
+$(TILE_WORK)/synth.v: $(TILE_WORK)/stamps/synth.sha256
 	$(TILE_ORFS) clean_synth
 	$(TILE_ORFS) synth
 	cp $(TILE_RESULTS)/1_2_yosys.v $@
 
-$(TILE_WORK)/floorplan.odb: $(TILE_WORK)/synth.v $(TILE_WORK)/settings/floorplan.mk $(TILE_FLOORPLAN_HOOKS)
+$(TILE_WORK)/stamps/floorplan.sha256: $(TILE_WORK)/synth.v $(TILE_WORK)/settings/floorplan.mk $(TILE_FLOORPLAN_HOOKS) \
+                                      tile_backend_force
+	$(content_stamp)
+
+$(TILE_WORK)/floorplan.odb: $(TILE_WORK)/stamps/floorplan.sha256
 	$(TILE_ORFS) do-floorplan
 	cp $(TILE_RESULTS)/2_floorplan.odb $@
 
-$(TILE_WORK)/placed.odb: $(TILE_WORK)/floorplan.odb $(TILE_WORK)/settings/place.mk $(TILE_PLACE_HOOKS)
+$(TILE_WORK)/stamps/place.sha256: $(TILE_WORK)/floorplan.odb $(TILE_WORK)/settings/place.mk $(TILE_PLACE_HOOKS) tile_backend_force
+	$(content_stamp)
+
+$(TILE_WORK)/placed.odb: $(TILE_WORK)/stamps/place.sha256
 	$(TILE_ORFS) do-place
 	cp $(TILE_RESULTS)/3_place.odb $@
 	cp $(TILE_RESULTS)/3_place.sdc $(TILE_WORK)/placed.sdc
@@ -147,16 +159,27 @@ $(TOP_WORK)/stamps/tile_views.sha256: $(TILE_VIEWS)/sct_tile.lef $(TILE_VIEWS)/s
                                       $(TILE_VIEWS)/sct_tile_ff.lib $(TILE_VIEWS)/sct_tile_tt.lib tile_backend_force
 	$(content_stamp)
 
-$(TOP_WORK)/synth.v: $(TOP_RTL) $(TOP_SETUP) $(TOP_SYNTH_HOOKS) $(TOP_WORK)/stamps/tile_abstract.sha256
+$(TOP_WORK)/stamps/synth.sha256: $(TOP_RTL) $(TOP_SETUP) $(TOP_SYNTH_HOOKS) $(TOP_WORK)/stamps/tile_abstract.sha256 \
+                                 tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/synth.v: $(TOP_WORK)/stamps/synth.sha256
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
-$(TOP_WORK)/floorplan.odb: $(TOP_WORK)/synth.v $(TOP_WORK)/settings/floorplan.mk $(TOP_FLOORPLAN_HOOKS)
+$(TOP_WORK)/stamps/floorplan.sha256: $(TOP_WORK)/synth.v $(TOP_WORK)/settings/floorplan.mk $(TOP_FLOORPLAN_HOOKS) \
+                                     tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/floorplan.odb: $(TOP_WORK)/stamps/floorplan.sha256
 	$(TOP_ORFS) do-floorplan
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
-$(TOP_WORK)/placed.odb: $(TOP_WORK)/floorplan.odb $(TOP_WORK)/settings/place.mk $(TOP_PLACE_HOOKS)
+$(TOP_WORK)/stamps/place.sha256: $(TOP_WORK)/floorplan.odb $(TOP_WORK)/settings/place.mk $(TOP_PLACE_HOOKS) tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/placed.odb: $(TOP_WORK)/stamps/place.sha256
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/place_repair.tcl RUN_LOG_NAME_STEM=place_repair \
 	  REPAIR_ODB=$(TOP_RESULTS)/3_place.odb REPAIR_SDC=$(CURDIR)/constraints/sct_top.func.sdc REPAIR_OUT=$@
