@@ -403,8 +403,11 @@ TOP_VIEWS := $(TOP_WORK)/views
 top_views = $(TOP_VIEWS)/sct_top_ss.lib $(TOP_VIEWS)/sct_top_tt.lib $(TOP_VIEWS)/sct_top_ff.lib
 top-views: $(top_views)
 
-$(top_views): $(TOP_VIEWS)/sct_top_%.lib: $(TOP_WORK)/final.odb $(TOP_WORK)/final.spef flow/sct_tile/views.tcl constraints/sct_top.func.sdc \
-                                          $(TOP_WORK)/stamps/tile_views.sha256
+$(TOP_STAMPS)/views.sha256: $(TOP_WORK)/final.odb $(TOP_WORK)/final.spef flow/sct_tile/views.tcl constraints/sct_top.func.sdc \
+                            $(TOP_WORK)/stamps/tile_views.sha256 tile_backend_force
+	$(content_stamp)
+
+$(top_views): $(TOP_VIEWS)/sct_top_%.lib: $(TOP_STAMPS)/views.sha256
 	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_tile/views.tcl RUN_LOG_NAME_STEM=final_view_$* \
 	  CORNERS= CORNER=$(VIEW_CORNER_$*) SDC_NO_DRIVER=1 VIEW_CORNER=$* VIEW_ODB=$(TOP_WORK)/final.odb VIEW_SPEF=$(TOP_WORK)/final.spef \
 	  VIEW_DIR=$(TOP_VIEWS) ADDITIONAL_LIBS='$(TOP_SRAM_LIB) $(TILE_VIEWS)/sct_tile_$*.lib'
