@@ -437,3 +437,48 @@ was routing when the session stopped, and its log was not read; the
 build folder did not outlast the machine. ``2e6a590`` routes rounds 2 to
 6, 9 and 12 the same way, so that DRT-1231 stops none of them and none
 passes route markers on.
+
+
+run3: the tile again on another new machine
+-------------------------------------------
+
+run3: in a clone of ``352f736`` on a machine whose build folder held
+nothing, ``make tile-final`` and then ``make tile-final-views
+tile-final-picture``, with ``make signoff`` set to follow once the
+tile's views were written. The clone was brought to ``c51cf9f`` before
+any stage that the commits between change had run: they change the
+top's ECO rounds (``2e6a590``, ``53e3e0f``, ``ab06356``) and put the
+front stages and the top's views on content stamps (``d29c56e``,
+``c51cf9f``), whose stamps for the tile's synthesis, floorplan and
+placement were written from the files already built, so that none of
+those stages ran again.
+
+This machine ran the detailed router at about half run2's speed: the
+tile's detailed route took 2 h 6 min on 6 threads (DRT's own count:
+11 h 24 min of CPU), where run2's took 62 minutes, and ended with 0
+markers. The ECO stage's input read setup +4.0 ps, hold -6.5 ps, 23 slew
+misses and a flip-flop skew of 67.9 ps; the skew repair chose 22 gate
+buffers and 42 flip-flops with delay cells (273.8 to 299.5 ps at SS in
+its session, 25.8 ps), and the repair inserted 207 hold buffers, as in
+run1 and run2. The ECO stage's
+route of the whole tile took 2 h 34 min and ended with 0 markers (19
+markers after passes 4 and 5, none after pass 6), and the flow's final
+report read as run1's and run2's::
+
+   setup_wns_ps 3.9
+   hold_wns_ps 5.3
+   clock_clk_slow_latency_ps 273.0 to 302.2
+   clock_clk_slow_skew_ps 29.2
+   clock_clk_fast_skew_ps 21.6
+   logic_cells 30358
+   logic_area_um2 3948.2
+   max_slew_violations 0
+   max_cap_violations 0
+
+The views were written, and the abstract's obstructions start at y =
+0.949 um, as in run1's and run2's. ``make signoff`` then started on the
+top's synthesis, about 5 h 15 min after the make began, and was stopped
+in it with the session.
+
+Not run in run3: the tile's sign-off (its figures are signoff-6's and
+signoff-7's inputs, which gave SIGNOFF PASS), and the whole top.

@@ -35,23 +35,19 @@ project's scripts pass; that has not happened. Each miss stands as a row in
 
 - `make-signoff`: no signed-off top carries the ring-reset mends of
   `c96a27c`; the last top that finished and passed `signoff` (final-20
-  and final-21) is built on the RTL of `fef1a89`. run2, `make signoff`
-  on a clean clone of `35326d7`, built the tile to the same result as
-  run1's repaired tile (flip-flop skew 29.2 ps at SS, setup +3.9 ps, hold
-  +5.3 ps in the flow's final report), and that tile's recorded sign-off
-  run signoff-7 gave `SIGNOFF PASS` with signoff-6's figures (setup +3.9
-  ps, hold +4.8 ps). run2's top was synthesised, placed, treed, globally
-  routed (setup -21.7 ps, hold +5.0 ps) and routed to 0 markers on the
-  repaired tile's views. Its first ECO round stopped in detailed route on
-  DRT-1231 (a pin without an access point, on
-  `ring_node/copy_crossing/held_data[5]$_DFFE_PP_/SE`, a net the round
-  did not touch); run again with `365b5d7` (round 1 through
-  `eco_route.tcl`'s retry) it routed that net again, ended with 60
-  markers, and its reroute session ended with none. The make stopped in
-  round 2 with the session, and run2's build folder did not outlast its
-  machine. The top's ECO rounds 2 to 12, finishing, views and sign-off,
-  the project's scripts on it and `make handoff` have not run on the
-  mended RTL (`runs/ring_reset.rst`).
+  and final-21) is built on the RTL of `fef1a89`. The tile on the mended
+  RTL is signed off (signoff-6 on run1's tile, signoff-7 on run2's, the
+  same figures). run2's top, on that tile's views, was routed to 0
+  markers and finished its first ECO round with 0 markers (after a
+  DRT-1231 retry and a reroute session, with `365b5d7`); its make
+  stopped in round 2 with the session, and its build folder did not
+  outlast the machine. run3, a clean make on another new machine, where
+  the detailed router ran at about half run2's speed, rebuilt the tile
+  with the same figures (final report: setup +3.9 ps, hold +5.3 ps,
+  flip-flop skew 29.2 ps at SS) and its views; its make was in the top's
+  synthesis when the session stopped. The top's ECO rounds, finishing,
+  views and sign-off, the project's scripts on it and `make handoff`
+  have not run on the mended RTL (`runs/ring_reset.rst`).
 - `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
   (DR-11: the tiles' flip-flops are clocked 45.0 ps after the top's
   registers; flat run of final-21).
@@ -232,6 +228,15 @@ Open:
   themselves to the plan's figure, and several ECO rounds moved clock
   pins on purpose (a branch for the challenge's registers, delay buffers
   at four adder-tree registers).
+- Build time: a clean `make signoff` takes longer than one working
+  session on the machines it has run on. run3's machine took 2 h 6 min
+  for the tile's detailed route on 6 threads (62 minutes on run2's), and
+  the tile's ECO stage routes the whole tile again; run2's top took 47
+  minutes for its detailed route on 12 threads, and each of the top's
+  twelve ECO rounds runs the detailed router over the whole top again
+  (16 to 93 minutes a round in the records of the earlier top). The make goes on from the stages it has
+  finished only while its build folder is kept; every stage waits on the
+  content of its inputs, not on their dates.
 - Known weaknesses: hierarchical synthesis leaves four constant nets of 877
   loads in the tile's read multiplexers (about 3,500 gates of constant logic
   that flat synthesis would sweep; the back end gives each load its own tie
