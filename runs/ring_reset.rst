@@ -476,7 +476,9 @@ report read as run1's and run2's::
    max_cap_violations 0
 
 The views were written, and the abstract's obstructions start at y =
-0.949 um, as in run1's and run2's. ``make signoff`` then started on the
+0.949 um, as in run1's and run2's. ``make physical-tile``: 30,358 logic
+cells, 63.74% of the free area (PHYSICAL REPORT PASS); ``make
+scan-final-tile``: SCAN PASS, 8 of 8 chains. ``make signoff`` then started on the
 top's synthesis, about 5 h 15 min after the make began, and was stopped
 in it with the session.
 
