@@ -484,4 +484,7 @@ its floorplan laid, and the make was stopped in the top's placement with
 the session.
 
 Not run in run3: the tile's sign-off (its figures are signoff-6's and
-signoff-7's inputs, which gave SIGNOFF PASS), and the whole top.
+signoff-7's inputs, which gave SIGNOFF PASS), and the top past its
+floorplan; so neither the rounds' route through ``eco_route.tcl``
+(``2e6a590``) nor the reroute session's retry after DRT-1231
+(``53e3e0f``) has run on a database yet.
