@@ -479,12 +479,12 @@ The views were written, and the abstract's obstructions start at y =
 0.949 um, as in run1's and run2's. ``make physical-tile``: 30,358 logic
 cells, 63.74% of the free area (PHYSICAL REPORT PASS); ``make
 scan-final-tile``: SCAN PASS, 8 of 8 chains. ``make signoff`` then started on the
-top, about 5 h 15 min after the make began: the top was synthesised and
-its floorplan laid, and the make was stopped in the top's placement with
-the session.
+top, about 5 h 15 min after the make began: the top was synthesised,
+floorplanned and placed, and the make was stopped in the top's clock
+tree stage with the session.
 
 Not run in run3: the tile's sign-off (its figures are signoff-6's and
 signoff-7's inputs, which gave SIGNOFF PASS), and the top past its
-floorplan; so neither the rounds' route through ``eco_route.tcl``
+placement; so neither the rounds' route through ``eco_route.tcl``
 (``2e6a590``) nor the reroute session's retry after DRT-1231
 (``53e3e0f``) has run on a database yet.

@@ -1255,7 +1255,7 @@ the runs that decided something are beside this table.
      - :doc:`ring_reset`
    * - run3
      - sct_tile
-     - ``make tile-final`` and ``make tile-final-views tile-final-picture`` in a clean clone of ``352f736`` on another new machine (the clone brought to ``c51cf9f`` before the top's stages): the tile's route 0 markers in 2 h 6 min on 6 threads; the ECO stage's input and its skew repair and hold repair as in run1 and run2 (setup +4.0 ps, hold -6.5 ps, skew 67.9 ps; 22 gate buffers, 42 delay cells, 207 hold buffers); the ECO stage's route 0 markers in 2 h 34 min; final report setup +3.9 ps, hold +5.3 ps, skew 29.2 ps at SS and 21.6 ps at FF, 30,358 logic cells, 3,948.2 um2; views written (obstructions from y = 0.949 um); ``make physical-tile`` (63.74%, PASS) and ``make scan-final-tile`` (8 of 8, PASS); the make synthesised the top, laid its floorplan and stopped in the top's placement with the session (:doc:`ring_reset`)
+     - ``make tile-final`` and ``make tile-final-views tile-final-picture`` in a clean clone of ``352f736`` on another new machine (the clone brought to ``c51cf9f`` before the top's stages): the tile's route 0 markers in 2 h 6 min on 6 threads; the ECO stage's input and its skew repair and hold repair as in run1 and run2 (setup +4.0 ps, hold -6.5 ps, skew 67.9 ps; 22 gate buffers, 42 delay cells, 207 hold buffers); the ECO stage's route 0 markers in 2 h 34 min; final report setup +3.9 ps, hold +5.3 ps, skew 29.2 ps at SS and 21.6 ps at FF, 30,358 logic cells, 3,948.2 um2; views written (obstructions from y = 0.949 um); ``make physical-tile`` (63.74%, PASS) and ``make scan-final-tile`` (8 of 8, PASS); the make synthesised, floorplanned and placed the top and stopped in its clock tree stage with the session (:doc:`ring_reset`)
      - +3.9
      - 0
      - +5.3

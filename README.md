@@ -44,9 +44,9 @@ project's scripts pass; that has not happened. Each miss stands as a row in
   outlast the machine. run3, a clean make on another new machine, where
   the detailed router ran at about half run2's speed, rebuilt the tile
   with the same figures (final report: setup +3.9 ps, hold +5.3 ps,
-  flip-flop skew 29.2 ps at SS) and its views; its make had synthesised
-  the top and laid its floorplan, and was placing it when the session
-  stopped. The top's ECO rounds, finishing,
+  flip-flop skew 29.2 ps at SS) and its views; its make had synthesised,
+  floorplanned and placed the top, and was building its clock tree when
+  the session stopped. The top's ECO rounds, finishing,
   views and sign-off, the project's scripts on it and `make handoff`
   have not run on the mended RTL (`runs/ring_reset.rst`).
 - `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
