@@ -395,8 +395,10 @@ waits for such a late answer.
    * - ``err_range``
      - WRITE and READ past word 255, length 0, RUN past word 255.
    * - ``err_length``
-     - WRITE with ``lki_last`` early, late and on the header, READ and RUN
-       without ``lki_last`` on the header.
+     - WRITE with ``lki_last`` early, late (three beats past the length,
+       and one beat past it, the frame's last, after which the next frame
+       must be parsed), and on the header, READ and RUN without ``lki_last``
+       on the header.
    * - ``err_conflict``
      - WRITE into the range of a job that holds a slot, and a WRITE beside
        it that must go through.
@@ -408,7 +410,9 @@ waits for such a late answer.
      - Table lanes with bit 31 set and equal to p, and a challenge equal to p.
    * - ``search``
      - Beats before the first header, a WRITE cut by ``rst_n``, its remaining
-       beats after the reset, and a data beat that holds a valid header.
+       beats after the reset, a data beat that holds a valid header, and,
+       after a reset, a READ that passes the search but fails its range
+       check as its own last beat, so that the bad marker after it counts.
 
 Every error scenario follows each bad frame with a good frame that must
 complete and a CHECK of the expected ERRORS value. Most answers come 4 cycles

@@ -417,6 +417,12 @@ def err_length():
     s.block.sync()
     s.good_read()
     s.block.check()
+    # last one beat late: the one word past the length is the frame's last
+    # beat, so the next beat is a header again
+    head = s.header(OP_WRITE, 7, 12, 3)
+    bad_frame(s, [(head, False)] + data_beats(s, 4))
+    s.read(12, 4)
+    s.block.check()
     return s
 
 
@@ -575,6 +581,14 @@ def search():
     s.write(16, words)
     s.run(16, 32, 8, 0x3F)
     s.block.sync()
+    s.good_read()
+    s.block.check()
+
+    # after a reset, a header that passes the search but fails a field check
+    # as its own last beat ends the search: a bad marker after it counts
+    s.block.reset(64)
+    bad_frame(s, [(s.header(OP_READ, 0x79, 0, 0), True)])
+    bad_frame(s, [(s.header(OP_READ, 0x7A, 0, 1, marker=0x0BAD_0BAD), True)])
     s.good_read()
     s.block.check()
     return s

@@ -29,7 +29,7 @@ def test_record_widths():
 EXPECTED_ERRORS = {
     "queued": {"CHALLENGE"},
     "slot_order": {"OVERFLOW"},
-    "search": {"HEADER", "LENGTH"},
+    "search": {"HEADER", "LENGTH", "RANGE"},
 }
 
 
