@@ -31,7 +31,7 @@ define top_stage_report
 	done
 endef
 
-.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-eco9 top-eco10 top-eco11 top-eco12 top-final top-views top-picture
+.PHONY: top-cts top-grt top-route top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-eco7 top-eco8 top-eco9 top-eco10 top-eco11 top-eco12 top-eco13 top-final top-views top-picture
 top-cts: $(TOP_WORK)/cts.odb
 top-grt: $(TOP_WORK)/grt.odb
 top-route: $(TOP_WORK)/routed.odb
@@ -47,6 +47,7 @@ top-eco9: $(TOP_WORK)/eco9.odb
 top-eco10: $(TOP_WORK)/eco10.odb
 top-eco11: $(TOP_WORK)/eco11.odb
 top-eco12: $(TOP_WORK)/eco12.odb
+top-eco13: $(TOP_WORK)/eco13.odb
 top-final: $(TOP_WORK)/final.odb
 
 # Clock tree, with the SRAMs hung on the register tree and repair after it
@@ -376,13 +377,40 @@ $(TOP_WORK)/eco12.odb: $(TOP_STAMPS)/eco12.sha256
 	mv $@.new $@
 	touch $@
 
+# Thirteenth and last repair round (eco13.tcl): a buffer beside each clock
+# pin of a register, latch or clock gate whose slew at TT reads over
+# ECO13_SLEW_WANT (ps) on the twelfth round's extracted wires, the
+# specification's 60 ps less a margin for the clock net that is routed
+# again; with none, the input is passed on. Settings in
+# settings/eco13.args, as for eco2.
+TOP_ECO13_ARGS := ECO13_SLEW_WANT=54 ECO13_CLOCK_CELL=BUFx4_ASAP7_75t_L
+$(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO13_ARGS)' > $(TOP_WORK)/settings/eco13.args.new && \
+  (cmp -s $(TOP_WORK)/settings/eco13.args.new $(TOP_WORK)/settings/eco13.args || \
+   mv $(TOP_WORK)/settings/eco13.args.new $(TOP_WORK)/settings/eco13.args); \
+  rm -f $(TOP_WORK)/settings/eco13.args.new)
+
+$(TOP_STAMPS)/eco13.sha256: $(TOP_WORK)/eco12.odb flow/sct_top/eco13.tcl flow/sct_top/clock_eco.tcl flow/sct_top/eco_route.tcl \
+                            flow/sct_top/eco_reroute.tcl flow/sct_top/eco_extract.tcl flow/sct_top/flow.sdc constraints/sct_top.func.sdc \
+                            $(TOP_WORK)/settings/eco13.args tile_backend_force
+	$(content_stamp)
+
+$(TOP_WORK)/eco13.odb: $(TOP_STAMPS)/eco13.sha256
+	rm -f $@.new.markers
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco_extract.tcl RUN_LOG_NAME_STEM=5_16_eco13_extract \
+	  ECO_INPUT=$(TOP_WORK)/eco12.odb ECO_SPEF=$(TOP_WORK)/eco13_input.spef
+	$(TOP_BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sct_top/eco13.tcl RUN_LOG_NAME_STEM=5_16_eco13 \
+	  ECO_INPUT=$(TOP_WORK)/eco12.odb ECO_SPEF=$(TOP_WORK)/eco13_input.spef ECO_OUTPUT=$@.new $(TOP_ECO13_ARGS)
+	$(call top_eco_reroute,5_16_eco13,eco13)
+	mv $@.new $@
+	touch $@
+
 # Final database, netlist, SPEF and GDS, with the tiles' GDS merged in
-$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco12.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
+$(TOP_STAMPS)/final.sha256: $(TOP_WORK)/eco13.odb $(TOP_WORK)/settings/final.mk flow/sct_top/final_rc.tcl \
                             $(TILE_WORK)/final.gds tile_backend_force
 	$(content_stamp)
 
 $(TOP_WORK)/final.odb: $(TOP_STAMPS)/final.sha256
-	cp $(TOP_WORK)/eco12.odb $(TOP_BACKEND_RESULTS)/5_route.odb
+	cp $(TOP_WORK)/eco13.odb $(TOP_BACKEND_RESULTS)/5_route.odb
 	cp $(TOP_WORK)/routed.sdc $(TOP_BACKEND_RESULTS)/5_route.sdc
 	$(TOP_BACKEND_ORFS) do-finish
 	$(TOP_BACKEND_ORFS) do-gds

@@ -488,3 +488,43 @@ signoff-7's inputs, which gave SIGNOFF PASS), and the top past its
 placement; so neither the rounds' route through ``eco_route.tcl``
 (``2e6a590``) nor the reroute session's retry after DRT-1231
 (``53e3e0f``) has run on a database yet.
+
+A clean make signoff of 143a2ae on other machines: clock-pin slew at TT
+------------------------------------------------------------------------
+
+``make signoff`` on a clean checkout of ``143a2ae`` was run to its end on
+two other machines; their build folders and logs are not here. On both,
+the sign-off of ``sct_top`` failed, among the items that no row of
+``signoff/pending`` covered then, on these two alone::
+
+   sct_top:clocks:slew/func/TT: 70.374 ps (at most 60), resets/tile_ring_rst_n[1]$_DFF_P_/CLK; 1 of 5655 pins over
+   sct_top:clocks:slew/shift/TT: 70.374 ps (at most 60), resets/tile_ring_rst_n[1]$_DFF_P_/CLK; 1 of 5655 pins over
+
+That register is the ring-reset copy of tile 1, on ``ring_clk``, placed
+beside its tile. Without the database, which stage left its clock pin
+over the limit was not read. What the flow did there:
+
+- The first ECO round (``eco.tcl``) buffered the clock pins over 60 ps at
+  TT on its extracted wires (``clock_eco.tcl``), but only when the round
+  went on: a routed top with no setup, hold, slew or capacitance miss was
+  passed on before that step, whatever its clock pins read.
+- No round after the first looked at clock-pin slew, while each of them
+  routes nets again, and some add or move cells on clock nets.
+
+The flow now (``clock_eco.tcl``, ``eco.tcl``, ``eco13.tcl``,
+``mk/top_backend.mk``):
+
+- The first round counts the clock pins over 60 ps at TT into its
+  decision whether there is anything to repair, and a register whose
+  clock pin is not found in the timer stops the round, where it was
+  passed over before.
+- A thirteenth and last round, on the twelfth round's extracted wires,
+  gives each register, latch and clock gate whose clock pin reads over
+  54 ps at TT a buffer of its own beside it, and routes the clock net
+  and the new net again in guides from the clock net's old wire; with no
+  such pin it passes the database on. It reports, after its own
+  extraction, the worst clock-pin slew at TT and each pin still over
+  60 ps. The final stage takes its database.
+
+None of this has run on a top database: no top was built here with it,
+so the miss stands in ``signoff/pending`` with the figure above.

@@ -1,22 +1,18 @@
 # Clock mend on the routed top, on extracted wires
 #
-# A register or latch whose clock pin's slew is over the specification's
-# 60 ps at TT gets a buffer of its own beside it. final-3 had two such
-# pins, both on ring_clk nets that a repair buffer drives over a long wire
-# (scan_lockup_tile[11], 90.4 ps at TT, and resets/tile_ring_rst_n[6],
-# 63.6 ps). The tree stage can't see them, since its parasitics are
-# estimates.
+# A register, latch or clock gate whose clock pin's slew is over the
+# specification's 60 ps at TT gets a buffer of its own beside it. Such
+# pins hang from clock nets that a repair buffer drives over a long wire;
+# the tree stage can't see them, since its parasitics are estimates. The
+# first repair round (eco.tcl) buffers the pins over the limit on its
+# extracted wires, and the last round (eco13.tcl) those that the rounds
+# between them left over its own limit.
 #
-# eco-6 also gave the challenge's port registers in the south band (124 ps
-# after the mean of clk's registers at SS on final-3, against 50) a branch
-# of three buffers tapped three stages up the tree. Its two 90 um segments
-# took 96 and 67 ps of wire at FF, and the registers came out later than
-# before (616 ps at FF against the reference's 412), so the branch was
-# taken out; see the run records.
-#
-# Sourced by eco.tcl after the SPEF and the SDC are read and
-# global_route -start_incremental has run. New cells are legalised and
-# routed with the ECO's other cells.
+# Sourced by eco.tcl (slow_clock_pins before its decision whether there is
+# anything to repair, buffer_slow_clock_pins after
+# global_route -start_incremental) and by eco13.tcl (slow_clock_pins and
+# clock_eco_slew), with the SPEF and the SDC read. New cells are legalised
+# and routed with the round's other cells.
 
 # The pin's largest slew (ps) at one corner, as report_slews gives it
 proc clock_eco_slew {pin corner} {
@@ -31,7 +27,9 @@ proc clock_eco_slew {pin corner} {
   return $worst
 }
 
-proc buffer_slow_clock_pins {limit_ps corner} {
+# The registers, latches and clock gates whose clock pin reads more than
+# limit_ps of slew at the corner, as a list of {odb_instance slew_ps}
+proc slow_clock_pins {limit_ps corner} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set slow {}
@@ -40,10 +38,17 @@ proc buffer_slow_clock_pins {limit_ps corner} {
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     set pin [get_pins -quiet "[$inst getName]/CLK"]
-    if {$pin eq ""} continue
+    if {$pin eq ""} {
+      utl::error FLW 1560 "Clock pin [$inst getName]/CLK is in the database but not in the timer"
+    }
     set slew [clock_eco_slew $pin $corner]
     if {$slew > $limit_ps} { lappend slow [list $inst $slew] }
   }
+  return $slow
+}
+
+proc buffer_slow_clock_pins {limit_ps corner} {
+  set slow [slow_clock_pins $limit_ps $corner]
   if {[llength $slow] > 32} {
     utl::error FLW 960 "[llength $slow] clock pins over $limit_ps ps of slew: the tree itself needs mending"
   }

@@ -30,16 +30,19 @@ unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_cells scan_lockup_*]
 
-# Only a top with something to repair goes on. Only the nets that the
-# repair touched lose their wires, since a whole detailed route of the top
-# takes about an hour.
+# Only a top with something to repair goes on: a timing, slew or
+# capacitance miss, or a clock pin over the specification's 60 ps of slew
+# at TT (clock_eco.tcl). Only the nets that the repair touched lose their
+# wires, since a whole detailed route of the top takes about an hour.
+source $::env(SCT_BLOCK_DIR)/clock_eco.tcl
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
-utl::info FLW 980 [format "ECO input: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-  $setup $hold $slews $caps]
-if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $caps == 0} {
+set slow_clocks [llength [slow_clock_pins 60.0 typical]]
+utl::info FLW 980 [format "ECO input: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d clock pins over 60 ps of slew at TT" \
+  $setup $hold $slews $caps $slow_clocks]
+if {$setup >= 0.0 && $hold >= 0.0 && $slews == 0 && $caps == 0 && $slow_clocks == 0} {
   utl::info FLW 981 "ECO: nothing to repair"
   file copy -force $::env(ECO_INPUT) $::env(ECO_OUTPUT)
   exit
@@ -102,7 +105,6 @@ foreach layer {M2 M4 M6} {
 global_route -start_incremental
 # Clock mend on the extracted wires: a local buffer at each clock pin over
 # the slew limit (clock_eco.tcl)
-source $::env(SCT_BLOCK_DIR)/clock_eco.tcl
 buffer_slow_clock_pins 60.0 typical
 source $::env(SCT_BLOCK_DIR)/tie_spread.tcl
 spread_ties 50.0

@@ -33,8 +33,16 @@ signoff` from a clean checkout gives `SIGNOFF PASS` at both levels and the
 project's scripts pass; that has not happened. Each miss stands as a row in
 `signoff/pending`:
 
-- `make-signoff`: no signed-off top carries the ring-reset mends of
-  `c96a27c`; the last top that finished and passed `signoff` (final-20
+- `sct_top:clocks:slew/*/TT`: a clean `make signoff` of `143a2ae`, run to
+  its end on two other machines (their build folders and logs are not
+  here), failed the top's sign-off on clock-pin slew at TT, besides the
+  items that the other rows cover: 70.374 ps against 60 at
+  `resets/tile_ring_rst_n[1]$_DFF_P_/CLK`, 1 of 5,655 pins, in `func`
+  and `shift`. The flow now buffers such pins in a last ECO round
+  (`eco13.tcl`) and the first round no longer passes a top on with such
+  pins; neither has run on a top database (`runs/ring_reset.rst`).
+- `make-signoff`: no signed-off top built here carries the ring-reset
+  mends of `c96a27c`; the last top that finished and passed `signoff` (final-20
   and final-21) is built on the RTL of `fef1a89`. The tile on the mended
   RTL is signed off (signoff-6 on run1's tile, signoff-7 on run2's, the
   same figures). run2's top, on that tile's views, was routed to 0
@@ -48,7 +56,9 @@ project's scripts pass; that has not happened. Each miss stands as a row in
   floorplanned and placed the top, and was building its clock tree when
   the session stopped. The top's ECO rounds, finishing,
   views and sign-off, the project's scripts on it and `make handoff`
-  have not run on the mended RTL (`runs/ring_reset.rst`).
+  have not run here on the mended RTL; the clean make of `143a2ae` on
+  two other machines ran them, and its sign-off's one further miss is the
+  row above (`runs/ring_reset.rst`).
 - `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
   (DR-11: the tiles' flip-flops are clocked 45.0 ps after the top's
   registers; flat run of final-21).
@@ -98,7 +108,7 @@ with the functional SDC.
 | top balanced to the tiles' flip-flops (DR-11) | equal means | tile flip-flops 45.0 ps later than the top's on average at SS, missed: the tree was balanced on views without wires (0.2 ps apart on those at cts-6); -4.2 ps at the tree of a rebuild on the corrected views (placement parasitics) | flat run of final-21, top cts-6, rebuild cts |
 | clock skew flop to flop across the block | 50 ps (plan) | missed: at SS (late arrival) the top's own 5,425 flip-flops on `clk` spread over 207.0 ps (630.7 to 837.7 ps; 1st to 99th percentile 659.8 to 763.3 ps) and the tiles' 55,392 over 101.9 ps; at FF 153.8 and 97.7 ps. The widest groups at the top are the adder tree's registers (630.7 to 772.3 ps) and the reset registers (to 837.7 ps) | flat run of final-21 |
 | port register skew, top | 50 ps | within 50 ps at SS, TT and FF, met | signoff of final-21 |
-| clock-pin slew at TT | 60 ps | every pin within 60 ps, met | signoff of final-21 |
+| clock-pin slew at TT | 60 ps | every pin within 60 ps on final-21, met; 70.374 ps at one of 5,655 pins in the clean make of `143a2ae` on the mended RTL, missed | signoff of final-21; sign-off of `make signoff` of `143a2ae` on two other machines |
 | slew at every pin, each corner | 320 ps (the views' limit) | met at both levels | signoff of final-21, tile signoff-6 |
 | SLVT share, each level | at most 35% | tile 0.2% of cells (0.2% of area), top 2.88% (3.43% of area) of cells | `make physical-tile` on run1's tile, `make physical-top` on final-21 |
 | tile utilisation, shape | 58%, near square | 63.7% of the free area routed, 80.9 x 80.9 um die | `make physical-tile` on run1's tile |
@@ -186,9 +196,11 @@ Built on the RTL of `fef1a89`, before the ring-reset mends (records in
 Open:
 
 - `make signoff` from a clean checkout, on the RTL of `c96a27c`: run1's
-  tile is signed off (signoff-6); its top is to be built again from
-  synthesis on that tile's views (above; `runs/ring_reset.rst`); until
-  both levels and the scripts have passed, nothing is signed off. The top
+  tile is signed off (signoff-6); no top on that tile's views has been
+  built here (above; `runs/ring_reset.rst`); until both levels and the
+  scripts have passed, nothing is signed off. A clean make of `143a2ae`
+  on two other machines built it to the end and missed clock-pin slew at
+  TT on one pin (first item above). The top
   will not give final-21: the eleven ECO rounds were each chosen on the
   previous round's results of the earlier build, so they find other work
   or none (rounds six, seven, eight and ten pass their database on
@@ -200,7 +212,12 @@ Open:
   (`eco_route.tcl`), which routes again the net of a pin without access
   (DRT-1231); a round whose route ends with markers is routed again in a
   session of its own (`eco_reroute.tcl`), and markers left there stop the
-  make.
+  make. Round 13 (`eco13.tcl`), the last, gives a buffer of its own to
+  each clock pin of a register, latch or clock gate over 54 ps of slew at
+  TT on its extracted wires, since the rounds between the first and it
+  route clock nets again without looking at clock slew; the first round
+  goes on to its clock mend whenever a clock pin reads over 60 ps, even
+  with nothing else to repair. Neither has run on a top database.
 - DR-11: in the flat run of final-21 the tiles' flip-flops are clocked
   45.0 ps after the top's registers at SS on average, where the tree's
   balance step had them 0.2 ps apart at cts-6: that step read the tiles'
@@ -234,7 +251,7 @@ Open:
   for the tile's detailed route on 6 threads (62 minutes on run2's), and
   the tile's ECO stage routes the whole tile again; run2's top took 47
   minutes for its detailed route on 12 threads, and each of the top's
-  twelve ECO rounds runs the detailed router over the whole top again
+  thirteen ECO rounds that finds work runs the detailed router over the whole top again
   (16 to 93 minutes a round in the records of the earlier top). The make goes on from the stages it has
   finished only while its build folder is kept; every stage waits on the
   content of its inputs, not on their dates.
@@ -315,7 +332,7 @@ of each mode, the Vt mix of each level and the latency report), runs `signoff` a
 The back-end stages run one at a time as `make tile-cts`, `tile-grt`,
 `tile-route`, `tile-eco`, `tile-final`, `tile-final-views`, and `top-synth`,
 `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-eco`,
-`top-eco2` to `top-eco12`, `top-final`, `top-views`. Each reruns only when the content of its inputs
+`top-eco2` to `top-eco13`, `top-final`, `top-views`. Each reruns only when the content of its inputs
 changes.
 `make top-clock-probe PROBE_DB=... PROBE_SPEF=...|none PROBE_PINS='...'`
 prints the top's clock arrivals stage by stage on one database, with the
