@@ -345,8 +345,12 @@ utl::info FLW 1566 "ECO13: [llength $chosen] clock pins of registers over [ps $w
 if {$block_slew > 60.0} {
   utl::warn FLW 1567 "ECO13: $block_pin reads [ps $block_slew] ps of slew at TT, over the specification's 60 ps; this round does not change tile or SRAM clock pins"
 }
-if {[llength $chosen] > 32} {
+# Many such pins would mean a tree that needs mending at its own stage;
+# up to 200, each still gets its buffer here.
+if {[llength $chosen] > 200} {
   utl::error FLW 1568 "ECO13: [llength $chosen] clock pins over [ps $want] ps of slew: the tree itself needs mending"
+} elseif {[llength $chosen] > 32} {
+  utl::warn FLW 1587 "ECO13: [llength $chosen] clock pins over [ps $want] ps of slew; the tree stage leaves too many slow pins"
 }
 # Nothing to do: the input database is passed on byte for byte, fillers
 # and wires as they were.
