@@ -381,9 +381,11 @@ $(TOP_WORK)/eco12.odb: $(TOP_STAMPS)/eco12.sha256
 # pin of a register, latch or clock gate whose slew at TT reads over
 # ECO13_SLEW_WANT (ps) on the twelfth round's extracted wires, the
 # specification's 60 ps less a margin for the clock net that is routed
-# again; with none, the input is passed on. Settings in
+# again, and a delay cell (ECO13_HOLD_CELL) at the input of such a
+# register whose hold at FF falls under ECO13_HOLD_KEEP (ps) with its
+# buffer; with none, the input is passed on. Settings in
 # settings/eco13.args, as for eco2.
-TOP_ECO13_ARGS := ECO13_SLEW_WANT=54 ECO13_CLOCK_CELL=BUFx4_ASAP7_75t_L
+TOP_ECO13_ARGS := ECO13_SLEW_WANT=54 ECO13_CLOCK_CELL=BUFx4_ASAP7_75t_L ECO13_HOLD_KEEP=5 ECO13_HOLD_CELL=BUFx2_ASAP7_75t_R
 $(shell mkdir -p $(TOP_WORK)/settings && echo '$(TOP_ECO13_ARGS)' > $(TOP_WORK)/settings/eco13.args.new && \
   (cmp -s $(TOP_WORK)/settings/eco13.args.new $(TOP_WORK)/settings/eco13.args || \
    mv $(TOP_WORK)/settings/eco13.args.new $(TOP_WORK)/settings/eco13.args); \

@@ -528,3 +528,36 @@ The flow now (``clock_eco.tcl``, ``eco.tcl``, ``eco13.tcl``,
 
 None of this has run on a top database: no top was built here with it,
 so the miss stands in ``signoff/pending`` with the figure above.
+
+Trial of the last round on run4's routed tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+run4 is a clean make of the tile on this machine (``make tile-final``,
+then its views and picture), on the code of ``fa2f14a``. ``eco13.tcl``
+was run outside the make on a copy of run4's ``routed.odb`` (the tile's
+first detailed route, 0 markers), with the tile's SDC and setup, the
+typical corner added, 4 threads, and its extraction by
+``eco_extract.tcl``. This tries the script on a routed database; it is
+not a run of the top, whose clock pins it was written for.
+
+- With the make's want of 54 ps: no tile clock pin reads over it (the
+  worst is 28.9 ps at TT); the database was passed on byte for byte.
+  The session read setup +4.0 ps, hold -6.5 ps and 23 slew misses, the
+  tile ECO stage's own input figures.
+- With the want lowered to 27 ps and ECO13_HOLD_KEEP at 10 ps, to make
+  it choose: 14 registers chosen (27.2 to 28.9 ps). Their buffers took
+  hold at FF into them down by 2.1 to 8.0 ps with the new nets unwired
+  (setup at SS up by 14 to 16 ps, setup of the paths they launch down
+  by 15 to 19 ps); the 8 that fell under 10 ps got a delay cell at
+  their scan input, which brought them to 16.9 to 19.7 ps. The 22 new
+  cells were legalised within 1.1 um of where they were put, and 34
+  nets were routed in guides. After the round's own extraction the
+  chosen pins read 9.0 to 10.6 ps of slew at TT. The whole-tile detailed
+  route took 2 h 34 min and ended with 454 markers after a DRT-1231
+  retry; the round then wrote its database and the marker file for the
+  make's reroute session, which was not run in this trial. A first try
+  of the same, without the delay cells, stopped after its route: the
+  script was edited while the run read it.
+
+The delay cells come from this trial: without them, a register that a
+last-round buffer clocks later could lose hold with no round after it.

@@ -18,13 +18,19 @@
 #    of its own from the tree stage, and each SRAM hangs on a leaf of the
 #    register tree. With none chosen, the input database is passed on.
 # 2. A buffer (ECO13_CLOCK_CELL) goes between its clock net and its clock
-#    pin, beside the register, and drives that pin alone. Setup at SS and
-#    hold at FF of each chosen register are read before and after, with
-#    the new nets unwired, for the record: a register taken off a slow
-#    ramp onto a buffer is clocked about as late as before.
-# 3. The buffers are legalised with every other cell held in place; the
+#    pin, beside the register, and drives that pin alone. The buffer
+#    clocks the register later (on run4's routed tile, with the want
+#    lowered to choose 14 registers, hold at FF into them fell by 2 to
+#    8 ps with the new nets unwired), and no round follows to repair hold.
+#    So setup at SS and hold at FF into each chosen register, and setup
+#    of the paths it launches, are read before and after; while the worst
+#    hold path into it is under ECO13_HOLD_KEEP, a delay cell
+#    (ECO13_HOLD_CELL) goes at that path's input pin beside it, up to
+#    three a register. What is still under 0 is warned of.
+# 3. The new cells are legalised with every other cell held in place; the
 #    clock net and the buffer's output net are routed in guides from the
-#    clock net's old wire, joined to each pin, with no global route.
+#    clock net's old wire, and a delay cell's two nets in guides from the
+#    data net's old wire, joined to each pin, with no global route.
 # 4. Detailed route (eco_detailed_route); the routed lengths are reported;
 #    the database is written.
 # 5. The routed top is extracted in this session; the chosen pins' slew
@@ -67,7 +73,11 @@ utl::info FLW 1561 "ECO13 input: [timing_line]"
 
 set want $::env(ECO13_SLEW_WANT)
 set clock_cell $::env(ECO13_CLOCK_CELL)
-if {[[ord::get_db] findMaster $clock_cell] eq "NULL"} { utl::error FLW 1562 "ECO13: no master $clock_cell" }
+set hold_keep $::env(ECO13_HOLD_KEEP)
+set hold_cell $::env(ECO13_HOLD_CELL)
+foreach master [list $clock_cell $hold_cell] {
+  if {[[ord::get_db] findMaster $master] eq "NULL"} { utl::error FLW 1562 "ECO13: no master $master" }
+}
 
 # Routed length of a wire by layer, in dbu: a dict layer -> length
 proc layer_lengths {wire} {
@@ -288,9 +298,11 @@ proc worst {args} {
   if {![llength $paths]} { return "" }
   return [get_property [lindex $paths 0] slack]
 }
-# Setup at SS and hold at FF into a register
+# Setup at SS and hold at FF into a register, and setup at SS of the
+# paths it launches
 proc slacks {cell} {
-  return [list [worst -path_delay max -scenes slow -to $cell] [worst -path_delay min -scenes fast -to $cell]]
+  return [list [worst -path_delay max -scenes slow -to $cell] [worst -path_delay min -scenes fast -to $cell] \
+    [worst -path_delay max -scenes slow -from $cell]]
 }
 # The STA cell of an odb instance, found from its clock pin
 proc sta_cell {inst} {
@@ -336,9 +348,9 @@ set chosen {}
 foreach item [slow_clock_pins $want typical] {
   lassign $item inst slew
   set cell [sta_cell $inst]
-  lassign [slacks $cell] in_setup in_hold
-  utl::info FLW 1565 "ECO13: [$inst getName]/CLK chosen: [ps $slew] ps of slew at TT, setup at SS [ps $in_setup] ps, hold at FF [ps $in_hold] ps"
-  lappend chosen [list $inst $cell $slew $in_setup $in_hold]
+  lassign [slacks $cell] in_setup in_hold out_setup
+  utl::info FLW 1565 "ECO13: [$inst getName]/CLK chosen: [ps $slew] ps of slew at TT, setup at SS [ps $in_setup] ps, hold at FF [ps $in_hold] ps, setup of the paths it launches [ps $out_setup] ps"
+  lappend chosen [list $inst $cell $slew $in_setup $in_hold $out_setup]
 }
 lassign [block_clock_slew] block_slew block_pin
 utl::info FLW 1566 "ECO13: [llength $chosen] clock pins of registers over [ps $want] ps at TT; worst tile or SRAM clock pin [ps $block_slew] ps at $block_pin"
@@ -365,7 +377,7 @@ if {![llength $chosen]} {
 set buffers {}
 set old_guides [dict create]
 foreach entry $chosen {
-  lassign $entry inst cell slew in_setup in_hold
+  lassign $entry inst cell slew in_setup in_hold out_setup
   set ck [$inst findITerm CLK]
   set leaf [$ck getNet]
   if {![dict exists $old_guides [$leaf getName]]} {
@@ -384,12 +396,50 @@ foreach entry $chosen {
     if {[$it isOutputSignal]} { set made [$it getInst] }
   }
   if {$made eq "" || ![string match *eco13_clock_slew* [$made getName]]} { utl::error FLW 1572 "ECO13: no buffer found at [$inst getName]/CLK" }
-  lappend buffers [list [$made getName] [$leaf getName] $inst $cell $slew $in_setup $in_hold]
+  lappend buffers [list [$made getName] [$leaf getName] $inst $cell $slew $in_setup $in_hold $out_setup]
 }
+# The new cells, each with the net whose old wire gives its guides
+set inserted [lmap entry $buffers { lrange $entry 0 1 }]
 foreach entry $buffers {
-  lassign $entry bname leaf_name inst cell slew in_setup in_hold
-  lassign [slacks $cell] new_setup new_hold
-  utl::info FLW 1573 "ECO13: $bname on [$inst getName]/CLK from $leaf_name: setup at SS [ps $in_setup] -> [ps $new_setup] ps, hold at FF [ps $in_hold] -> [ps $new_hold] ps, new nets unwired"
+  lassign $entry bname leaf_name inst cell slew in_setup in_hold out_setup
+  lassign [slacks $cell] new_setup new_hold new_out
+  utl::info FLW 1573 "ECO13: $bname on [$inst getName]/CLK from $leaf_name: setup at SS [ps $in_setup] -> [ps $new_setup] ps, hold at FF [ps $in_hold] -> [ps $new_hold] ps, setup of the paths it launches [ps $out_setup] -> [ps $new_out] ps, new nets unwired"
+  # Hold kept with delay cells at the worst hold path's input pin
+  for {set count 0} {$count < 3 && $new_hold ne "" && $new_hold < $hold_keep} {incr count} {
+    set path [lindex [find_timing_paths -path_delay min -scenes fast -to $cell -group_path_count 1] 0]
+    set pin [get_property $path endpoint]
+    set pin_name [get_property $pin lib_pin_name]
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { utl::error FLW 1588 "ECO13: no net at [$inst getName]/$pin_name" }
+    set data_net [$iterm getNet]
+    if {![dict exists $old_guides [$data_net getName]]} {
+      dict set old_guides [$data_net getName] [wire_guides [$data_net getWire]]
+    }
+    lassign [$inst getLocation] x y
+    set spot [snap_to_row [expr {$x - [[[ord::get_db] findMaster $hold_cell] getWidth]}] $y [expr {15 * $dbu}]]
+    if {$spot eq ""} { utl::error FLW 1589 "ECO13: no row beside [$inst getName] for a delay cell" }
+    lassign $spot sx sy
+    insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+      -location [list [expr {$sx / double($dbu)}] [expr {$sy / double($dbu)}]] -buffer_name eco13_hold -net_name eco13_hold_net
+    set made ""
+    foreach it [[[$inst findITerm $pin_name] getNet] getITerms] {
+      if {[$it isOutputSignal]} { set made [$it getInst] }
+    }
+    if {$made eq "" || ![string match *eco13_hold* [$made getName]]} { utl::error FLW 1590 "ECO13: no delay cell found at [$inst getName]/$pin_name" }
+    lappend inserted [list [$made getName] [$data_net getName]]
+    set before_hold $new_hold
+    lassign [slacks $cell] new_setup new_hold new_out
+    utl::info FLW 1591 "ECO13: [$made getName] at [$inst getName]/$pin_name from [$data_net getName]: hold at FF [ps $before_hold] -> [ps $new_hold] ps, setup at SS [ps $new_setup] ps, new nets unwired"
+  }
+  if {$new_hold ne "" && $new_hold < 0.0} {
+    utl::warn FLW 1592 "ECO13: [$inst getName]: hold at FF [ps $new_hold] ps with its clock buffer"
+  }
+  if {$new_setup ne "" && $new_setup < 0.0} {
+    utl::warn FLW 1593 "ECO13: [$inst getName]: setup at SS [ps $new_setup] ps with its clock buffer"
+  }
+  if {$new_out ne "" && $new_out < 0.0} {
+    utl::warn FLW 1594 "ECO13: [$inst getName]: setup at SS of the paths it launches [ps $new_out] ps with its clock buffer"
+  }
 }
 
 # ---------------------------------------------------------------------------
@@ -407,8 +457,8 @@ foreach inst [$block getInsts] {
     lappend moving [list $inst [$inst getLocation]]
   }
 }
-if {[llength $moving] != [llength $buffers]} {
-  utl::error FLW 1574 "ECO13: [llength $moving] new or changed cells, [llength $buffers] buffers inserted"
+if {[llength $moving] != [llength $inserted]} {
+  utl::error FLW 1574 "ECO13: [llength $moving] new or changed cells, [llength $inserted] cells inserted"
 }
 detailed_placement
 foreach inst $locked {
@@ -424,7 +474,7 @@ foreach entry $moving {
   if {$d > 10 * $dbu} { utl::warn FLW 1576 "ECO13: [$inst getName] moved [um $d] um by the legaliser; its output net is that long" }
 }
 set routed_again {}
-foreach entry $buffers {
+foreach entry $inserted {
   lassign $entry bname leaf_name
   set inst [$block findInst $bname]
   set in_net [[$inst findITerm A] getNet]
@@ -446,7 +496,7 @@ foreach net [$block getNets] {
     utl::error FLW 1578 "ECO13: $name changed pins but was not chosen"
   }
 }
-utl::info FLW 1579 "ECO13: [llength $routed_again] nets to route in guides from the clock nets' old wires"
+utl::info FLW 1579 "ECO13: [llength $routed_again] nets to route in guides from the old wires of the nets they were cut from"
 
 # ---------------------------------------------------------------------------
 # 4. Detailed route, then the routed lengths
@@ -487,9 +537,9 @@ unset_path_exceptions -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_cells scan_lockup_*]
 utl::info FLW 1583 "ECO13 after extraction in this session: [timing_line]"
 foreach entry $buffers {
-  lassign $entry bname leaf_name inst cell slew in_setup in_hold
-  lassign [slacks $cell] new_setup new_hold
-  utl::info FLW 1584 "ECO13: [$inst getName]/CLK after extraction: [ps [clock_eco_slew [clock_pin_of $cell] typical]] ps of slew at TT (was [ps $slew]), setup at SS [ps $new_setup] ps, hold at FF [ps $new_hold] ps"
+  lassign $entry bname leaf_name inst cell slew in_setup in_hold out_setup
+  lassign [slacks $cell] new_setup new_hold new_out
+  utl::info FLW 1584 "ECO13: [$inst getName]/CLK after extraction: [ps [clock_eco_slew [clock_pin_of $cell] typical]] ps of slew at TT (was [ps $slew]), setup at SS [ps $new_setup] ps, hold at FF [ps $new_hold] ps, setup of the paths it launches [ps $new_out] ps"
 }
 set worst_register 0.0
 set worst_register_pin "(none)"

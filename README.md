@@ -215,7 +215,11 @@ Open:
   make. Round 13 (`eco13.tcl`), the last, gives a buffer of its own to
   each clock pin of a register, latch or clock gate over 54 ps of slew at
   TT on its extracted wires, since the rounds between the first and it
-  route clock nets again without looking at clock slew; the first round
+  route clock nets again without looking at clock slew, and a delay cell
+  at the input of such a register whose hold at FF falls under 5 ps with
+  its buffer (tried on run4's routed tile with a lowered want; the
+  trial's route ended with markers for the reroute session, which the
+  trial did not run); the first round
   goes on to its clock mend whenever a clock pin reads over 60 ps, even
   with nothing else to repair. Neither has run on a top database.
 - DR-11: in the flat run of final-21 the tiles' flip-flops are clocked
