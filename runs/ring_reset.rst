@@ -532,9 +532,11 @@ so the miss stands in ``signoff/pending`` with the figure above.
 Trial of the last round on run4's routed tile
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-run4 is a clean make of the tile on this machine (``make tile-final``,
-then its views and picture), on the code of ``fa2f14a``. ``eco13.tcl``
-was run outside the make on a copy of run4's ``routed.odb`` (the tile's
+run4 is a clean make of the tile on another new machine (``make
+tile-final``, then its views and picture), in a clone of ``143a2ae``
+(the commits since change no tile stage); it wrote the tile's final
+database, views and picture in about 5 h 30 min. ``eco13.tcl`` as
+committed in ``f29d74e`` was run outside the make on a copy of run4's ``routed.odb`` (the tile's
 first detailed route, 0 markers), with the tile's SDC and setup, the
 typical corner added, 4 threads, and its extraction by
 ``eco_extract.tcl``. This tries the script on a routed database; it is
