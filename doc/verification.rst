@@ -412,7 +412,9 @@ waits for such a late answer.
      - Beats before the first header, a WRITE cut by ``rst_n``, its remaining
        beats after the reset, a data beat that holds a valid header, and,
        after a reset, a READ that passes the search but fails its range
-       check as its own last beat, so that the bad marker after it counts.
+       check as its own last beat, so that the bad marker after it counts,
+       and, after another reset, a READ that the search takes and serves,
+       followed by a bad marker that counts.
 
 Every error scenario follows each bad frame with a good frame that must
 complete and a CHECK of the expected ERRORS value. Most answers come 4 cycles

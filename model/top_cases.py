@@ -591,6 +591,14 @@ def search():
     bad_frame(s, [(s.header(OP_READ, 0x7A, 0, 1, marker=0x0BAD_0BAD), True)])
     s.good_read()
     s.block.check()
+
+    # after a reset, a READ header that the search takes and serves ends the
+    # search: a bad marker after it counts
+    s.block.reset(64)
+    s.read(0, 1)
+    bad_frame(s, [(s.header(OP_READ, 0x7B, 0, 1, marker=0x0BAD_0BAD), True)])
+    s.good_read()
+    s.block.check()
     return s
 
 
