@@ -488,9 +488,13 @@ one edge off.
 Mutants that survive
 --------------------
 
-The benches catch 26 of the 30 mutants drawn over all modules of the tile
-and 27 of 30 of the top (signoff's default draw). The survivors below change
-nothing that a test keeping to the interface can observe, so they stay.
+Each level's mutants item draws twice: 30 mutants over all modules
+(``all``) and 20 over the control logic (``control``). In the function
+group of ``signoff run`` on ``a8bbe98`` (``--only function``), the tile's
+bench caught 26 of 30 and 19 of 20, and the top's 27 of 30 (one more
+proved equivalent and one set aside by rule) and 19 of 20. The survivors
+below change nothing that a test keeping to the interface can observe, so
+they stay.
 
 .. list-table::
    :header-rows: 1
@@ -507,10 +511,32 @@ nothing that a test keeping to the interface can observe, so they stay.
      - it follows ``fold``, which is 0 through the whole reset
    * - tile, register-file gate not forced open in reset
      - register-file contents after reset are not defined
-   * - top, status copy captured on the inverted condition
+   * - tile (control), the status crossing's ring side deaf to ``rst_n``
+       (``u_src_reset_sync.q`` stuck at 1)
+     - a copy in flight when ``rst_n`` falls may still land instead of
+       being dropped; it was taken at most a few cycles before the reset,
+       within the 16-cycle age rule, and the first copy after the reset
+       replaces it
+   * - top, status copy captured on the inverted condition (tile 3)
      - the copy is newer than usual, which the 16-cycle age rule allows
-   * - top, one synchroniser stage lost (tile 8, ring reset)
-     - the reset ends one cycle earlier, still within 4 cycles of its port
+   * - top, tile 8's status crossing: the clk side's copy of the ring reset
+       not cleared by ``rst_n`` (``u_dst_reset_sync`` reset stuck at 1)
+     - after ``rst_n`` the clk side may start its first copy two ``clk``
+       cycles sooner, which the age rule allows
+   * - top, first stage of the ``ring_rst_n`` synchroniser stuck at 1
+     - the ring domain leaves its reset one ``ring_clk`` edge sooner; a
+       packet within the 11-cycle wake-up may be served or turned away
+       either way, and from edge 12 on every packet is served. Only the
+       synchroniser's margin against metastability is lost, which no
+       simulation models
+   * - top (control), tile 14's copy of the ring reset stuck at 1
+     - node 16 and tiles 0 to 13, which every packet passes first, leave
+       the reset at the same edge as before, so a packet's beat 0 reaches
+       tile 14 at least 15 edges after node 16 could first take it. By
+       then a copy taken after the reset has crossed in the unmutated tile
+       too (node 16 serves from edge 10 in the bench's ``ring_reset``
+       run), and the mutant's handshake, never reset, has kept its copy
+       fresh throughout, so both serve the same value
 
 Checks of the layouts
 ---------------------

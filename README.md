@@ -262,8 +262,9 @@ Open:
 - Known weaknesses: hierarchical synthesis leaves four constant nets of 877
   loads in the tile's read multiplexers (about 3,500 gates of constant logic
   that flat synthesis would sweep; the back end gives each load its own tie
-  cell). The top's own logic is well above its estimate. Four tile mutants
-  survive that no test keeping to the interface reaches (listed in
+  cell). The top's own logic is well above its estimate. Five tile mutants
+  and four top mutants of signoff's two draws survive that no test keeping
+  to the interface reaches (listed with their reasons in
   `doc/verification.rst`). In shift mode OpenSTA passes no clock through a
   clock gate whose test enable is held at 1, so the flat run's shift figures
   leave the gated registers untimed (sign-off times them). The tile views'
