@@ -563,3 +563,45 @@ not a run of the top, whose clock pins it was written for.
 
 The delay cells come from this trial: without them, a register that a
 last-round buffer clocks later could lose hold with no round after it.
+
+run4: the top on the mended RTL
+-------------------------------
+
+run4 went on in the same clone once its tile was written: the clone was
+brought to ``3582de1`` (the commits after ``143a2ae`` change the top's
+ECO rounds, the top's vectors and documents, and no tile stage; the
+tile's content stamps were all unchanged) and ``make signoff`` was
+started on the 15-core machine, with 12 threads for the top's stages. The tile's
+stages did not run again. Its figures, as run1's, run2's and run3's
+(flow final report)::
+
+   setup_wns_ps 3.9
+   hold_wns_ps 5.3
+   clock_clk_slow_skew_ps 29.2
+   clock_clk_fast_skew_ps 21.6
+   logic_cells 30358
+   logic_area_um2 3948.2
+
+The tile's detailed route took 1 h 43 min on 6 threads (0 markers) and
+its ECO stage's route 1 h 49 min (0 markers).
+
+The top, each figure as in run2 where run2 reached it: the tree stage's
+report read setup -18.3 ps and hold +4.5 ps in ``func`` (47,211 logic
+cells), global route -21.7 ps and +5.0 ps (47,892 logic cells), and
+the detailed route ended with 0 markers in 1 h 48 min on 12 threads
+(run2's machine: 47 minutes). The first ECO round read::
+
+   [INFO FLW-0980] ECO input: setup -32.1 ps, hold -29.5 ps, 63 slew and 0 capacitance violations, 1 clock pins over 60 ps of slew at TT
+   [INFO FLW-0961] Clock pin resets/tile_ring_rst_n\[10\]$_DFF_P_/CLK: 79.5 ps of slew at typical; buffer of its own
+   [INFO FLW-0952] Hold ECO: 294 hold buffers placed at their loads, 6 of them more than 20 um away before
+   [INFO FLW-0985] ECO after repair: setup 5.4 ps, hold 5.0 ps, 47 slew violations
+
+Its route met DRT-1231 on ``ring_node/copy_crossing/held_data[5]$_DFFE_PP_/SE``
+as run2's did, routed that pin's net (``net7026``) again in guides from
+its old wire and ended with 60 markers (``FLW-1531``); the round's
+session read setup +5.4 ps and hold +5.0 ps on the repair's parasitics.
+The reroute session ended with none (``FLW-1527``), and the round wrote
+``eco.odb`` about 2 h after the detailed route had ended. Round 2
+(``eco2.tcl``) had started when the make was stopped with the session;
+its log was not read. The build folder holds the databases up to
+``eco.odb``, from which the make goes on while the folder is kept.

@@ -1264,3 +1264,14 @@ the runs that decided something are beside this table.
      - 30,358
      - 3,948
      - :doc:`ring_reset`
+   * - run4
+     - both
+     - ``make tile-final``, ``make tile-final-views tile-final-picture`` and then ``make signoff`` in a clean clone of ``143a2ae`` on another new machine (the clone brought to ``3582de1`` before the top's stages): the tile's route 0 markers in 1 h 43 min on 6 threads, its ECO stage's route 0 markers in 1 h 49 min, final report as run1's to run3's (setup +3.9 ps, hold +5.3 ps, skew 29.2 ps at SS and 21.6 ps at FF, 30,358 logic cells, 3,948.2 um2); the top treed (setup -18.3 ps, hold +4.5 ps), globally routed (-21.7 ps, +5.0 ps) and routed to 0 markers in 1 h 48 min on 12 threads; its first ECO round as run2's (input -32.1 ps, -29.5 ps, one clock pin over 60 ps at TT buffered; after repair +5.4 ps, +5.0 ps with 294 hold buffers; DRT-1231 retry, 60 markers, none after its reroute session; the round took about 2 h with its extraction); the make was stopped with the session in round 2 (``eco2.tcl``) (:doc:`ring_reset`)
+     - +3.9 (tile)
+     - 0
+     - +5.3 (tile)
+     - -
+     - 0
+     - 30,358 (tile)
+     - 3,948 (tile)
+     - :doc:`ring_reset`

@@ -33,32 +33,28 @@ signoff` from a clean checkout gives `SIGNOFF PASS` at both levels and the
 project's scripts pass; that has not happened. Each miss stands as a row in
 `signoff/pending`:
 
+- `make-signoff`: no signed-off top here carries the ring-reset mends of
+  `c96a27c`. The last top that finished and passed `signoff` here
+  (final-20 and final-21) is built on the RTL of `fef1a89`, and the
+  top's figures and picture in this README are of it. The tile on the
+  mended RTL is signed off (signoff-6, signoff-7). run4, a clean `make
+  signoff` in a clone brought to `3582de1` before the top's stages,
+  built the tile again with the same figures and the top through its
+  detailed route (0 markers) and its first ECO round; the make was
+  stopped with the session in round 2 (`eco2.tcl`). The top's remaining rounds,
+  its finishing, views and sign-off, the project's scripts on it and
+  `make handoff` have not run here on the mended RTL
+  (`runs/ring_reset.rst`).
 - `sct_top:clocks:slew/*/TT`: a clean `make signoff` of `143a2ae`, run to
   its end on two other machines (their build folders and logs are not
   here), failed the top's sign-off on clock-pin slew at TT, besides the
   items that the other rows cover: 70.374 ps against 60 at
   `resets/tile_ring_rst_n[1]$_DFF_P_/CLK`, 1 of 5,655 pins, in `func`
-  and `shift`. The flow now buffers such pins in a last ECO round
-  (`eco13.tcl`) and the first round no longer passes a top on with such
-  pins; neither has run on a top database (`runs/ring_reset.rst`).
-- `make-signoff`: no signed-off top built here carries the ring-reset
-  mends of `c96a27c`; the last top that finished and passed `signoff` (final-20
-  and final-21) is built on the RTL of `fef1a89`. The tile on the mended
-  RTL is signed off (signoff-6 on run1's tile, signoff-7 on run2's, the
-  same figures). run2's top, on that tile's views, was routed to 0
-  markers and finished its first ECO round with 0 markers (after a
-  DRT-1231 retry and a reroute session, with `365b5d7`); its make
-  stopped in round 2 with the session, and its build folder did not
-  outlast the machine. run3, a clean make on another new machine, where
-  the detailed router ran at about half run2's speed, rebuilt the tile
-  with the same figures (final report: setup +3.9 ps, hold +5.3 ps,
-  flip-flop skew 29.2 ps at SS) and its views; its make had synthesised,
-  floorplanned and placed the top, and was building its clock tree when
-  the session stopped. The top's ECO rounds, finishing,
-  views and sign-off, the project's scripts on it and `make handoff`
-  have not run here on the mended RTL; the clean make of `143a2ae` on
-  two other machines ran them, and its sign-off's one further miss is the
-  row above (`runs/ring_reset.rst`).
+  and `shift`. The first ECO round now buffers each clock pin over 60 ps
+  at TT even when it finds nothing else to repair (in run4 it buffered
+  one, `resets/tile_ring_rst_n[10]`, 79.5 ps), and a last round
+  (`eco13.tcl`) buffers each clock pin over 54 ps after the rounds
+  between; that last round has not run on a top database.
 - `flat-timing`: FLAT TIMING FAIL, -33.9 ps at SS on input-port budgets
   (DR-11: the tiles' flip-flops are clocked 45.0 ps after the top's
   registers; flat run of final-21).
@@ -195,12 +191,12 @@ Built on the RTL of `fef1a89`, before the ring-reset mends (records in
 
 Open:
 
-- `make signoff` from a clean checkout, on the RTL of `c96a27c`: run1's
-  tile is signed off (signoff-6); no top on that tile's views has been
-  built here (above; `runs/ring_reset.rst`); until both levels and the
-  scripts have passed, nothing is signed off. A clean make of `143a2ae`
-  on two other machines built it to the end and missed clock-pin slew at
-  TT on one pin (first item above). The top
+- `make signoff` from a clean checkout, on the RTL of `c96a27c`: the
+  tile is signed off (signoff-6, signoff-7); run4's make stopped in the
+  top's ECO rounds (Status above); until both levels and the scripts
+  have passed, nothing is signed off. A clean make of `143a2ae` on two
+  other machines built it to the end and missed clock-pin slew at TT on
+  one pin (Status above). The top
   will not give final-21: the eleven ECO rounds were each chosen on the
   previous round's results of the earlier build, so they find other work
   or none (rounds six, seven, eight and ten pass their database on
@@ -221,7 +217,8 @@ Open:
   trial's route ended with markers for the reroute session, which the
   trial did not run); the first round
   goes on to its clock mend whenever a clock pin reads over 60 ps, even
-  with nothing else to repair. Neither has run on a top database.
+  with nothing else to repair. The first round's mend has run on run4's
+  top; round 13 has not run on a top database.
 - DR-11: in the flat run of final-21 the tiles' flip-flops are clocked
   45.0 ps after the top's registers at SS on average, where the tree's
   balance step had them 0.2 ps apart at cts-6: that step read the tiles'
@@ -254,7 +251,9 @@ Open:
   session on the machines it has run on. run3's machine took 2 h 6 min
   for the tile's detailed route on 6 threads (62 minutes on run2's), and
   the tile's ECO stage routes the whole tile again; run2's top took 47
-  minutes for its detailed route on 12 threads, and each of the top's
+  minutes for its detailed route on 12 threads and run4's 1 h 48 min,
+  whose first ECO round took about 2 h with its extraction, retry and
+  reroute session, and each of the top's
   thirteen ECO rounds that finds work runs the detailed router over the whole top again
   (16 to 93 minutes a round in the records of the earlier top). The make goes on from the stages it has
   finished only while its build folder is kept; every stage waits on the
